@@ -1,0 +1,373 @@
+Rovereto-CE interface
+=====================
+
+Rovereto-CE is the channel estimator of a DTMB single-carrier demodulator. It takes the received samples of each PN420 frame header and the equalizer's decisions on the end of the previous frame body, and returns an 840-tap channel response once per frame. A 128-bit soft-bit bus passes through it. This note gives what is seen at the ports and registers. The algorithm, the number formats and the frame schedule are in the implementation plan (Frame schedule, Arithmetic).
+
+All data ports are synchronous to the rising edge of ``clk_core`` except the register port, which is synchronous to ``clk_reg``. A transfer on a valid/ready port takes place on a rising clock edge at which both valid and ready are high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 120.96 MHz (8.2672 ns) in functional mode, 25 MHz in scan shift
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - Register clock, 30 MHz (33.333 ns), asynchronous to ``clk_core``; 25 MHz in scan shift
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - Register reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - core
+     - Sample strobe
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 12 each
+     - core
+     - Received sample, two's complement
+   * - ``dec_valid``
+     - in
+     - 1
+     - core
+     - Decision beat valid
+   * - ``dec_code0``, ``dec_code1``
+     - in
+     - 8 each
+     - core
+     - Two QAM level codes; ``dec_code0`` is the earlier symbol
+   * - ``dec_ready``
+     - out
+     - 1
+     - core
+     - Decision beat accepted
+   * - ``rsp_valid``
+     - out
+     - 1
+     - core
+     - Response tap valid
+   * - ``rsp_index``
+     - out
+     - 10
+     - core
+     - Tap index (lag in symbols), 0 to 839
+   * - ``rsp_i``, ``rsp_q``
+     - out
+     - 16 each
+     - core
+     - Tap value, two's complement
+   * - ``rsp_ready``
+     - in
+     - 1
+     - core
+     - Equalizer takes the tap
+   * - ``sb_in_valid``, ``sb_in_data``
+     - in
+     - 1, 128
+     - core
+     - Soft-bit bus from the demapper
+   * - ``sb_out_valid``, ``sb_out_data``
+     - out
+     - 1, 128
+     - core
+     - Soft-bit bus to the LDPC decoder
+   * - ``reg_req``
+     - in
+     - 1
+     - reg
+     - Register request
+   * - ``reg_write``
+     - in
+     - 1
+     - reg
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - reg
+     - Register address
+   * - ``reg_wdata``
+     - in
+     - 16
+     - reg
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg
+     - Register acknowledge
+   * - ``reg_rdata``
+     - out
+     - 16
+     - reg
+     - Read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode, 0 in functional mode; bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - Scan chain inputs; bits 7:0 on ``clk_core``, bit 8 on ``clk_reg``
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - Scan chain outputs, same order
+
+Port timing
+-----------
+
+The budgets count from the mean clock arrival at the port registers. Every input is driven by the equivalent of ``sg13g2_buf_2`` and every output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay (ns)
+   * - ``smp_*``
+     - ``clk_core``
+     - input 3.3
+   * - ``sb_in_*``
+     - ``clk_core``
+     - input 4.1
+   * - ``sb_out_*``
+     - ``clk_core``
+     - output 4.1
+   * - ``dec_*``
+     - ``clk_core``
+     - input 3.7, output 3.7
+   * - ``rsp_*``
+     - ``clk_core``
+     - input 3.7, output 3.7
+   * - ``reg_*``
+     - ``clk_reg``
+     - input 13.3, output 13.3
+   * - ``scan_in``, ``scan_en``, ``scan_out`` (shift mode)
+     - both
+     - input 10.0, output 10.0 at 40 ns
+
+Every output comes directly from a register, and every input is registered before it reaches other logic, except ``dec_valid`` and ``rsp_ready``, which qualify the handshake in the same cycle.
+
+Samples
+-------
+
+A sample is taken on every rising edge of ``clk_core`` at which ``smp_valid`` is high, the core is out of reset and the run bit is in effect. Samples arrive at the symbol rate, one every 16 cycles, and a frame of 4,200 samples lasts 67,200 cycles. The block requires at least 16 cycles between samples. There is no ready signal.
+
+The first sample taken after run takes effect is header sample 0 of frame 0. Samples 0 to 419 of every frame are its header, and samples 420 to 4,199 its body, so the block counts frames from that first sample without a break. The host must set run so that the next sample is the first symbol of a header. The block has no frame search.
+
+Decisions
+---------
+
+The equalizer sends, for every frame body, the decisions on its last 840 symbols in time order, two per beat, in exactly 420 beats. ``dec_code0`` is the earlier of the two. Each code holds the in-phase level in bits 7:4 and the quadrature level in bits 3:0, each a 4-bit two's complement number. The levels of the square QAM constellations are odd numbers from -7 to +7; the block uses any code as its two's complement value.
+
+The block counts accepted beats without a break from the moment run takes effect. Beats 420g to 420g+419 form group g, the decisions on the body of frame g, which frame g+1 uses. ``dec_ready`` is high in a cycle when all of the following hold:
+
+- the core is out of reset and run is in effect,
+- the beat's group is not still held by the frame being processed: a beat of group g+1 waits, with ``dec_ready`` low, until the header of frame g+1 has ended.
+
+A beat of a group that has already been handed to processing (a late beat) is accepted and discarded, so a late equalizer never shifts the next frame's decisions. Only the decisions of a group written before the end of frame g+1's header are used, and every later position of the group reads as zero. The number written is shown in ``DEC_COUNT``.
+
+Response
+--------
+
+After the second iteration of frame f, its 840 taps are sent in index order 0 to 839 with ``rsp_index`` equal to the lag. ``rsp_valid`` stays high with stable ``rsp_index``, ``rsp_i`` and ``rsp_q`` until the tap is taken. With ``rsp_ready`` held high, one tap is sent every cycle. The equalizer may hold ``rsp_ready`` low for any time.
+
+If the taps of the previous frame have not all been taken when the next frame's response is complete, the new response is dropped and ``STATUS.OVERRUN`` is set. The delivery under way continues. Frame f's response starts at most the plan's frame figure after the last header sample of frame f (Frame schedule).
+
+Soft-bit bus
+------------
+
+``sb_out_valid`` and ``sb_out_data`` repeat ``sb_in_valid`` and ``sb_in_data`` exactly three ``clk_core`` cycles later. The bus has no ready and never stalls. Data is captured only in cycles with valid high, so ``sb_out_data`` holds the last valid word while ``sb_out_valid`` is low. The bus runs whatever the run bit is, and a core reset only clears its valid stages.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``clk_reg``:
+
+1. The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req`` in the same or a later cycle. They stay stable while ``reg_req`` is high.
+2. The block performs the access once and raises ``reg_ack``. For a read, ``reg_rdata`` holds the register's value while ``reg_ack`` is high. Otherwise ``reg_rdata`` is zero.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The host may raise the next request once ``reg_ack`` is low.
+
+``reg_ack`` rises at the second rising edge of ``clk_reg`` at which ``reg_req`` is high, and falls at the second edge at which it is low. A request that is high while the register logic is in reset is served after the reset has been released. Writes to read-only or unmapped addresses are acknowledged and have no effect, and reads of unmapped addresses return zero.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 10 60
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 0x0000
+     - Bit 0 ``RUN``
+   * - 0x01
+     - ``PN_POLY``
+     - RW
+     - 0x00B8
+     - Bits 7:0, PN feedback mask
+   * - 0x02
+     - ``PN_INIT``
+     - RW
+     - 0x0001
+     - Bits 7:0, PN initial state
+   * - 0x03
+     - ``PN_AMP``
+     - RW
+     - 0x0005
+     - Bits 2:0, PN chip amplitude A in level units
+   * - 0x04
+     - ``TAP_FLOOR``
+     - RW
+     - 0x0400
+     - Bits 15:0, magnitude floor of a kept tap
+   * - 0x05
+     - ``RSP_GAIN``
+     - RW
+     - 0x00EE
+     - Bits 7:0, response gain G
+   * - 0x06
+     - ``RSP_SHIFT``
+     - RW
+     - 0x0014
+     - Bits 4:0, response shift S
+   * - 0x10
+     - ``STATUS``
+     - RW1C
+     - 0x0000
+     - Sticky events: bit 0 ``OVERRUN``, bit 1 ``LATE``, bit 2 ``CORE_RESET``; other bits read 0
+   * - 0x11
+     - ``DEC_COUNT``
+     - RO
+     - 0x0000
+     - Bits 9:0, decisions written for the frame whose header ended last
+   * - 0x12
+     - ``FRAME_COUNT``
+     - RO
+     - 0x0000
+     - Bits 15:0, headers completed since the core reset, wrapping
+   * - 0x13
+     - ``STRONGEST``
+     - RO
+     - 0x0000
+     - Bits 15:0, magnitude of the strongest tap of the last completed iteration
+   * - 0x14
+     - ``KEPT``
+     - RO
+     - 0x0000
+     - Bits 5:0, taps kept by the last completed iteration
+
+Unused bits read 0. Writing 1 to a ``STATUS`` bit clears it, and writing 0 leaves it.
+
+``RUN`` takes effect in the core a short time after the write (see Crossing latency). Setting it starts frame 0 at the next sample. Clearing it stops the sequencer at once and drops the working response, while a delivery under way finishes. Header capture and the decision count start again from zero when run is next set, and that frame is treated like the first frame after reset.
+
+``PN_POLY``, ``PN_INIT``, ``PN_AMP``, ``TAP_FLOOR``, ``RSP_GAIN`` and ``RSP_SHIFT`` are copied in the core at the end of each frame's header and used for that frame's whole processing, so a write never changes a frame in the middle of an iteration.
+
+``OVERRUN`` is set when a finished response is dropped because the previous one has not been taken. ``LATE`` is set when a header ends while the previous frame is still being processed: the previous frame's processing is abandoned, and the new frame is treated like the first frame after reset. At the rated sample spacing this never happens. ``CORE_RESET`` is set when ``rst_core_n`` is asserted.
+
+The read-only registers and the ``STATUS`` events reach the register side through the status crossing, at most 24 ``clk_reg`` cycles after the event in the core.
+
+Crossing latency
+----------------
+
+Register values reach the core through a held-data handshake. A write is in effect in the core at most 12 ``clk_reg`` cycles after its ``reg_ack`` rises (400 ns, with the handshake idle and no reset). A write made while a transfer is in flight is sent in the next transfer, and the core always ends up with the latest value of every register.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - A ``STATUS`` bit is written with 1 in the cycle its event arrives
+     - The bit stays set
+   * - A read of a read-only register in the cycle it is updated
+     - Either the old or the new value; the order is free
+   * - A register write while a transfer to the core is in flight
+     - Sent in the next transfer; the latest value wins
+   * - A response is complete while the previous one is still being delivered
+     - The new one is dropped, ``OVERRUN`` is set
+   * - A header ends while the previous frame is still processed
+     - The previous frame is abandoned, ``LATE`` is set
+   * - A decision beat of group g+1 before frame g+1's header has ended
+     - Held, ``dec_ready`` is low
+   * - A decision beat of a group already handed to processing
+     - Accepted and discarded
+   * - Run is cleared during a delivery
+     - The delivery finishes, the working response is dropped
+   * - Run is cleared during a header
+     - The header is discarded, capture restarts at the next run
+   * - ``rst_core_n`` during a register access
+     - The access completes; its value reaches the core after the core reset ends
+   * - ``rst_reg_n`` during core traffic
+     - The core runs on until the reset image arrives, which clears run
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released through a two-stage reset synchronizer in each clock domain that they reach. With ``test_mode`` high the synchronizers are bypassed, so that the tester controls the reset directly.
+
+``rst_core_n`` alone:
+
+- clears the sequencer, the datapath, the decision count, the frame count, the soft-bit valid stages and the core sides of both crossings,
+- holds ``dec_ready``, ``rsp_valid`` and ``sb_out_valid`` low, ignores samples, and drops the response under delivery,
+- clears the register sides of both crossings too, so that neither side waits for the other,
+- keeps the register file, the register port and ``STATUS``, and sets ``STATUS.CORE_RESET``.
+
+After the release the register side sends the whole register image to the core. The core does not act on ``RUN`` = 1 from that image: run takes effect only after the core has seen ``RUN`` = 0 and then ``RUN`` = 1, so the host restarts the block by writing 0 and then 1, with the next sample the first symbol of a header. A core reset in the middle of a frame therefore never restarts the block at an arbitrary symbol.
+
+``rst_reg_n`` alone:
+
+- returns every register to its reset value and clears ``STATUS``,
+- holds ``reg_ack`` low,
+- clears the register and core sides of both crossings.
+
+After the release the register side sends the reset image, which clears run in the core. Until it arrives the core goes on with its earlier settings.
+
+Both resets together clear everything above. The SRAM contents are never reset, and nothing reads a word before it has been written since the reset.
+
+Minimum reset length
+^^^^^^^^^^^^^^^^^^^^
+
+Each reset must be held low for at least two ``clk_reg`` cycles (66.7 ns, which is eight ``clk_core`` cycles). Assertion is asynchronous, so every register that a reset reaches clears at once. The length is set by the slowest clock whose synchronizer the reset must reload: ``rst_core_n`` clears the register side of both crossings through a synchronizer on ``clk_reg``, and ``rst_reg_n`` the core side through one on ``clk_core``. Two cycles of ``clk_reg`` let either synchronizer see the reset on a clock edge, so its output is low for at least one full cycle of its domain even where the asynchronous path is slow.
+
+A reset released in the first cycle of a transfer between clocks leaves the handshake idle on both sides, and the next transfer starts from the beginning.

@@ -1,0 +1,325 @@
+Rovereto-CE implementation plan
+===============================
+
+Rovereto-CE estimates the channel of a DTMB single-carrier receiver in a single-frequency network, where echoes reach 840 symbols, twice the PN420 guard interval. It is one flat hard block in IHP SG13G2, clocked at 120.96 MHz (``clk_core``, 8.2672 ns), sixteen times the 7.56 Msym/s symbol rate. A frame of 4,200 symbols lasts 67,200 cycles, and its first 420 symbols are the PN420 header. Once per frame the block returns an 840-tap response to the equalizer. A 128-bit soft-bit bus from the demapper to the LDPC decoder crosses the block in its own registers.
+
+The ports and registers are specified in the interface note. This plan gives the algorithm, the arithmetic, the frame schedule, the units, the memories, the clocking and the floorplan.
+
+Estimation
+----------
+
+Because echoes are longer than the header, the previous frame's body leaks into the header. The block therefore stores each header and the equalizer's decisions on the last 840 symbols of the previous body, and regenerates the header PN. Each frame takes two iterations:
+
+1. The tail convolver rebuilds the part of the header that the previous body causes, through the current sparse taps, and subtracts it. The first iteration uses the previous frame's final taps, the second the taps that the first kept.
+2. A bank of L correlator lanes correlates the cleaned header with the known sequence (decisions, then PN) at all 840 lags.
+3. At each lag whose tap was subtracted in step 1, the correlation of the subtracted part is added back, so that the lag is measured in full. Without this, the second iteration would remove the long echoes that it should measure.
+4. The threshold stage keeps up to 32 of the strongest taps above the programmed floor.
+
+The response of the second iteration is delivered. Its kept taps are used by the next frame's first iteration.
+
+Known sequence
+^^^^^^^^^^^^^^
+
+Header sample n (0 to 419) of frame f sees the transmitted symbols x[n - k] for lags k from 0 to 839. With m = n - k, the known sequence c(m) is:
+
+- for m from 0 to 419, the PN420 chip m,
+- for m from -840 to -1, the decision d[840 + m] of the previous body,
+- for m below -840, zero (reached only by lags of 840 and above, which are discarded).
+
+Decisions are numbered d[0] to d[839] in time order, so d[839] is the last body symbol before the header. A decision at or above the frame's decision count C reads as zero, as does every decision when no group was handed over.
+
+PN420 is an m-sequence of 255 chips with a cyclic preamble of 82 chips and a postamble of 83. The generator is an 8-stage Fibonacci register s[7:0], loaded with ``PN_INIT``. At each step the output bit is s[7] and the register becomes {s[6:0], p}, where p is the parity of s and ``PN_POLY``. The output bits m[0] to m[254] form the sequence. Header chip n is m[173 + n] for n below 82, m[n - 82] for n from 82 to 336, and m[n - 337] above. Chip bit 0 is the symbol (+A, +A) and chip bit 1 is (-A, -A), where A is ``PN_AMP``. With the reset values (``PN_POLY`` = 0xB8, ``PN_INIT`` = 0x01) the sequence has period 255.
+
+A should be set to the constellation's RMS level per dimension rounded to an integer, so that decisions and PN carry nearly equal power in every correlation window and one scale and one floor serve every lag. For 64-QAM (mean power 42) that is A = 5 (power 50), for 16-QAM (power 10) A = 2 (power 8), and for QPSK A = 1. The residual gain difference between a lag measured on decisions and one measured on PN is at most 12% for these constellations, which is the tolerance the testbench applies.
+
+Arithmetic
+----------
+
+All values are two's complement. ``rnd(x, s)`` is ``(x + 2^(s-1)) >> s`` with an arithmetic shift for s of 1 or more, and x for s = 0, so halves round up. ``sat16(x)`` limits x to the symmetric range -32767 to +32767. Every sum below is exact at the widths given, so no intermediate result wraps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Quantity
+     - Format
+     - Definition
+   * - Header sample y[n]
+     - 2 x 12 bits
+     - ``smp_i``, ``smp_q``
+   * - Known symbol c(m)
+     - 2 x 4 bits
+     - Decision levels, or PN chip (+-A, +-A)
+   * - Sparse tap t
+     - 2 x 16 bits
+     - A kept response tap with its lag k
+   * - Tail T[n]
+     - 2 x 26 bits
+     - Sum over the tail set of t x d[840 + n - k] (complex product)
+   * - Cleaned sample r[n]
+     - 2 x 16 bits
+     - ``sat16(16 y[n] - rnd(T[n], 2))`` for each part
+   * - Lane product
+     - 2 x 20 bits
+     - r[n] times the conjugate of c(n - l)
+   * - Accumulator a(l)
+     - 2 x 30 bits
+     - Sum of the 420 lane products
+   * - Decision energy E(l)
+     - 16 bits
+     - Sum of cI^2 + cQ^2 over n with n - l below 0
+   * - Add-back
+     - 2 x 30 bits
+     - ``rnd(t x E(l), 2)`` for each part, where t is the tail tap at lag l
+   * - Response tap h(l)
+     - 2 x 16 bits
+     - ``sat16(rnd((a(l) + add-back) x G, S))`` for each part
+   * - Magnitude
+     - 16 bits
+     - ``min(|hI| + |hQ|, 65535)``
+
+In detail, with tap t = tI + j tQ and decision d = dI + j dQ, the tail's parts are the sums of tI dI - tQ dQ and tI dQ + tQ dI. The lane product of r and c is rI cI + rQ cQ (in phase) and rQ cI - rI cQ (quadrature). G is ``RSP_GAIN`` (unsigned) and S is ``RSP_SHIFT``.
+
+The cleaned sample carries four fraction bits, so the subtraction keeps the precision of the tail. Taps carry six fraction bits relative to a channel gain in sample LSB per level unit: a tap of value 64 is an echo of one sample LSB per level. The tail is therefore divided by 64 and multiplied by 16, which is the shift of 2 above. To give taps that scale, G / 2^S should equal 4 / (420 P), where P is the mean power of the known symbols. The reset values G = 238 and S = 20 serve 64-QAM (P near 42).
+
+The widths hold because |r| is at most 32767 and |c| at most 8, so a lane product is at most 524,272, and 420 of them fit 30 bits. The tail sums at most 32 products of 16 by 4 bits.
+
+Threshold
+^^^^^^^^^
+
+Lags 0 to 839 of an iteration are taken in increasing order. A lag is a candidate when its magnitude exceeds ``TAP_FLOOR``. The kept set has 32 slots. While fewer than 32 are filled, a candidate takes the next free slot. Once all are filled, a candidate replaces the weakest entry if its magnitude is strictly greater, where the weakest is the entry of least magnitude, the lowest slot on a tie. At the end of the iteration the kept entries, sorted by increasing lag, with their count K, form the iteration's tail set. The strongest magnitude over all 840 lags is recorded too.
+
+Tail set per iteration
+^^^^^^^^^^^^^^^^^^^^^^
+
+- Iteration 1 of frame f uses the tail set of frame f - 1's iteration 2.
+- Iteration 2 uses iteration 1's.
+- The first frame after a core reset, after run is set, and after a frame was abandoned (``STATUS.LATE``) uses an empty set in iteration 1. Its decision count is zero too.
+
+A response that is dropped for overrun still leaves its tail set for the next frame.
+
+Frame schedule
+--------------
+
+Frame f is processed from the cycle after its last header sample until the same point of frame f + 1, so the processing window is exactly 67,200 cycles at the rated sample spacing. At the end of each header the block copies the frame settings (``PN_POLY``, ``PN_INIT``, ``PN_AMP``, ``TAP_FLOOR``, ``RSP_GAIN``, ``RSP_SHIFT``), hands the frame's decision group to processing, and starts iteration 1.
+
+Each iteration is a tail phase followed by a correlation phase:
+
+- Tail phase, 3,360 cycles. For each block of four header samples (105 blocks), the convolver runs the tail set, one entry per cycle for 32 cycles, then subtracts and writes four cleaned samples while the next block runs.
+- Correlation phase, ceil(840 / L) passes of 420 cycles. Pass p computes lags pL to pL + L - 1 in the L lanes, one cleaned sample per cycle. Pass p + 1's window is preloaded during pass p, so passes run back to back. Lags of 840 and above in the last pass are computed and discarded.
+- Readout and threshold of each pass run during the next pass. After the last pass they drain, and the threshold writes the sorted tail set into the sparse-tap table.
+
+Phases do not overlap, because each memory has a single port. Each phase starts after the last write of the phase before it, and pass 0's window is preloaded in that gap. The gaps, pipeline fill, the last pass's drain, the table write and the swap to delivery add at most 1,000 cycles per iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes L
+     - Passes
+     - Cycles per iteration, without gaps
+     - Frame figure, at most
+     - Share of frame
+   * - 14
+     - 60
+     - 28,560
+     - 59,120
+     - 88.0%
+   * - 15
+     - 56
+     - 26,880
+     - 55,760
+     - 83.0%
+   * - 16
+     - 53
+     - 25,620
+     - 53,240
+     - 79.2%
+   * - 20
+     - 42
+     - 21,000
+     - 44,000
+     - 65.5%
+
+The frame figure is the largest number of ``clk_core`` cycles from a frame's last header sample to its first ``rsp_valid``. It is at most 2 (ceil(840 / L) x 420 + 3,360) + 2,000. The specification's goal is 57,120, so with these gaps at least 15 lanes are needed, and 14 lanes, which the architects accept, would need the gaps removed.
+
+After iteration 2 the working response banks swap with the delivered ones, if the previous delivery has ended, and the response port sends the 840 taps in index order. Otherwise the new response is dropped and ``STATUS.OVERRUN`` is set.
+
+Frame alignment and run
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The header starts at the first sample taken after run takes effect, and frames are counted every 4,200 samples from there. Clearing run stops the sequencer at once and drops the working response, while a delivery under way finishes. The next frame after run is set again is treated like the first frame after reset.
+
+After a core reset the core ignores ``RUN`` = 1 until it has seen ``RUN`` = 0, so the host must write 0 and then 1. Otherwise a core reset in the middle of a frame would restart the frame count at a body symbol, and the block would correlate body data against the PN without any status showing it.
+
+If a header ends while the previous frame is still being processed, the previous frame is abandoned, ``STATUS.LATE`` is set and the new frame starts as the first after reset. This cannot happen at the rated sample spacing.
+
+Units
+-----
+
+Every unit is one module with the prefix ``ce_``. Memories, clock gates and synchronizers are instantiated only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Function
+   * - ``rovereto_ce``
+     - Top. Instantiates units, macros and wrappers only.
+   * - ``ce_corr_lane``
+     - One lane: registered product of the broadcast cleaned sample with the conjugate of its window symbol, 30-bit accumulators that close in one cycle, the 16-bit decision energy, and the capture register loaded at pass end.
+   * - ``ce_corr_array``
+     - L lanes, the window shift register and its preload shadow, the broadcast spine re-registered every four lanes with the window offset to match, and the capture chain.
+   * - ``ce_readout``
+     - Shifts the captured lanes out toward the readout end one per cycle, adds back the tail tap, scales, rounds and saturates, writes the working response banks and feeds the threshold. No wide mux converges.
+   * - ``ce_threshold``
+     - Magnitude, floor compare, 32-entry kept set of lag and magnitude in registers with the weakest entry tracked, the strongest tap, and the sorted table write at iteration end.
+   * - ``ce_tail_conv``
+     - Four complex multiply-accumulates. For each block of four header samples it runs the tail set, one entry per cycle, then subtracts and writes four cleaned samples.
+   * - ``ce_known_seq``
+     - Known-sequence source for the window: decisions for negative indices, PN for 0 to 419.
+   * - ``ce_pn_gen``
+     - The PN420 generator described above.
+   * - ``ce_sample_in``
+     - Sample capture, symbol and frame counters, header buffer writes.
+   * - ``ce_decision_in``
+     - Decision port, pair writes into the decision banks, the count per group.
+   * - ``ce_response_out``
+     - Response port, reads the delivered banks.
+   * - ``ce_sequencer``
+     - Iterations, phases and passes, bank roles and swaps, settings copy, run, overrun and late.
+   * - ``ce_softbit_pipe``
+     - Entry, middle and exit registers of the soft-bit bus.
+   * - ``ce_regs``
+     - Register port and register file on ``clk_reg``.
+   * - ``ce_cdc_config``, ``ce_cdc_status``
+     - Held-data handshakes between ``clk_reg`` and ``clk_core``.
+   * - Wrappers
+     - ``ce_sram_512x32``, ``ce_sram_512x16``, ``ce_sram_64x64``, ``ce_clock_gate`` (``sg13g2_slgcp_1``), ``ce_sync`` (two stages), ``ce_reset_sync``.
+
+The lane count L is a parameter of the top. It is set from the cell count of the first synthesis to the value, within 15 to 20, whose count comes nearest 30,000 cells (see Size).
+
+Memories
+--------
+
+All macros are single-port, so each is read or written in a cycle, never both. Every macro output is captured by a register inside its wrapper, placed at the macro with no logic in between, because the slow-corner clock-to-output is 6.38 ns (512x32), 6.25 ns (512x16) and 5.15 ns (64x64). This leaves about 0.9 ns after OCV, uncertainty and the scan flop's setup. A read issued in cycle t is therefore available from cycle t + 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 8 38
+
+   * - Role
+     - Macro
+     - Count
+     - Use
+   * - Header buffers
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 2
+     - Ping-pong by frame, 420 samples each, sample n at address n
+   * - Cleaned header
+     - same
+     - 1
+     - Written in the tail phase, read in the correlation phase
+   * - Decision banks
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 4
+     - A pair of banks per group, ping-pong by group
+   * - Response banks
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 4
+     - Working pair and delivered pair, tap k in bank k mod 2 at address k / 2
+   * - Sparse-tap table
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 1
+     - Two halves of 32 entries, written alternately by iteration
+
+Header, cleaned and response words hold I in bits 31:16 and Q in bits 15:0 (header samples sign-extended to 16 bits). A table entry holds the lag in bits 9:0, tI in bits 25:10 and tQ in bits 41:26, and the rest is zero. The count of entries of each half is held in a register, and only that many are read, so an unwritten or stale entry is never used.
+
+Decision pairs
+^^^^^^^^^^^^^^
+
+The tail convolver needs four consecutive decisions d[s] to d[s + 3] in one cycle, at any s. Each bank word holds a pair (d[p], d[p + 1]) with d[p] in bits 7:0. Pair p is stored in bank (p / 2) mod 2 of the group's pair of banks, at address 2 (p / 4) + (p mod 2), with integer division. Pairs s and s + 2 then always lie in different banks, and each bank holds 420 words. A beat (d[2b], d[2b + 1]) writes pair 2b and, with d[2b - 1] held from the previous beat, pair 2b - 1, one word into each bank in the same cycle. Beat 0 writes only pair 0.
+
+After B beats the count is C = 2B, and pairs 0 to C - 2 are written. Pair C - 1 would need the next beat and is never written, although d[C - 1] is below the count. When the convolver needs pair C - 1, it reads pair C - 2 from the same bank at the address one lower and takes its second decision as d[C - 1]. Decisions from C up read as zero, which also covers positions 840 and above (the convolver reaches them at s = 837 and s = 839, because pair 839 is never written).
+
+Groups are taken by count, not by time: beats 420g to 420g + 419 are group g, stored in bank pair g mod 2, and handed to processing at the end of frame g + 1's header.
+
+Register image
+^^^^^^^^^^^^^^
+
+The crossings carry these images.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - Bits
+   * - Configuration, 49 bits
+     - 0 ``RUN``, 8:1 ``PN_POLY``, 16:9 ``PN_INIT``, 19:17 ``PN_AMP``, 35:20 ``TAP_FLOOR``, 43:36 ``RSP_GAIN``, 48:44 ``RSP_SHIFT``
+   * - Status, 48 bits
+     - 9:0 ``DEC_COUNT``, 25:10 ``FRAME_COUNT``, 41:26 ``STRONGEST``, 47:42 ``KEPT``
+   * - Status events, 2 bits
+     - 0 overrun, 1 late
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 8.2672 ns
+     - Datapath, macros, soft-bit bus
+   * - ``clk_reg``
+     - 33.333 ns
+     - Register port and register file, asynchronous to ``clk_core``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk_core`` 8.2672 ns, ``clk_reg`` 33.333 ns, asynchronous
+   * - shift
+     - 1
+     - 1
+     - both at 40 ns
+
+The only paths between the clocks are the two held-data handshakes and the reset synchronizers. Each handshake's request and acknowledge toggles pass through a two-stage ``ce_sync``, and the held data is loaded only after the synchronized request changes, so it is stable for at least two cycles of the receiving clock. The constraints bound these paths with a maximum delay of one receiving period and no hold check.
+
+Every register bank that can stop sits behind a ``ce_clock_gate``, whose test enable is ``scan_en``. Macro clock pins are clocked about 0.5 ns early from their own branch of the tree, to widen the read path. The address and data pins have negative setup at the macro, while ``A_MEN`` and ``A_WEN`` need up to 0.52 ns, so their paths are still about 6.5 ns long and absorb this.
+
+Resets are described in the interface note, with their minimum length. Scan chains are stitched by location after global placement: eight on ``clk_core`` and one on ``clk_reg``, each within one clock domain, and none ending on a synchronizer's first stage.
+
+Size
+----
+
+The lane count is the sizing parameter. The plan counts about 30,000 cells at 16 lanes. The count of each synthesized lane value and the choice are recorded in the run records.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider than tall, sized for a starting utilization of 46%: the standard-cell area at global placement plus the macro area (789,766 um2), over the core area. The derivation of the die, the strips, channels and grid pitches is in the flow notes.
+
+- North strip, pins facing south: the four response banks, by the readout end.
+- South strip, pins facing north: the four decision banks and the cleaned-header buffer, below the tail convolver and the window source.
+- West column, rotated with pins facing east: the two header buffers, by the sample pins.
+- East edge, rotated with pins facing west: the sparse-tap table, by the readout end and the threshold.
+- Lane band in the middle, lanes from west to east in window order. The window and the broadcast spine run along its south side, the capture chain along its north side to the readout end in the north-east.
+- Soft-bit corridor of plain rows below the north strip, with the entry register at the west pins, the middle at mid-width and the exit at the east pins. No macro lies under it.
+- Pins: decisions and response in the north-west corner, the register port, clocks, resets and test pins in the south-east corner, samples and bus in on the west edge, bus out on the east edge.
+
+Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1, with the block's supply pins on TopMetal1, and TopMetal2 stays empty for the chip. The unrotated macros' Metal4 supply bars are crossed by horizontal Metal5 straps. On the three rotated macros the bars run parallel to Metal5, so a macro grid places vertical TopMetal1 straps across them with stacked vias down to Metal4, at least two on every supply band. The static IR-drop limit is 3% per rail.
+
+ECO provisions
+--------------
+
+The base registers the strongest tap of each iteration and shows the decision count in a status register, so that both are kept by synthesis and the two planned functional changes can use them. Placement density is kept low around the readout end, the decision counter and the status crossing, so that new cells can be placed beside their logic.
