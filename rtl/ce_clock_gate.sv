@@ -1,0 +1,16 @@
+// Latch-based clock gate with a scan override.
+module ce_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_icg (
+    .GATE (en),
+    .SCE  (test_en),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule
