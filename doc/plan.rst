@@ -30,7 +30,7 @@ Decisions are numbered d[0] to d[839] in time order, so d[839] is the last body 
 
 PN420 is an m-sequence of 255 chips with a cyclic preamble of 82 chips and a postamble of 83. The generator is an 8-stage Fibonacci register s[7:0], loaded with ``PN_INIT``. At each step the output bit is s[7] and the register becomes {s[6:0], p}, where p is the parity of s and ``PN_POLY``. The output bits m[0] to m[254] form the sequence. Header chip n is m[173 + n] for n below 82, m[n - 82] for n from 82 to 336, and m[n - 337] above. Chip bit 0 is the symbol (+A, +A) and chip bit 1 is (-A, -A), where A is ``PN_AMP``. With the reset values (``PN_POLY`` = 0xB8, ``PN_INIT`` = 0x01) the sequence has period 255.
 
-A should be set to the constellation's RMS level per dimension rounded to an integer, so that decisions and PN carry nearly equal power in every correlation window and one scale and one floor serve every lag. For 64-QAM (mean power 42) that is A = 5 (power 50), for 16-QAM (power 10) A = 2 (power 8), and for QPSK A = 1. The residual gain difference between a lag measured on decisions and one measured on PN is at most 12% for these constellations, which is the tolerance the testbench applies.
+A should be set to the constellation's RMS level per dimension rounded to an integer, so that decisions and PN carry nearly equal power in every correlation window and one scale and one floor serve every lag. For 64-QAM (mean power 42) that is A = 5 (power 50), for 16-QAM (power 10) A = 2 (power 8), and for QPSK A = 1. A lag's gain follows the power of its window, so a lag measured on PN alone reads at most 20% away from one measured on decisions alone (50/42 for 64-QAM, 8/10 for 16-QAM). Lags whose windows mix both lie in between, and equal echoes at lags 300 and 600 read within 12% of each other.
 
 Arithmetic
 ----------
@@ -71,6 +71,9 @@ All values are two's complement. ``rnd(x, s)`` is ``(x + 2^(s-1)) >> s`` with an
    * - Add-back
      - 2 x 30 bits
      - ``rnd(t x E(l), 2)`` for each part, where t is the tail tap at lag l
+   * - Corrected sum
+     - 2 x 31 bits
+     - a(l) + add-back
    * - Response tap h(l)
      - 2 x 16 bits
      - ``sat16(rnd((a(l) + add-back) x G, S))`` for each part
@@ -82,7 +85,7 @@ In detail, with tap t = tI + j tQ and decision d = dI + j dQ, the tail's parts a
 
 The cleaned sample carries four fraction bits, so the subtraction keeps the precision of the tail. Taps carry six fraction bits relative to a channel gain in sample LSB per level unit: a tap of value 64 is an echo of one sample LSB per level. The tail is therefore divided by 64 and multiplied by 16, which is the shift of 2 above. To give taps that scale, G / 2^S should equal 4 / (420 P), where P is the mean power of the known symbols. The reset values G = 238 and S = 20 serve 64-QAM (P near 42).
 
-The widths hold because |r| is at most 32767 and |c| at most 8, so a lane product is at most 524,272, and 420 of them fit 30 bits. The tail sums at most 32 products of 16 by 4 bits.
+The widths hold because |r| is at most 32767 and |c| at most 8, so a lane product is at most 524,272, and 420 of them fit 30 bits. The add-back is at most 32767 x 53,760 / 4, so the corrected sum needs 31 bits. The tail sums at most 32 products of 16 by 4 bits.
 
 Threshold
 ^^^^^^^^^
@@ -97,6 +100,11 @@ Tail set per iteration
 - The first frame after a core reset, after run is set, and after a frame was abandoned (``STATUS.LATE``) uses an empty set in iteration 1. Its decision count is zero too.
 
 A response that is dropped for overrun still leaves its tail set for the next frame.
+
+Known limits of the estimator
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+PN420 is cyclic, so chips n and n - 255 are equal for n from 255 to 419. A path at lag k therefore also correlates at lags k + 255 and k - 255, over 165 of the 420 samples, and reads there about 0.39 of its value. With the floor below that, the sidelobe is kept and its tail subtracted, which lowers the real taps of the second iteration. The floor must be set above the sidelobe of the strongest path. The requirements fix the estimator as tail subtraction and correlation, so this revision does not cancel the sidelobes.
 
 Frame schedule
 --------------
@@ -152,6 +160,15 @@ The header starts at the first sample taken after run takes effect, and frames a
 After a core reset the core ignores ``RUN`` = 1 until it has seen ``RUN`` = 0, so the host must write 0 and then 1. Otherwise a core reset in the middle of a frame would restart the frame count at a body symbol, and the block would correlate body data against the PN without any status showing it.
 
 If a header ends while the previous frame is still being processed, the previous frame is abandoned, ``STATUS.LATE`` is set and the new frame starts as the first after reset. This cannot happen at the rated sample spacing.
+
+Reference model
+---------------
+
+The reference model (``model/ce_model.py``) computes the response and the status registers of every frame bit for bit from the header samples, the decision beats and the frame settings. It uses Python integers only and follows the Estimation and Arithmetic sections: the PN420 generator, the known sequence, the tail convolution and cleaned header, the correlation at 840 lags, the decision energy and add-back, the scaling with rnd and sat16, and the threshold with its kept-set rule. The decision banks are modelled word by word in the pair layout, so the count rule and the read of d[C - 1] through pair C - 2 are those of the tail convolver. Each frame runs two iterations with the settings copied at the end of its header and hands its final tail set to the next frame. The first frame after run has no decisions and an empty tail set.
+
+The model has no notion of time. The frame schedule, the overrun and late events, the resets and the register crossings are checked by the testbench alone. Sums are kept exact at any width, so the model does not show a value that would overflow its stated format.
+
+``model/channel.py`` builds the stimulus: PN420 frames with 16- or 64-QAM bodies, a multipath channel of up to 840 symbols that may change from frame to frame, an AGC gain, noise, 12-bit samples and the equalizer's decisions with optional errors. ``model/gen_cases.py`` writes the testbench cases, whose files are described in the test case format note. A case of four frames takes under a second. ``tests/test_model.py`` checks the model against the channel it was given: the second iteration reads the true taps and loses the long echoes without the add-back, equal echoes below and above lag 420 match, and the PN generator, pair layout, count rule and kept-set rule behave as specified.
 
 Units
 -----
