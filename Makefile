@@ -1,0 +1,54 @@
+DESIGN := rovereto_ce
+FLOW := build/flow
+LOGS := $(FLOW)/logs
+FILE_LIST ?= rtl/files.f
+export FLOW_FILE_LIST := $(FILE_LIST)
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -exit
+
+FLOW_SETTINGS := flow/settings.tcl flow/scripts/common.tcl
+RTL := $(shell cat $(FILE_LIST) 2>/dev/null)
+
+.PHONY: synth floorplan scan pdn place flow check-floorplan check-floorplan-cases clean-flow
+
+# FLOW THROUGH PLACEMENT
+synth: $(FLOW)/synth.v
+floorplan: $(FLOW)/floorplan.odb
+scan: $(FLOW)/scan.odb
+pdn: $(FLOW)/pdn.odb
+place: $(FLOW)/place.odb
+flow: place check-floorplan
+
+$(FLOW)/synth.v: $(FILE_LIST) $(RTL) flow/scripts/synth.tcl flow/synth/abc.script flow/synth/unbuffer.v flow/settings.tcl
+	@mkdir -p $(LOGS)
+	$(YOSYS) -q -l $(LOGS)/synth.log -c flow/scripts/synth.tcl
+
+$(FLOW)/floorplan.odb: $(FLOW)/synth.v flow/scripts/floorplan.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(LOGS)/floorplan.log flow/scripts/floorplan.tcl
+
+$(FLOW)/scan.odb: $(FLOW)/floorplan.odb flow/scripts/scan_swap.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(LOGS)/scan.log flow/scripts/scan_swap.tcl
+
+$(FLOW)/pdn.odb: $(FLOW)/scan.odb flow/scripts/pdn.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(LOGS)/pdn.log flow/scripts/pdn.tcl
+
+$(FLOW)/place.odb: $(FLOW)/pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/constraints/func.sdc $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(LOGS)/place.log flow/scripts/place.tcl
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(FLOW)/place.odb
+	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# Each case must make the check fail.
+check-floorplan-cases: $(FLOW)/place.odb
+	@for settings in tests/cases/floorplan_*.tcl; do \
+	    if FLOORPLAN_CHECK_SETTINGS=$$settings $(OPENROAD) -log $(LOGS)/check_$$(basename $$settings .tcl).log scripts/check_floorplan.tcl >/dev/null; then \
+	        echo "$$settings: the floorplan check passed a bad input"; exit 1; \
+	    else \
+	        echo "$$settings: failed as it must"; \
+	    fi; \
+	done
+
+clean-flow:
+	rm -rf $(FLOW)

@@ -1,0 +1,145 @@
+# DESIGN
+set design rovereto_ce
+set file_list rtl/files.f
+if {[info exists ::env(FLOW_FILE_LIST)] && $::env(FLOW_FILE_LIST) ne ""} {
+    set file_list $::env(FLOW_FILE_LIST)
+}
+set build_dir build/flow
+set report_dir $build_dir/reports
+
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_corner(slow) slow_1p08V_125C
+set macro_corner(fast) fast_1p32V_m55C
+set macro_masters {
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x16_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set rc_script $platform_dir/setRC.tcl
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# The platform's view of a macro wins over the SRAM library's, as in sign-off.
+proc macro_view {master kind {corner ""}} {
+    set file [expr {$kind eq "lef" ? "$master.lef" : "${master}_$corner.lib"}]
+    foreach dir [list $::platform_dir $::sram_dir] {
+        if {[file exists $dir/$kind/$file]} { return $dir/$kind/$file }
+    }
+    error "no $kind view of $master $corner"
+}
+
+proc corner_libs {corner} {
+    set libs [list $::cell_lib($corner)]
+    foreach master $::macro_masters {
+        lappend libs [macro_view $master lib $::macro_corner($corner)]
+    }
+    return $libs
+}
+
+# Kept out of synthesis and repair. The scan twins are placed only by the scan swap, the
+# delay cells only by hold repair, and the tri-state and probe cells are never used.
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
+    sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+    sg13g2_dlh* sg13g2_dll*
+}
+set repair_dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dlh* sg13g2_dll*
+}
+
+# CONSTRAINTS
+set sdc_func flow/constraints/func.sdc
+set sdc_shift flow/constraints/shift.sdc
+
+# SYNTHESIS
+set abc_script flow/synth/abc.script
+set abc_period_ps 8267
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_min_bits 8                   ;# smaller enable groups keep their feedback mux
+set scan_enable_port scan_en
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set pass_buffer {sg13g2_buf_1 A X}
+
+# FLOORPLAN
+set target_utilization 0.46
+set utilization_tolerance 0.02              ;# +-2 points at global placement
+set aspect_ratio 1.5                        ;# width over height
+set core_margin_x 10.08                      ;# whole sites
+set core_margin_y 11.34                      ;# whole rows
+set scan_twin {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# Macro roles: master, instance name pattern (regexp), count, place and orientation.
+# R0 keeps the pins on the south edge, MX turns them north, R90 east and R270 west.
+set macro_roles {
+    response {RM_IHPSG13_1P_512x32_c2_bm_bist {(rsp|resp)} 4 north R0}
+    clean    {RM_IHPSG13_1P_512x32_c2_bm_bist {(clean|cln)} 1 south MX}
+    decision {RM_IHPSG13_1P_512x16_c2_bm_bist {dec} 4 south MX}
+    header   {RM_IHPSG13_1P_512x32_c2_bm_bist {(hdr|header)} 2 west R90}
+    taps     {RM_IHPSG13_1P_64x64_c2_bm_bist {(tap|sparse)} 1 east R270}
+}
+set south_strip_order {clean decision}      ;# west to east
+set macro_halo 8.0                          ;# rows cut around every macro
+set strip_channel 20.16                     ;# between macros of one strip, blocked for cells
+set row_min_width 30.0                       ;# shorter row pieces, such as those in strip channels, are dropped
+set west_column_gap 60.48                   ;# between the header buffers, for the sample pins
+set west_channel 60.48                      ;# west column to the south strip, for the lower header's pins
+set corridor_height 75.6                    ;# soft-bit rows below the north strip
+set corridor_density 40                     ;# percent, partial blockage over the corridor
+set sb_out_window 151.2                     ;# east edge between the tap table and the north strip
+
+# Pin groups: ports, edge and the span that the floorplan leaves free for them.
+set pin_groups {
+    samples   {smp_*}                                       west  header_gap
+    bus_in    {sb_in_*}                                     west  above_headers
+    bus_out   {sb_out_*}                                    east  above_taps
+    equalizer {dec_* rsp_*}                                 north west_of_strip
+    host      {reg_* clk_* rst_* scan_* test_mode}          south east_of_strip
+}
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+set pin_min_distance 0.84
+
+# POWER GRID
+set supply_power VDD
+set supply_ground VSS
+set macro_power_pins {VDD! VDDARRAY!}
+set macro_ground_pins {VSS!}
+set rail_width 0.44
+set core_strap_width 2.2
+set core_strap_pitch 75.6
+set core_strap_offset 13.6
+set strip_strap_width 2.0                   ;# Metal5 across the upright macros' Metal4 bars
+set strip_strap_pitch 20.0
+set strip_strap_offset 4.0
+set rotated_strap_width 1.8                 ;# TopMetal1 across the rotated macros' bars
+set rotated_strap_pitch 8.0
+set rotated_strap_offset 2.0
+set rotated_grid_reach 20.0                 ;# past the macro edge, 12 um into the rows
+
+# PLACEMENT
+set thread_count 8
+set place_density 0.55
+set scan_chains {clk_core 8 clk_reg 1}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_band_height 40.0                   ;# serpentine bands of the stitch order
+set setup_slack_margin 0.0
+set worst_path_count 5
+set case_ports {scan_en test_mode}
+set port_buffer sg13g2_buf_4
