@@ -1,0 +1,85 @@
+// One correlator lane: window symbol, product, accumulators and capture register.
+module ce_corr_lane (
+  input  logic               clk_pipe,       // runs during the correlation phase
+  input  logic               clk_capture,    // runs at pass end and readout steps
+  input  logic               symbol_load,
+  input  logic [8:0]         symbol_shadow,
+  input  logic [8:0]         symbol_prev,
+  output logic [8:0]         symbol,         // {decision, level I, level Q}
+  input  logic signed [15:0] sample_i,
+  input  logic signed [15:0] sample_q,
+  input  logic               last,           // product of the last sample of a pass
+  input  logic [75:0]        capture_next,
+  output logic [75:0]        capture         // {accumulator I, accumulator Q, energy}
+);
+
+  logic signed [3:0]  level_i;
+  logic signed [3:0]  level_q;
+  logic signed [19:0] product_i_d;
+  logic signed [19:0] product_q_d;
+  logic signed [7:0]  square_i;
+  logic signed [7:0]  square_q;
+  logic [7:0]         energy_d;
+  logic signed [19:0] product_i;
+  logic signed [19:0] product_q;
+  logic [7:0]         energy;
+  logic signed [29:0] accum_i;
+  logic signed [29:0] accum_q;
+  logic [15:0]        accum_energy;
+  logic signed [29:0] sum_i;
+  logic signed [29:0] sum_q;
+  logic [15:0]        sum_energy;
+
+  // WINDOW SYMBOL
+  always_ff @(posedge clk_pipe) begin
+    if (symbol_load) begin
+      symbol <= symbol_shadow;
+    end else begin
+      symbol <= symbol_prev;
+    end
+  end
+
+  // PRODUCT WITH THE CONJUGATE SYMBOL
+  assign level_i = symbol[7:4];
+  assign level_q = symbol[3:0];
+  assign product_i_d = sample_i * level_i + sample_q * level_q;
+  assign product_q_d = sample_q * level_i - sample_i * level_q;
+  assign square_i = level_i * level_i;
+  assign square_q = level_q * level_q;
+  assign energy_d = symbol[8] ? 8'(square_i + square_q) : 8'd0;
+
+  always_ff @(posedge clk_pipe) begin
+    product_i <= product_i_d;
+    product_q <= product_q_d;
+    energy <= energy_d;
+  end
+
+  // ACCUMULATE
+  assign sum_i = accum_i + 30'(product_i);
+  assign sum_q = accum_q + 30'(product_q);
+  assign sum_energy = accum_energy + 16'(energy);
+
+  // The accumulators restart on the first product of the next pass, so no
+  // cycle is lost between passes.
+  always_ff @(posedge clk_pipe) begin
+    if (last) begin
+      accum_i <= '0;
+      accum_q <= '0;
+      accum_energy <= '0;
+    end else begin
+      accum_i <= sum_i;
+      accum_q <= sum_q;
+      accum_energy <= sum_energy;
+    end
+  end
+
+  // CAPTURE AND READOUT CHAIN
+  always_ff @(posedge clk_capture) begin
+    if (last) begin
+      capture <= {sum_i, sum_q, sum_energy};
+    end else begin
+      capture <= capture_next;
+    end
+  end
+
+endmodule
