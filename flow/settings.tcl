@@ -26,10 +26,11 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 
-# The platform's view of a macro wins over the SRAM library's, as in sign-off.
+# The kit's SRAM library comes first. The platform's copy of the 64x64 Liberty gives A_DOUT a
+# max_capacitance of 6.4e-14 pF, a unit slip that stops repair; its LEF is the same.
 proc macro_view {master kind {corner ""}} {
     set file [expr {$kind eq "lef" ? "$master.lef" : "${master}_$corner.lib"}]
-    foreach dir [list $::platform_dir $::sram_dir] {
+    foreach dir [list $::sram_dir $::platform_dir] {
         if {[file exists $dir/$kind/$file]} { return $dir/$kind/$file }
     }
     error "no $kind view of $master $corner"
@@ -131,6 +132,10 @@ set rotated_strap_width 1.8                 ;# TopMetal1 across the rotated macr
 set rotated_strap_pitch 8.0
 set rotated_strap_offset 2.0
 set rotated_grid_reach 20.0                 ;# past the macro edge, 12 um into the rows
+
+# ROUTING
+set min_routing_layer Metal2
+set max_routing_layer Metal5
 
 # PLACEMENT
 set thread_count 8

@@ -9,6 +9,7 @@ set core_y0 [microns [$core yMin]]
 
 read_constraints $sdc_func
 source $rc_script
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $repair_dont_use_cells
 check_macros
 check_constraints

@@ -41,7 +41,7 @@ proc successor {inst} {
     if {[llength [$net getBTerms]]} { return "" }
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} { lappend loads $iterm }
     }
     if {[llength $loads] != 1} { return "" }
     set load [lindex $loads 0]
@@ -101,7 +101,7 @@ foreach {domain count} $scan_chains {
     }
     set ordered {}
     foreach item [lsort -real -index 1 $keyed] { lappend ordered $item }
-    set ordered [lsort -integer -index 0 -stable $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
 
     # Cut the order into chains of nearly equal length, between segments.
     set total [llength $flops]

@@ -47,6 +47,22 @@ foreach gate [tee -q -s result.string select -list t:$clock_gate_cell] {
 }
 yosys cd ..
 
+proc count_cells {selection} {
+    set found [tee -q -s result.string select -count $selection]
+    return [lindex $found 0]
+}
+
+proc cell_summary {label} {
+    set all [count_cells t:*]
+    set buffers [count_cells t:sg13g2_buf_*]
+    set ties [count_cells t:sg13g2_tie*]
+    set macros [count_cells t:RM_*]
+    set summary [open $::report_dir/synth_cells.rpt a]
+    puts $summary [format "%-22s %7d cells %7d without buffers and ties %6d buffers %6d ties %6d flops %4d clock gates %3d macros" \
+        $label $all [expr {$all - $buffers - $ties - $macros}] $buffers $ties [count_cells t:sg13g2_df*] [count_cells t:sg13g2_slgcp_1] $macros]
+    close $summary
+}
+
 # FLOPS
 set dont_use {}
 foreach cell $dont_use_cells { lappend dont_use -dont_use $cell }
@@ -63,6 +79,8 @@ close $constraint_file
 abc -script $abc_script -liberty $cell_lib(slow) {*}$dont_use -constr $constraints -D $abc_period_ps
 opt_clean -purge
 tee -o $report_dir/synth_stat_abc.txt stat -liberty $cell_lib(slow)
+file delete $report_dir/synth_cells.rpt
+cell_summary "after ABC"
 
 # ABC BUFFERS
 techmap -map flow/synth/unbuffer.v t:sg13g2_buf_*
@@ -77,4 +95,5 @@ opt_clean -purge
 # CHECK AND WRITE
 tee -o $report_dir/synth_check.txt check -assert -mapped
 tee -o $report_dir/synth_stat.txt stat -liberty $cell_lib(slow)
+cell_summary "netlist"
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
