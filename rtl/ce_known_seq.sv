@@ -32,6 +32,8 @@ module ce_known_seq #(
   logic               main_run;
   logic signed [11:0] main_index;      // symbol computed this cycle
   logic signed [11:0] main_fetch;      // pair requested this cycle
+  logic [3:0]         mark_delay;
+  logic               symbol_jump;
   logic               main_request;
   logic               main_read;
   logic               main_bank;
@@ -74,7 +76,7 @@ module ce_known_seq #(
     .poly      (pn_poly),
     .init      (pn_init),
     .prepare   (frame_start),
-    .restart   (pass_mark),
+    .restart   (symbol_jump),
     .advance   (main_index >= 12'(PN_START)),
     .chip      (chip),
     .chip_zero (chip_zero)
@@ -95,26 +97,43 @@ module ce_known_seq #(
   end
 
   // MAIN READER
+  // The fetch index runs four symbols ahead of the symbol index. Both jump
+  // to the next pass, the fetch index at the pass mark and the symbol index
+  // four cycles later, so the last symbols of a pass still come out whole.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       main_run <= 1'b0;
-    end else if (stop) begin
-      main_run <= 1'b0;
-    end else if (pass_mark) begin
-      main_run <= 1'b1;
+      mark_delay <= '0;
+    end else begin
+      mark_delay <= {mark_delay[2:0], pass_mark & ~stop};
+      if (stop) begin
+        main_run <= 1'b0;
+      end else if (pass_mark) begin
+        main_run <= 1'b1;
+      end
     end
   end
 
-  // The index runs free, so the shadow reader can always find the free cycles.
+  assign symbol_jump = mark_delay[3];
+
+  // The fetch index runs free, so the shadow reader can always find the
+  // cycles that the main reader leaves.
   always_ff @(posedge clk) begin
     if (pass_mark) begin
-      main_index <= base - 12'sd5;
+      main_fetch <= base - 12'sd1;
+    end else begin
+      main_fetch <= main_fetch + 12'sd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (symbol_jump) begin
+      main_index <= main_fetch - 12'sd3;
     end else begin
       main_index <= main_index + 12'sd1;
     end
   end
 
-  assign main_fetch = main_index + 12'sd4;
   assign main_request = main_run & ~main_fetch[0] & (main_fetch >= 0) & (main_fetch < $signed({2'b00, dec_count}));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,6 +161,7 @@ module ce_known_seq #(
   // SHADOW READER
   // The shadow reader must use the cycles that the main reader leaves free,
   // so its index starts one cycle early when the parities would collide.
+  // Either start fetches the pair of the first symbol.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_delay <= '0;
@@ -155,8 +175,8 @@ module ce_known_seq #(
   end
 
   assign shadow_start = prologue | (shadow_delay == 5'd1);
-  assign shadow_first = base - 12'(LANES);
-  assign shadow_offset = (shadow_first[0] == main_index[0]) ? 12'sd4 : 12'sd5;
+  assign shadow_first = prologue ? 12'(PN_START + 1 - LANES) : base - 12'(LANES);
+  assign shadow_offset = (shadow_first[0] == main_fetch[0]) ? 12'sd6 : 12'sd5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -43,7 +43,7 @@ module ce_sequencer #(
 
   localparam int PASSES = (840 + LANES - 1) / LANES;
   localparam int PASS_LAST = 419;
-  localparam int PROLOGUE = LANES + 2;  // fills the shadow of pass 0
+  localparam int PROLOGUE = LANES + 4;  // fills the shadow of pass 0
   localparam int READOUT_AT = 14;        // every group has captured the last pass
 
   localparam logic [2:0] IDLE = 3'd0;

@@ -243,7 +243,7 @@ module ce_threshold (
 
   always_ff @(posedge clk) begin
     write_addr <= {~read_half, rank_2};
-    write_data <= {22'd0, bank_rdata[read_bank_2], lag_3};
+    write_data <= {22'd0, bank_rdata[read_bank_2][15:0], bank_rdata[read_bank_2][31:16], lag_3};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
