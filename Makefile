@@ -1,4 +1,3 @@
-DESIGN := rovereto_ce
 FLOW := build/flow
 LOGS := $(FLOW)/logs
 FILE_LIST ?= rtl/files.f
@@ -10,7 +9,9 @@ OPENROAD := openroad -no_init -exit
 FLOW_SETTINGS := flow/settings.tcl flow/scripts/common.tcl
 RTL := $(shell cat $(FILE_LIST) 2>/dev/null)
 
-.PHONY: synth floorplan scan pdn place flow check-floorplan check-floorplan-cases clean-flow
+.DELETE_ON_ERROR:
+
+.PHONY: synth floorplan scan pdn place flow route-estimate check-floorplan check-floorplan-cases clean-flow
 
 # FLOW THROUGH PLACEMENT
 synth: $(FLOW)/synth.v
@@ -35,6 +36,10 @@ $(FLOW)/pdn.odb: $(FLOW)/scan.odb flow/scripts/pdn.tcl $(FLOW_SETTINGS)
 
 $(FLOW)/place.odb: $(FLOW)/pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/constraints/func.sdc $(FLOW_SETTINGS)
 	$(OPENROAD) -log $(LOGS)/place.log flow/scripts/place.tcl
+
+# Global route of the placed design, for its overflow only.
+route-estimate: $(FLOW)/place.odb
+	$(OPENROAD) -log $(LOGS)/route_estimate.log flow/scripts/route_estimate.tcl
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(FLOW)/place.odb

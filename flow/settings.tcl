@@ -136,10 +136,13 @@ set rotated_grid_reach 20.0                 ;# past the macro edge, 12 um into t
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer Metal5
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # PLACEMENT
 set thread_count 8
 set place_density 0.55
+set eco_room_patterns {u_readout.* u_decision_in.* u_cdc_status.*}
+set eco_room_sites 2
 set scan_chains {clk_core 8 clk_reg 1}
 set scan_in_port scan_in
 set scan_out_port scan_out

@@ -241,14 +241,17 @@ proc scan_loads {net} {
     return $found
 }
 
+# The flop that must come next: the only load of this flop's Q, when that is a D pin in the same domain.
 proc single_follower {inst} {
     set net [[$inst findITerm Q] getNet]
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} { lappend loads $iterm }
     }
-    if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} { return [[lindex $loads 0] getInst] }
-    return ""
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} { return "" }
+    set follower [[lindex $loads 0] getInst]
+    if {[clock_root [[$follower findITerm CLK] getNet]] ne [clock_root [[$inst findITerm CLK] getNet]]} { return "" }
+    return $follower
 }
 
 set scan_flops 0

@@ -14,6 +14,18 @@ set_dont_use $repair_dont_use_cells
 check_macros
 check_constraints
 
+# ECO ROOM
+# Padding keeps the density low around the readout end, the decision counter and the status
+# crossing, so that ECO cells find sites beside their logic.
+set roomy {}
+foreach pattern $eco_room_patterns {
+    set found [get_cells -quiet $pattern]
+    if {![llength $found]} { fail "no cell matches $pattern" }
+    lappend roomy {*}$found
+}
+set_placement_padding -instances $roomy -left $eco_room_sites -right $eco_room_sites
+puts "ECO room: [llength $roomy] cells padded by $eco_room_sites sites"
+
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven
 
@@ -59,11 +71,14 @@ repair_timing -setup -setup_margin $setup_slack_margin -skip_last_gasp
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/check_placement.rpt
 
+write_db $build_dir/place.odb
+write_verilog $build_dir/place.v
+
 # REPORTS
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count $worst_path_count -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 3 > $report_dir/place_setup.rpt
-report_checks -path_delay min -group_path_count $worst_path_count -digits 3 > $report_dir/place_hold.rpt
+set fields {slew capacitance fanout}
+report_checks -path_delay max -group_path_count $worst_path_count -sort_by_slack -fields $fields -digits 3 > $report_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count $worst_path_count -sort_by_slack -digits 3 > $report_dir/place_hold.rpt
 set summary [open $report_dir/place_timing.rpt w]
 puts $summary [format "setup_wns %.3f" [sta::worst_slack -max]]
 puts $summary [format "setup_tns %.3f" [sta::total_negative_slack -max]]
@@ -71,6 +86,3 @@ puts $summary [format "hold_wns %.3f" [sta::worst_slack -min]]
 close $summary
 puts [exec cat $report_dir/place_timing.rpt]
 report_design_area
-
-write_db $build_dir/place.odb
-write_verilog $build_dir/place.v

@@ -1,0 +1,232 @@
+Rovereto-CE physical flow
+=========================
+
+The block is implemented flat, in one OpenROAD database, from a Yosys netlist. The floorplan follows the data flow of the plan: samples enter on the west edge into the two header buffers, the cleaned header and the decisions leave the south strip northwards into the lane band, the capture chain carries the lane results to the readout end in the north-east, and the response banks in the north strip feed the response port in the north-west corner. The soft-bit bus crosses the die from west to east in a corridor of its own below the north strip.
+
+Each stage is one Tcl script under ``flow/scripts`` that reads the database of the stage before it and writes its own into ``build/flow``. All sizes and margins live in ``flow/settings.tcl``, grouped by stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Writes
+   * - ``make synth``
+     - ``synth.tcl`` (Yosys)
+     - ``synth.v``, cell counts in ``reports/synth_cells.rpt``
+   * - ``make floorplan``
+     - ``floorplan.tcl``
+     - ``floorplan.odb``: die, rows, tracks, macros, keep-outs, pins
+   * - ``make scan``
+     - ``scan_swap.tcl``
+     - ``scan.odb``: every flop replaced by its scan twin
+   * - ``make pdn``
+     - ``pdn.tcl``
+     - ``pdn.odb``: power grid, checked per net
+   * - ``make place``
+     - ``place.tcl``, ``scan_stitch.tcl``
+     - ``global_place.odb`` (stitched), ``place.odb``, timing reports
+   * - ``make route-estimate``
+     - ``route_estimate.tcl``
+     - global route of the placed design, for its overflow
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan.tcl``
+     - the floorplan and scan targets, on ``global_place.odb``
+
+Synthesis
+---------
+
+The RTL is read with ``read_slang`` from the list in ``rtl/files.f`` and flattened. The SRAMs and the clock-gate cell are black boxes from the kit's Liberty. Before the flops are mapped, their cells are renamed after the nets they drive, so that every register keeps its RTL name in the netlist.
+
+The RTL gates every register bank that can stop through ``ce_clock_gate``, which instantiates ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable. Yosys ``clockgate`` then gates the remaining inferred enables that cover at least 8 flops, because the kit has no enable flop and each enabled bit would otherwise cost a multiplexer and a feedback path. Smaller groups keep the multiplexer, since the gate cell (30.8 um2) costs more than it saves. The test enable of every inferred gate is wired to ``scan_en`` in the netlist, like the RTL's own gates.
+
+ABC maps for delay at the ``clk_core`` period (``flow/synth/abc.script``). The buffers that ABC inserts are removed again, and the placer's repair buffers the nets from the placed loads. Constants get a tie cell per pin, so that no tie net spans the die.
+
+Die size
+--------
+
+The plan defines the starting utilization as the standard-cell area at global placement plus the macro area, over the core area, and sets it to 46%. Global placement sees the cells after the scan swap, so the core area is computed from the synthesized cell area plus the exact area that the swap adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Area (um2)
+   * - Standard cells, ties included
+     - 1,069,014
+   * - Scan swap, 8,202 flops of ``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` (+14.515 each)
+     - 119,054
+   * - Macros (7 of 512x32, 4 of 512x16, 1 of 64x64)
+     - 789,766
+   * - Sum
+     - 1,977,833
+   * - Core area at 46%
+     - 4,299,637
+
+The die is 3:2. The core is inset by 10.08 um (21 sites) on the west and east and by 11.34 um (3 rows) on the south and north, so its height h solves (1.5 h - 20.16)(h - 22.68) = 4,299,637 um2. Rounded to whole rows and sites, this gives:
+
+- die 2,568.48 x 1,712.34 um (aspect 1.49999),
+- core 2,548.32 x 1,689.66 um (5,309 sites by 447 rows), 4,305,794 um2,
+- utilization 45.93% at the floorplan.
+
+Timing-driven global placement resizes and buffers as it goes. At the end of global placement the cells cover 1,238,190 um2, and the utilization is 47.10%. The check holds it to 46% within 2 points.
+
+Macros
+------
+
+Each macro is found by its master and by a pattern on its instance name, so the scripts do not depend on the wrappers' exact paths. The signal pins of every SRAM are on one long edge, which faces the logic that uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Instances
+     - Orientation
+     - Pins face
+     - Place (x, y of the lower-left corner, um)
+   * - Response banks
+     - ``u_rsp_bank0`` to ``u_rsp_bank3``
+     - R0
+     - south
+     - north strip, flush with the north-east corner: x 831.36 to 2,558.40, y 1,508.22
+   * - Cleaned header
+     - ``u_clean_buf``
+     - MX
+     - north
+     - south strip, west end: 261.60, 11.34
+   * - Decision banks
+     - ``u_dec_bank0`` to ``u_dec_bank3``
+     - MX
+     - north
+     - south strip, east of the cleaned header: x 698.40 to 1,705.60, y 11.34
+   * - Header buffers
+     - ``u_hdr_buf0``, ``u_hdr_buf1``
+     - R90
+     - east
+     - west column: 10.08, 11.34 and 10.08, 487.62
+   * - Sparse-tap table
+     - ``u_tap_table``
+     - R270
+     - west
+     - east edge: 2,493.60, 570.78
+
+The strips are laid out from these rules:
+
+- The north strip holds four 416.64 um banks and three channels of 20.16 um, 1,727 um in all. Placed against the north-east corner, it leaves 821 um of the north edge free in the north-west corner for the equalizer's ports and the response port logic.
+- The south strip starts 60.48 um east of the west column, because the lower header buffer's pins face that gap and its capture registers sit there. It holds the cleaned-header buffer and the four decision banks, 1,444 um in all, and ends at x = 1,705.60, which leaves 851 um of the south edge for the register port.
+- The header buffers are 60.48 um apart (rounded to rows), and the sample pins enter between them.
+- The tap table's top lies 151.2 um below the north strip, so that the soft-bit outputs reach the east edge above it.
+
+Keep-outs and corridor
+^^^^^^^^^^^^^^^^^^^^^^
+
+- Rows are cut 8 um around every macro, and row pieces shorter than 30 um are dropped, so no cell sits in a halo or in a channel that only a few cells would fill.
+- The seven channels between neighbours in a strip carry a hard placement blockage. Cells there would choke the escape of the neighbouring pins.
+- The soft-bit corridor is a band of plain rows 75.6 um high (20 rows), from the west edge to the east edge, directly below the north strip's halo (y 1,424.62 to 1,500.22). A partial blockage holds it to 40% density, so that the bus, its middle register and the response capture registers find room. No macro lies under it.
+- The flops of the readout (``u_readout``), the decision port (``u_decision_in``) and the status crossing (``u_cdc_status``) are padded by 2 sites on each side, which keeps the density low beside them for the ECO cells. Every later legalization has to set the same padding.
+
+Pins
+^^^^
+
+Pins lie on Metal2 and Metal4 along the north and south edges, and on Metal3 and Metal5 along the west and east edges, at least 0.84 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span (um)
+   * - ``smp_*``
+     - west
+     - 429.98 to 485.62, between the header buffers
+   * - ``sb_in_*``
+     - west
+     - 906.26 to 1,506.22, above the upper header buffer
+   * - ``sb_out_*``
+     - east
+     - 1,357.26 to 1,506.22, between the tap table and the north strip
+   * - ``dec_*``, ``rsp_*``
+     - north
+     - 12.08 to 829.36, west of the north strip
+   * - ``reg_*``, ``clk_*``, ``rst_*``, ``scan_*``, ``test_mode``
+     - south
+     - 1,707.60 to 2,556.40, east of the south strip
+
+Power grid
+----------
+
+The grid uses Metal1, Metal5 and TopMetal1 only, and TopMetal2 stays empty. The block's supply pins are the TopMetal1 straps of the core grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shapes
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Connects to
+   * - Standard-cell rails
+     - Metal1
+     - 0.44
+     - rows
+     - TopMetal1, by stacked vias
+   * - Core straps, vertical, block pins
+     - TopMetal1
+     - 2.2
+     - 75.6
+     - rails, Metal5 macro straps
+   * - Straps over the rotated macros, vertical
+     - TopMetal1
+     - 1.8
+     - 8.0
+     - rails, Metal4 bars of the rotated macros
+   * - Straps over the upright macros, horizontal
+     - Metal5
+     - 2.0
+     - 20.0
+     - Metal4 bars, TopMetal1
+
+The SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 bars that run across the macro from its pin edge. On the nine upright macros they run north to south, so the horizontal Metal5 straps of a macro grid cross them, and the core's TopMetal1 straps pass over the macros and pick up the Metal5 straps.
+
+On the three rotated macros the bars run east to west, parallel to Metal5, so only vertical TopMetal1 straps can reach them, through stacked vias. These straps are part of the core grid, with their own pitch over the west column and the east edge, because a macro grid clips its straps to the macro, and such straps would touch nothing else. In the core grid they run the full height and meet the rails above and below each rotated macro. A macro grid with vias only joins them to the bars. The narrowest supply band is the ``VDDARRAY!`` band of the 64x64 macro, 18.9 um wide, so a pitch of 8 um puts at least two straps of each net across every band.
+
+The pdn stage fails unless every supply pin is on its net and ``check_power_grid`` passes for ``VDD`` and ``VSS``.
+
+Scan
+----
+
+Every flop is replaced by its scan twin before the grid is built, because ``scan_replace`` crashes on this kit once the grid exists. Each twin's ``SCE`` joins ``scan_en`` at once, and its ``SCD`` holds the flop's own output until the stitch, so that timing stays fully constrained in between.
+
+After global placement the flops are grouped by the clock port that their clock traces back to, through the clock gates. A flop whose output feeds only the D input of one other flop of its domain is kept directly ahead of that flop in the chain, so that a synchronizer's first stage feeds only its second stage and never ends a chain. These segments are ordered along a serpentine over 40 um bands of the core and cut into chains of nearly equal length. ``scan_out`` is tied low in the RTL, and the stitch replaces each tie by the chain's last flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - ``scan_in[7:0]`` to ``scan_out[7:0]``
+     - ``clk_core``
+     - 998 to 1,001
+   * - ``scan_in[8]`` to ``scan_out[8]``
+     - ``clk_reg``
+     - 207
+
+Constraints
+-----------
+
+``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` hold one mode each and are arranged by clock and interface. Both bound the crossings between ``clk_reg`` and ``clk_core`` and the asynchronous resets with ``set_max_delay -ignore_clock_latency`` at one ``clk_core`` period (8.2672 ns) and remove only their hold checks. Port budgets count from the mean clock arrival at the port registers (``at_mean_arrival``), so after the clock tree is built the flow sets ``clock_tree_built`` to 1 and reads the SDC again.
+
+In functional mode the scan ports get a zero budget. The ``SCD`` setup and hold checks of the kit's scan flops hold in every mode, so the first and last flop of each chain stay timed without an exception. In shift mode the tester's budget is 10.0 ns outside the block on each side of the 40 ns cycle, for ``scan_in``, ``scan_out`` and ``scan_en``, and the functional ports keep their functional budgets.
+
+Checks that stop the flow
+-------------------------
+
+- An SDC command whose object pattern matches nothing is an error, not a warning (``read_constraints`` in ``flow/scripts/common.tcl``).
+- ``check_setup`` must report no unconstrained endpoint, unclocked register, missing clock or loop, before global placement and again after the stitch.
+- A macro that is not fixed, lies outside the core, is off the manufacturing grid, is turned against its master's symmetry or overlaps another stops the floorplan and the placement.
+- A macro role that finds a different number of instances than planned, or a strip that runs into another, stops the floorplan.
+- A supply pin off its net, or a failed ``check_power_grid``, stops the pdn stage.
+- A flop without a scan twin, or a flop clocked from a port that has no chain, stops the scan stages.
+
+``scripts/check_floorplan.tcl`` then holds the stitched database and the settings to the targets: utilization 46% within 2 points, a 3:2 die, each macro role in the orientation whose pins face its planned side, the halos, channel blockages and corridor, every signal pin on its planned edge and on Metal2 to Metal5, supply pins on TopMetal1 only, nothing on TopMetal2, and eight chains on ``clk_core`` and one on ``clk_reg`` that cover every scan flop. ``make check-floorplan-cases`` runs it on two bad inputs in ``tests/cases`` (the tap table turned R90, and the soft-bit outputs expected on the west edge) and fails unless the check rejects both.
