@@ -5,9 +5,13 @@ module ce_corr_array #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        active,          // correlation phase
+  input  logic        active,          // tail and correlation phases
   input  logic [31:0] sample,          // cleaned sample {I, Q}
-  input  logic        token,           // sample is the last of a pass
+  input  logic        token,           // sample is the last of a pass or tail block
+  input  logic        tail_mode,
+  input  logic        tail_token,
+  input  logic [31:0] tail_tap,        // {I, Q}
+  input  logic [7:0]  tail_code [4],   // decisions of the block's four samples
   input  logic [8:0]  feed,            // next window symbol
   input  logic [8:0]  shadow_symbol,
   input  logic        shadow_shift,
@@ -32,13 +36,22 @@ module ce_corr_array #(
   logic [8:0]        symbol_prev [LANES];
   logic [8:0]        boundary [GROUPS];
   logic [8:0]        shadow [LANES];
+  logic [8:0]        load_symbol [LANES];
+  logic [LANES-1:0]  load;
   logic [75:0]       capture [LANES];
   logic [75:0]       capture_next [LANES];
   logic              shadow_clk;
 
   // BROADCAST SPINE
+  // In the tail phase the first four lanes are the tail convolver's complex
+  // MACs. The tap goes out with its parts swapped, so that a lane's product
+  // with the conjugate decision is j times the conjugate of the tail term.
   always_ff @(posedge clk) begin
-    spine[0] <= sample;
+    if (tail_mode) begin
+      spine[0] <= {tail_tap[15:0], tail_tap[31:16]};
+    end else begin
+      spine[0] <= sample;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -46,7 +59,7 @@ module ce_corr_array #(
       spine_token <= '0;
       product_last <= '0;
     end else begin
-      spine_token <= {spine_token[GROUPS-2:0], token};
+      spine_token <= {spine_token[GROUPS-2:0], tail_mode ? tail_token : token};
       product_last <= spine_token;
     end
   end
@@ -121,11 +134,19 @@ module ce_corr_array #(
       assign capture_next[i] = capture[i+1];
     end
 
+    if (i < 4) begin : g_tail
+      assign load_symbol[i] = tail_mode ? {1'b0, tail_code[i]} : shadow[i];
+      assign load[i] = spine_token[0] | tail_mode;
+    end else begin : g_window
+      assign load_symbol[i] = shadow[i];
+      assign load[i] = spine_token[i/4];
+    end
+
     ce_corr_lane u_lane (
       .clk_pipe      (pipe_clk[i/4]),
       .clk_capture   (capture_clk[i/4]),
-      .symbol_load   (spine_token[i/4]),
-      .symbol_shadow (shadow[i]),
+      .symbol_load   (load[i]),
+      .symbol_shadow (load_symbol[i]),
       .symbol_prev   (symbol_prev[i]),
       .symbol        (symbol[i]),
       .sample_i      (spine[i/4][31:16]),

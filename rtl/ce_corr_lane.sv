@@ -15,6 +15,10 @@ module ce_corr_lane (
 
   logic signed [3:0]  level_i;
   logic signed [3:0]  level_q;
+  logic [2:0]         digit_i_low;
+  logic [2:0]         digit_i_high;
+  logic [2:0]         digit_q_low;
+  logic [2:0]         digit_q_high;
   logic signed [19:0] product_i_d;
   logic signed [19:0] product_q_d;
   logic signed [7:0]  square_i;
@@ -40,13 +44,29 @@ module ce_corr_lane (
   end
 
   // PRODUCT WITH THE CONJUGATE SYMBOL
+  // Each level is split into two radix-4 digits, so a product takes two
+  // partial products. The digits of -cQ are the complements of those of cQ.
   assign level_i = symbol[7:4];
   assign level_q = symbol[3:0];
-  assign product_i_d = sample_i * level_i + sample_q * level_q;
-  assign product_q_d = sample_q * level_i - sample_i * level_q;
+  assign digit_i_low = {level_i[1:0], 1'b0};
+  assign digit_i_high = level_i[3:1];
+  assign digit_q_low = {level_q[1:0], 1'b0};
+  assign digit_q_high = level_q[3:1];
+  assign product_i_d = partial(sample_i, digit_i_low) + (partial(sample_i, digit_i_high) <<< 2) + partial(sample_q, digit_q_low) + (partial(sample_q, digit_q_high) <<< 2);
+  assign product_q_d = partial(sample_q, digit_i_low) + (partial(sample_q, digit_i_high) <<< 2) + partial(sample_i, ~digit_q_low) + (partial(sample_i, ~digit_q_high) <<< 2);
   assign square_i = level_i * level_i;
   assign square_q = level_q * level_q;
   assign energy_d = symbol[8] ? 8'(square_i + square_q) : 8'd0;
+
+  function automatic logic signed [19:0] partial(logic signed [15:0] value, logic [2:0] digit);
+    case (digit)
+      3'b001, 3'b010: partial = 20'(value);
+      3'b011: partial = 20'(value) <<< 1;
+      3'b100: partial = -(20'(value) <<< 1);
+      3'b101, 3'b110: partial = -20'(value);
+      default: partial = '0;
+    endcase
+  endfunction
 
   always_ff @(posedge clk_pipe) begin
     product_i <= product_i_d;

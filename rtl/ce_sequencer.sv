@@ -25,8 +25,9 @@ module ce_sequencer #(
   output logic        read_half,
   output logic [5:0]  tail_count,
   input  logic [5:0]  table_count,
+  output logic        tail_mode,
   output logic        corr_start,
-  output logic        corr_active,
+  output logic        array_active,
   output logic        pass_mark,
   output logic        token,
   output logic        clean_read_en,
@@ -145,14 +146,12 @@ module ce_sequencer #(
       empty <= 1'b1;
       read_half <= 1'b0;
       working_pair <= 1'b0;
-      corr_active <= 1'b0;
       in_passes <= 1'b0;
       prologue_left <= '0;
       pass <= '0;
       step <= '0;
     end else if (abort) begin
       state <= IDLE;
-      corr_active <= 1'b0;
       in_passes <= 1'b0;
     end else begin
       case (state)
@@ -166,7 +165,6 @@ module ce_sequencer #(
         TAIL: begin
           if (tail_done) begin
             state <= CORR;
-            corr_active <= 1'b1;
             prologue_left <= 6'(PROLOGUE);
           end
         end
@@ -191,7 +189,6 @@ module ce_sequencer #(
         DRAIN: begin
           if (!readout_busy && !threshold_busy) begin
             state <= SORT;
-            corr_active <= 1'b0;
           end
         end
         SORT: begin
@@ -217,6 +214,17 @@ module ce_sequencer #(
   end
 
   assign tail_count = empty ? 6'd0 : table_count;
+  assign tail_mode = (state == TAIL);
+
+  // The lane pipelines run in the tail phase too, where the first four lanes
+  // are the tail convolver's multiply-accumulates.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      array_active <= 1'b0;
+    end else begin
+      array_active <= ~abort & ((state == TAIL) | (state == CORR) | (state == DRAIN));
+    end
+  end
 
   // PULSES
   logic clean_read_d;

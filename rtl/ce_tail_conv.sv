@@ -1,35 +1,28 @@
-// Tail convolver: rebuilds the previous body's tail and writes the cleaned header.
+// Tail convolver front end: tail set walk, decision pairs and the feed of the tail lanes.
 module ce_tail_conv (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        start,
   input  logic        stop,
   input  logic        tail_half,
   input  logic [5:0]  tail_count,
   input  logic [9:0]  dec_count,
-  output logic        done,
   output logic        table_en,
   output logic [5:0]  table_addr,
   input  logic [41:0] table_rdata,
   output logic [1:0]  bank_en,            // the group's two decision banks
   output logic [8:0]  bank_addr [2],
   input  logic [15:0] bank_rdata [2],
-  output logic        header_en,
-  output logic [8:0]  header_addr,
-  input  logic [23:0] header_rdata,      // {I, Q} of a header sample
-  input  logic        clean_read_en,      // correlation phase reads
-  input  logic [8:0]  clean_read_addr,
-  output logic        clean_en,
-  output logic        clean_we,
-  output logic [8:0]  clean_addr,
-  output logic [31:0] clean_wdata
+  output logic [31:0] tap,                // {I, Q} to the first four lanes
+  output logic [7:0]  code [4],           // decisions of samples 4b to 4b + 3
+  output logic        token,              // last entry of a block, or the clear before block 0
+  output logic        block_ready         // every lane has captured the block
 );
 
-  // Entry e of block b is issued at position 32 b + e, after a prologue of
-  // four cycles that fetches the header samples of block 0. An entry reaches
-  // the accumulators eight cycles after it is issued.
-  localparam int PROLOGUE = 4;
+  // Entry e of block b is issued at position 32 b + e, after one cycle that
+  // sends the token clearing the lane accumulators. An entry reaches the
+  // lanes seven cycles after it is issued.
+  localparam int PROLOGUE = 1;
   localparam int LAST_BLOCK = 104;
   localparam int PN_START = 840;
 
@@ -71,57 +64,43 @@ module ce_tail_conv (
     end
   end
 
-  // TABLE AND HEADER REQUESTS
-  logic       header_request;
-  logic [8:0] header_request_addr;
-
-  assign header_request = running & (in_prologue | ((entry[4:2] == 3'd7) & (block != 7'(LAST_BLOCK))));
-
-  always_comb begin
-    if (in_prologue) begin
-      header_request_addr = 9'(3'(PROLOGUE) - prologue_count);
-    end else begin
-      header_request_addr = {block + 7'd1, entry[1:0]};
-    end
-  end
-
+  // TABLE REQUESTS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_en <= 1'b0;
-      header_en <= 1'b0;
     end else begin
       table_en <= issue & (6'(entry) < tail_count) & ~stop;
-      header_en <= header_request & ~stop;
     end
   end
 
   always_ff @(posedge clk) begin
     table_addr <= {tail_half, entry};
-    header_addr <= header_request_addr;
   end
 
   // ENTRY PIPELINE TAGS
-  localparam int TAGS = 8;
+  localparam int TAGS = 7;
 
   logic [TAGS-1:0] tag_valid;
+  logic [TAGS-1:0] tag_clear;
   logic [2:0]      tag_live;
-  logic [TAGS-1:0] tag_first;
   logic [TAGS-1:0] tag_last;
   logic [6:0]      tag_block [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= '0;
+      tag_clear <= '0;
     end else if (stop) begin
       tag_valid <= '0;
+      tag_clear <= '0;
     end else begin
       tag_valid <= {tag_valid[TAGS-2:0], issue};
+      tag_clear <= {tag_clear[TAGS-2:0], running & in_prologue};
     end
   end
 
   always_ff @(posedge clk) begin
     tag_live <= {tag_live[1:0], 6'(entry) < tail_count};
-    tag_first <= {tag_first[TAGS-2:0], entry == 5'd0};
     tag_last <= {tag_last[TAGS-2:0], entry == 5'd31};
     tag_block[0] <= block;
     tag_block[1] <= tag_block[0];
@@ -204,10 +183,10 @@ module ce_tail_conv (
   end
 
   // DECISIONS
-  // Bank words arrive with tag 5.
+  // Bank words arrive with tag 5. An entry beyond the count gets zero
+  // decisions, so its products are zero whatever its tap.
   logic [15:0] word [2];
   logic [7:0]  code_d [4];
-  logic [7:0]  code [4];
   logic [31:0] tap_6;
 
   assign word[0] = bank_rdata[first_bank_2];
@@ -237,170 +216,29 @@ module ce_tail_conv (
     tap_6 <= tap_5;
   end
 
-  // PRODUCTS
-  logic signed [15:0] tap_i;
-  logic signed [15:0] tap_q;
-  logic signed [20:0] product_i [4];
-  logic signed [20:0] product_q [4];
+  // LANE FEED
+  // Codes and tap arrive with tag 6.
+  logic [3:0] ready_delay;
 
-  assign tap_i = tap_6[15:0];
-  assign tap_q = tap_6[31:16];
+  assign tap = {tap_6[15:0], tap_6[31:16]};
+  assign token = (tag_valid[6] & tag_last[6]) | tag_clear[6];
 
-  for (genvar k = 0; k < 4; k++) begin : g_product
-    logic signed [3:0] level_i;
-    logic signed [3:0] level_q;
-
-    assign level_i = code[k][7:4];
-    assign level_q = code[k][3:0];
-
-    always_ff @(posedge clk) begin
-      product_i[k] <= tap_i * level_i - tap_q * level_q;
-      product_q[k] <= tap_i * level_q + tap_q * level_i;
-    end
-  end
-
-  // ACCUMULATE
-  // The accumulator starts at 64 y + 1 and takes off the tail, so that
-  // sat16(16 y - rnd(T, 2)) is just sat16(U >> 2).
-  logic [23:0]        header_sample [4];
-  logic [1:0]         header_flight;
-  logic [1:0]         header_slot;
-  logic signed [25:0] accum_i [4];
-  logic signed [25:0] accum_q [4];
-  logic signed [25:0] start_i [4];
-  logic signed [25:0] start_q [4];
-  logic signed [25:0] next_i [4];
-  logic signed [25:0] next_q [4];
-  logic signed [15:0] clean_i [4];
-  logic signed [15:0] clean_q [4];
-  logic               hold_clk;
-  logic               hold_load;
-
+  // Every lane group has captured a block within eight cycles of its token.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_flight <= '0;
+      ready_delay <= '0;
+      block_ready <= 1'b0;
+    end else if (stop) begin
+      ready_delay <= '0;
+      block_ready <= 1'b0;
     end else begin
-      header_flight <= {header_flight[0], header_en};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (header_en) begin
-      header_slot <= header_addr[1:0];
-    end
-  end
-
-  logic [1:0] header_slot_1;
-
-  always_ff @(posedge clk) begin
-    header_slot_1 <= header_slot;
-  end
-
-  always_ff @(posedge clk) begin
-    if (header_flight[1]) begin
-      header_sample[header_slot_1] <= header_rdata;
-    end
-  end
-
-  for (genvar k = 0; k < 4; k++) begin : g_accum
-    logic signed [11:0] sample_i;
-    logic signed [11:0] sample_q;
-
-    assign sample_i = header_sample[k][23:12];
-    assign sample_q = header_sample[k][11:0];
-    assign start_i[k] = (26'(sample_i) <<< 6) + 26'sd1;
-    assign start_q[k] = (26'(sample_q) <<< 6) + 26'sd1;
-    assign next_i[k] = (tag_first[7] ? start_i[k] : accum_i[k]) - 26'(product_i[k]);
-    assign next_q[k] = (tag_first[7] ? start_q[k] : accum_q[k]) - 26'(product_q[k]);
-
-    always_ff @(posedge clk) begin
-      if (tag_valid[7]) begin
-        accum_i[k] <= next_i[k];
-        accum_q[k] <= next_q[k];
+      block_ready <= (ready_delay == 4'd1);
+      if (tag_valid[6] && tag_last[6]) begin
+        ready_delay <= 4'd8;
+      end else if (ready_delay != 4'd0) begin
+        ready_delay <= ready_delay - 4'd1;
       end
     end
-
-    always_ff @(posedge hold_clk) begin
-      clean_i[k] <= saturate(next_i[k]);
-      clean_q[k] <= saturate(next_q[k]);
-    end
   end
-
-  function automatic logic signed [15:0] saturate(logic signed [25:0] value);
-    logic signed [23:0] quarter;
-    quarter = 24'(value >>> 2);
-    if (quarter > 24'sd32767) begin
-      return 16'sd32767;
-    end else if (quarter < -24'sd32767) begin
-      return -16'sd32767;
-    end else begin
-      return 16'(quarter);
-    end
-  endfunction
-
-  assign hold_load = tag_valid[7] & tag_last[7];
-
-  ce_clock_gate u_hold_gate (
-    .clk     (clk),
-    .en      (hold_load),
-    .test_en (scan_en),
-    .gclk    (hold_clk)
-  );
-
-  // CLEANED WRITES
-  logic       writing;
-  logic [1:0] write_slot;
-  logic [6:0] write_block;
-  logic       write_en;
-  logic [8:0] write_addr;
-  logic [31:0] write_data;
-  logic       final_block;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      writing <= 1'b0;
-      write_slot <= '0;
-    end else if (stop) begin
-      writing <= 1'b0;
-      write_slot <= '0;
-    end else if (hold_load) begin
-      writing <= 1'b1;
-      write_slot <= '0;
-    end else if (writing) begin
-      writing <= (write_slot != 2'd3);
-      write_slot <= write_slot + 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      write_block <= '0;
-    end else if (writing && write_slot == 2'd3) begin
-      write_block <= write_block + 7'd1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_en <= 1'b0;
-      done <= 1'b0;
-    end else begin
-      write_en <= writing & ~stop;
-      done <= writing & (write_slot == 2'd3) & final_block & ~stop;
-    end
-  end
-
-  assign final_block = (write_block == 7'(LAST_BLOCK));
-
-  always_ff @(posedge clk) begin
-    write_addr <= {write_block, write_slot};
-    write_data <= {clean_i[write_slot], clean_q[write_slot]};
-  end
-
-  // CLEANED BUFFER PORT
-  assign clean_en = write_en | clean_read_en;
-  assign clean_we = write_en;
-  assign clean_addr = write_en ? write_addr : clean_read_addr;
-  assign clean_wdata = write_data;
 
 endmodule

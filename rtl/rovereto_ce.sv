@@ -174,8 +174,9 @@ module rovereto_ce #(
   logic        read_half;
   logic [5:0]  tail_count;
   logic [5:0]  table_count;
+  logic        tail_mode;
   logic        corr_start;
-  logic        corr_active;
+  logic        array_active;
   logic        pass_mark;
   logic        token;
   logic        clean_read_en;
@@ -214,8 +215,9 @@ module rovereto_ce #(
     .read_half       (read_half),
     .tail_count      (tail_count),
     .table_count     (table_count),
+    .tail_mode       (tail_mode),
     .corr_start      (corr_start),
-    .corr_active     (corr_active),
+    .array_active    (array_active),
     .pass_mark       (pass_mark),
     .token           (token),
     .clean_read_en   (clean_read_en),
@@ -355,51 +357,33 @@ module rovereto_ce #(
     .rdata   (dec_bank_rdata[3])
   );
 
-  // TAIL CONVOLVER AND CLEANED HEADER
+  // TAIL CONVOLVER
   logic        tail_table_en;
   logic [5:0]  tail_table_addr;
   logic [63:0] table_rdata;
-  logic        clean_en;
-  logic        clean_we;
-  logic [8:0]  clean_addr;
-  logic [31:0] clean_wdata;
-  logic [31:0] clean_rdata;
+  logic [31:0] tail_tap;
+  logic [7:0]  tail_code [4];
+  logic        tail_token;
+  logic        block_ready;
 
   ce_tail_conv u_tail_conv (
-    .clk             (clk_core),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .start           (tail_start),
-    .stop            (stop),
-    .tail_half       (read_half),
-    .tail_count      (tail_count),
-    .dec_count       (dec_count),
-    .done            (tail_done),
-    .table_en        (tail_table_en),
-    .table_addr      (tail_table_addr),
-    .table_rdata     (table_rdata[41:0]),
-    .bank_en         (tail_bank_en),
-    .bank_addr       (tail_bank_addr),
-    .bank_rdata      (decision_rdata),
-    .header_en       (header_en),
-    .header_addr     (header_addr),
-    .header_rdata    (header_rdata),
-    .clean_read_en   (clean_read_en),
-    .clean_read_addr (clean_read_addr),
-    .clean_en        (clean_en),
-    .clean_we        (clean_we),
-    .clean_addr      (clean_addr),
-    .clean_wdata     (clean_wdata)
-  );
-
-  ce_sram_512x32 u_clean_buf (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .en      (clean_en),
-    .we      (clean_we),
-    .addr    (clean_addr),
-    .wdata   (clean_wdata),
-    .rdata   (clean_rdata)
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .start       (tail_start),
+    .stop        (stop),
+    .tail_half   (read_half),
+    .tail_count  (tail_count),
+    .dec_count   (dec_count),
+    .table_en    (tail_table_en),
+    .table_addr  (tail_table_addr),
+    .table_rdata (table_rdata[41:0]),
+    .bank_en     (tail_bank_en),
+    .bank_addr   (tail_bank_addr),
+    .bank_rdata  (decision_rdata),
+    .tap         (tail_tap),
+    .code        (tail_code),
+    .token       (tail_token),
+    .block_ready (block_ready)
   );
 
   // KNOWN SEQUENCE AND LANE ARRAY
@@ -438,9 +422,13 @@ module rovereto_ce #(
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .active        (corr_active),
+    .active        (array_active),
     .sample        (clean_rdata),
     .token         (token),
+    .tail_mode     (tail_mode),
+    .tail_token    (tail_token),
+    .tail_tap      (tail_tap),
+    .tail_code     (tail_code),
     .feed          (feed),
     .shadow_symbol (shadow_symbol),
     .shadow_shift  (shadow_shift),
@@ -451,6 +439,11 @@ module rovereto_ce #(
   );
 
   // READOUT AND THRESHOLD
+  logic        clean_en;
+  logic        clean_we;
+  logic [8:0]  clean_addr;
+  logic [31:0] clean_wdata;
+  logic [31:0] clean_rdata;
   logic        readout_table_en;
   logic [5:0]  readout_table_addr;
   logic [1:0]  readout_bank_we;
@@ -476,8 +469,11 @@ module rovereto_ce #(
     .rst_n               (core_rst_n),
     .rsp_gain            (rsp_gain),
     .rsp_shift           (rsp_shift),
-    .start               (corr_start),
     .stop                (stop),
+    .tail_start          (tail_start),
+    .block_ready         (block_ready),
+    .tail_done           (tail_done),
+    .start               (corr_start),
     .tail_half           (read_half),
     .tail_count          (tail_count),
     .pass_ready          (pass_ready),
@@ -494,7 +490,26 @@ module rovereto_ce #(
     .candidate           (candidate),
     .candidate_lag       (candidate_lag),
     .candidate_magnitude (candidate_magnitude),
+    .header_en           (header_en),
+    .header_addr         (header_addr),
+    .header_rdata        (header_rdata),
+    .clean_read_en       (clean_read_en),
+    .clean_read_addr     (clean_read_addr),
+    .clean_en            (clean_en),
+    .clean_we            (clean_we),
+    .clean_addr          (clean_addr),
+    .clean_wdata         (clean_wdata),
     .busy                (readout_busy)
+  );
+
+  ce_sram_512x32 u_clean_buf (
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .en      (clean_en),
+    .we      (clean_we),
+    .addr    (clean_addr),
+    .wdata   (clean_wdata),
+    .rdata   (clean_rdata)
   );
 
   ce_threshold u_threshold (
