@@ -176,7 +176,7 @@ The budgets count from the mean clock arrival at the port registers. Every input
      - both
      - input 10.0, output 10.0 at 40 ns
 
-Every output comes directly from a register, and every input is registered before it reaches other logic, except ``dec_valid`` and ``rsp_ready``, which qualify the handshake in the same cycle.
+Every output comes directly from a register, and every input is registered before it reaches other logic, except ``dec_valid`` and ``rsp_ready``, which qualify the handshake in the same cycle, and ``sb_in_valid``, which enables the clock gate of the bus entry register.
 
 Samples
 -------
@@ -219,7 +219,7 @@ The port is a four-phase handshake on ``clk_reg``:
 3. The host lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The host may raise the next request once ``reg_ack`` is low.
 
-``reg_ack`` rises at the second rising edge of ``clk_reg`` at which ``reg_req`` is high, and falls at the second edge at which it is low. A request that is high while the register logic is in reset is served after the reset has been released. Writes to read-only or unmapped addresses are acknowledged and have no effect, and reads of unmapped addresses return zero.
+``reg_ack`` rises at the second rising edge of ``clk_reg`` at which ``reg_req`` is high, and falls at the second edge at which it is low. A request that is high while the register logic is in reset is served after the reset has been released. After ``rst_reg_n`` rises, the register logic leaves reset at the second rising edge of ``clk_reg``, and edges before that do not count toward the two edges of ``reg_ack``. A request that is still high when the register reset is asserted is performed again after the release. Writes to read-only or unmapped addresses are acknowledged and have no effect, and reads of unmapped addresses return zero.
 
 Registers
 ---------
@@ -300,7 +300,7 @@ Unused bits read 0. Writing 1 to a ``STATUS`` bit clears it, and writing 0 leave
 
 ``PN_POLY``, ``PN_INIT``, ``PN_AMP``, ``TAP_FLOOR``, ``RSP_GAIN`` and ``RSP_SHIFT`` are copied in the core at the end of each frame's header and used for that frame's whole processing, so a write never changes a frame in the middle of an iteration.
 
-``OVERRUN`` is set when a finished response is dropped because the previous one has not been taken. ``LATE`` is set when a header ends while the previous frame is still being processed: the previous frame's processing is abandoned, and the new frame is treated like the first frame after reset. At the rated sample spacing this never happens. ``CORE_RESET`` is set when ``rst_core_n`` is asserted.
+``OVERRUN`` is set when a finished response is dropped because the previous one has not been taken. ``LATE`` is set when a header ends while the previous frame is still being processed: the previous frame's processing is abandoned, and the new frame is treated like the first frame after reset. At the rated sample spacing this never happens. ``CORE_RESET`` is set in every ``clk_reg`` cycle in which the core reset, synchronized to ``clk_reg``, is asserted while the register logic is out of reset. It therefore reads 1 after ``rst_core_n`` is released later than ``rst_reg_n``, and can read 0 or 1 when both are released within one ``clk_reg`` cycle of each other.
 
 The read-only registers and the ``STATUS`` events reach the register side through the status crossing, at most 24 ``clk_reg`` cycles after the event in the core.
 
@@ -353,7 +353,7 @@ Resets
 - clears the register sides of both crossings too, so that neither side waits for the other,
 - keeps the register file, the register port and ``STATUS``, and sets ``STATUS.CORE_RESET``.
 
-After the release the register side sends the whole register image to the core. The core does not act on ``RUN`` = 1 from that image: run takes effect only after the core has seen ``RUN`` = 0 and then ``RUN`` = 1, so the host restarts the block by writing 0 and then 1, with the next sample the first symbol of a header. A core reset in the middle of a frame therefore never restarts the block at an arbitrary symbol.
+After the release the register side sends the whole register image to the core. The core does not act on ``RUN`` = 1 from that image: run takes effect only after the core has seen ``RUN`` = 0 and then ``RUN`` = 1, so the host restarts the block by writing 0 and then 1, with the next sample the first symbol of a header. Two writes in quick succession can reach the core as one transfer, so the host must wait at least 12 ``clk_reg`` cycles after the ``reg_ack`` of the 0 before it writes the 1. A core reset in the middle of a frame therefore never restarts the block at an arbitrary symbol.
 
 ``rst_reg_n`` alone:
 
@@ -362,6 +362,8 @@ After the release the register side sends the whole register image to the core. 
 - clears the register and core sides of both crossings.
 
 After the release the register side sends the reset image, which clears run in the core. Until it arrives the core goes on with its earlier settings.
+
+An overrun or late event that has not reached the register side when either reset is asserted is lost. After either reset the read-only registers read 0 until the first status transfer, at most 8 ``clk_reg`` cycles after the release.
 
 Both resets together clear everything above. The SRAM contents are never reset, and nothing reads a word before it has been written since the reset.
 

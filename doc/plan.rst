@@ -278,6 +278,8 @@ The crossings carry these images.
    * - Status events, 2 bits
      - 0 overrun, 1 late
 
+The core copy of the configuration image is not reset, so that a register reset alone leaves the core on its earlier settings until the reset image arrives. It is loaded only by the crossing and is used only after its first load.
+
 Clocks, resets and modes
 ------------------------
 
