@@ -250,6 +250,7 @@ proc single_follower {inst} {
     }
     if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} { return "" }
     set follower [[lindex $loads 0] getInst]
+    if {![string match sg13g2_sdf* [[$follower getMaster] getName]]} { return "" }
     if {[clock_root [[$follower findITerm CLK] getNet]] ne [clock_root [[$inst findITerm CLK] getNet]]} { return "" }
     return $follower
 }
