@@ -11,7 +11,8 @@ RTL := $(shell cat $(FILE_LIST) 2>/dev/null)
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan pdn place flow route-estimate check-floorplan check-floorplan-cases clean-flow
+.PHONY: synth floorplan scan pdn place flow route-estimate check-constraints check-constraint-cases
+.PHONY: check-floorplan check-floorplan-cases clean-flow
 
 # FLOW THROUGH PLACEMENT
 synth: $(FLOW)/synth.v
@@ -19,7 +20,7 @@ floorplan: $(FLOW)/floorplan.odb
 scan: $(FLOW)/scan.odb
 pdn: $(FLOW)/pdn.odb
 place: $(FLOW)/place.odb
-flow: place check-floorplan
+flow: place check-constraints check-floorplan
 
 $(FLOW)/synth.v: $(FILE_LIST) $(RTL) flow/scripts/synth.tcl flow/synth/abc.script flow/synth/unbuffer.v flow/settings.tcl
 	@mkdir -p $(LOGS)
@@ -40,6 +41,21 @@ $(FLOW)/place.odb: $(FLOW)/pdn.odb flow/scripts/place.tcl flow/scripts/scan_stit
 # Global route of the placed design, for its overflow only.
 route-estimate: $(FLOW)/place.odb
 	$(OPENROAD) -log $(LOGS)/route_estimate.log flow/scripts/route_estimate.tcl
+
+# CONSTRAINTS ON THE STITCHED DESIGN
+check-constraints: $(FLOW)/place.odb
+	FLOW_SDC=flow/constraints/func.sdc $(OPENROAD) -log $(LOGS)/check_func_sdc.log flow/scripts/check_constraints.tcl
+	FLOW_SDC=flow/constraints/shift.sdc $(OPENROAD) -log $(LOGS)/check_shift_sdc.log flow/scripts/check_constraints.tcl
+
+# Each case must make the constraint check fail.
+check-constraint-cases: $(FLOW)/place.odb
+	@for sdc in tests/cases/sdc_*.sdc; do \
+	    if FLOW_SDC=$$sdc $(OPENROAD) -log $(LOGS)/check_$$(basename $$sdc .sdc).log flow/scripts/check_constraints.tcl >/dev/null; then \
+	        echo "$$sdc: the constraint check passed a bad input"; exit 1; \
+	    else \
+	        echo "$$sdc: failed as it must"; \
+	    fi; \
+	done
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(FLOW)/place.odb

@@ -101,13 +101,13 @@ set row_min_width 30.0                       ;# shorter row pieces, such as thos
 set west_column_gap 60.48                   ;# between the header buffers, for the sample pins
 set west_channel 60.48                      ;# west column to the south strip, for the lower header's pins
 set corridor_height 75.6                    ;# soft-bit rows below the north strip
-set corridor_density 40                     ;# percent, partial blockage over the corridor
+set corridor_cells {u_softbit.* sb_out_*}     ;# the bus registers and their gates
 set sb_out_window 151.2                     ;# east edge between the tap table and the north strip
 
 # Pin groups: ports, edge and the span that the floorplan leaves free for them.
 set pin_groups {
     samples   {smp_*}                                       west  header_gap
-    bus_in    {sb_in_*}                                     west  above_headers
+    bus_in    {sb_in_*}                                     west  corridor_west
     bus_out   {sb_out_*}                                    east  above_taps
     equalizer {dec_* rsp_*}                                 north west_of_strip
     host      {reg_* clk_* rst_* scan_* test_mode}          south east_of_strip

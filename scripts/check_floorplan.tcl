@@ -112,14 +112,8 @@ foreach row [$block getRows] {
 verdict [expr {$intruders == 0}] "no row within the $macro_halo um halo of a macro ($intruders found)"
 
 set hard 0
-set partial 0
 foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-        incr partial
-        set corridor [$blockage getBBox]
-    } else {
-        incr hard
-    }
+    if {![$blockage isSoft] && [$blockage getMaxDensity] in {0 100 0.0 100.0}} { incr hard }
 }
 set gaps 0
 dict for {role entry} $macro_roles {
@@ -127,7 +121,29 @@ dict for {role entry} $macro_roles {
 }
 incr gaps -2
 verdict [expr {$hard >= $gaps}] "$hard hard blockages over the $gaps strip channels"
-verdict [expr {$partial == 1 && [um [$corridor getDX]] >= [um [$core dx]] - 0.01}] "partial blockage over the soft-bit corridor, edge to edge"
+
+# The corridor spans the core below the north strip, no macro lies under it, and the soft-bit
+# registers sit in it.
+set region [$block findRegion soft_bit_corridor]
+set corridor_ok 0
+set outside 0
+set members 0
+if {$region ne "NULL"} {
+    set box [lindex [$region getBoundaries] 0]
+    set corridor_ok [expr {[$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]}]
+    foreach inst $macros {
+        set macro [$inst getBBox]
+        if {[$macro yMin] < [$box yMax] && [$box yMin] < [$macro yMax]} { set corridor_ok 0 }
+    }
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            incr members
+            set cell [$inst getBBox]
+            if {[$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} { incr outside }
+        }
+    }
+}
+verdict [expr {$corridor_ok && $members > 0 && $outside == 0}] "soft-bit corridor edge to edge, clear of macros, holding $members cells ($outside outside)"
 
 # PINS
 proc edge_of {bterm} {

@@ -158,25 +158,35 @@ if {$south_x1 + $macro_halo > [lindex $table 0]} {
 # ROWS AND KEEP-OUTS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-proc blockage {x0 y0 x1 y1 {density 0}} {
-    set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
-    if {$density > 0} { $blockage setMaxDensity $density }
-    return $blockage
-}
-
 # Channels inside a strip carry only routing, because cells there would choke the pin escape.
 foreach gap $strip_gaps {
-    blockage {*}$gap
+    lassign $gap x0 y0 x1 y1
+    odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
 }
 
-# Corridor rows stay sparse so that the soft-bit bus and its middle register find room.
-set corridor [list $core_x0 [expr {$north_y - $macro_halo - $corridor_height}] $core_x1 [expr {$north_y - $macro_halo}]]
-blockage {*}$corridor $corridor_density
+# SOFT-BIT CORRIDOR
+# The bus registers are fenced into the rows below the north strip, from edge to edge. The
+# region is inclusive, so other cells may share it. The placer then puts the entry register
+# by the west pins, the exit register by the east pins and the middle register between.
+set corridor_y0 [expr {$north_y - $macro_halo - $corridor_height}]
+set corridor_y1 [expr {$north_y - $macro_halo}]
+set region [odb::dbRegion_create $block soft_bit_corridor]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu $core_x0] [dbu $corridor_y0] [dbu $core_x1] [dbu $corridor_y1]
+set group [odb::dbGroup_create $region soft_bit_corridor]
+set members 0
+foreach inst [$block getInsts] {
+    foreach pattern $corridor_cells {
+        if {[string match $pattern [$inst getName]]} { $group addInst $inst; incr members; break }
+    }
+}
+if {!$members} { fail "no cell matches the corridor patterns $corridor_cells" }
+puts "soft-bit corridor: $members cells"
 
 # PINS
 set regions [dict create \
     header_gap    [list [lindex $lower 3] [lindex $upper 1]] \
-    above_headers [list [lindex $upper 3] $north_y] \
+    corridor_west [list [expr {max([lindex $upper 3], $corridor_y0 - $corridor_height)}] $north_y] \
     above_taps    [list [lindex $table 3] $north_y] \
     west_of_strip [list $core_x0 $north_x0] \
     east_of_strip [list $south_x1 $core_x1]]

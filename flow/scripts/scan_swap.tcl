@@ -26,8 +26,10 @@ foreach inst [$block getInsts] {
         if {$twin_pin eq "NULL"} { fail "$flop_name: [$twin getName] has no pin $pin" }
         $twin_pin connect $net
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     $scan_flop rename $flop_name
+    if {$group ne "NULL"} { $group addInst $scan_flop }
     [$scan_flop findITerm SCE] connect $scan_enable
     set q [$scan_flop findITerm Q]
     if {[$q getNet] eq "NULL"} { $q connect [odb::dbNet_create $block "${flop_name}.scan_q"] }
