@@ -124,7 +124,15 @@ module ce_readout #(
   logic signed [15:0] entry_tap_q;
   logic               match;
 
-  assign match = entry_valid & (entry_lag == lag);
+  // The held entry and the lag settle several cycles before each step, so the
+  // compare is registered and stays off the add-back multiply path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match <= 1'b0;
+    end else begin
+      match <= entry_valid & (entry_lag == lag) & ~step_q;
+    end
+  end
   assign fetch = (start & (tail_count != 6'd0)) | (step_q & match & (pointer != tail_count));
 
   always_ff @(posedge clk or negedge rst_n) begin
