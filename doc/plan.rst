@@ -188,11 +188,11 @@ Every unit is one module with the prefix ``ce_``. Memories, clock gates and sync
    * - ``ce_corr_array``
      - L lanes, the window shift register and its preload shadow, the broadcast spine re-registered every four lanes with the window offset to match, and the capture chain.
    * - ``ce_readout``
-     - Shifts the captured lanes out toward the readout end one per cycle, adds back the tail tap, scales, rounds and saturates, writes the working response banks and feeds the threshold. No wide mux converges.
+     - Shifts the captured lanes out toward the readout end, adds back the tail tap, scales, rounds and saturates with one datapath shared by both parts (a lag every 12 cycles), writes the working response banks and feeds the threshold. No wide mux converges. In the tail phase it reads the header, subtracts the tail from lanes 0 to 3 and writes the cleaned samples.
    * - ``ce_threshold``
      - Magnitude, floor compare, 32-entry kept set of lag and magnitude in registers with the weakest entry tracked, the strongest tap, and the sorted table write at iteration end.
    * - ``ce_tail_conv``
-     - Four complex multiply-accumulates. For each block of four header samples it runs the tail set, one entry per cycle, then subtracts and writes four cleaned samples.
+     - Walks the tail set for each block of four header samples, one entry per cycle, and reads the four decisions of each entry with the pair C - 1 rule. The four complex multiply-accumulates run on lanes 0 to 3, which are idle in the tail phase, and the readout forms and writes the cleaned samples.
    * - ``ce_known_seq``
      - Known-sequence source for the window: decisions for negative indices, PN for 0 to 419.
    * - ``ce_pn_gen``
@@ -214,7 +214,7 @@ Every unit is one module with the prefix ``ce_``. Memories, clock gates and sync
    * - Wrappers
      - ``ce_sram_512x32``, ``ce_sram_512x16``, ``ce_sram_64x64``, ``ce_clock_gate`` (``sg13g2_slgcp_1``), ``ce_sync`` (two stages), ``ce_reset_sync``.
 
-The lane count L is a parameter of the top. It is set from the cell count of the first synthesis to the value, within 15 to 20, whose count comes nearest 30,000 cells (see Size).
+The lane count L is a parameter of the top. It is 15, set from the cell count of the first synthesis (see Size).
 
 Memories
 --------
@@ -321,7 +321,35 @@ Resets are described in the interface note, with their minimum length. Scan chai
 Size
 ----
 
-The lane count is the sizing parameter. The plan counts about 30,000 cells at 16 lanes. The count of each synthesized lane value and the choice are recorded in the run records.
+The lane count is the sizing parameter, allowed from 14 to 20. The first plan counted about 30,000 cells at 16 lanes. Synthesis with the project's flow (cells without buffers and ties, at the slow corner) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Cells
+     - Flip-flops
+     - Frame figure (cycles)
+   * - 15
+     - 45,735
+     - 7,109
+     - 54,286
+   * - 16
+     - 47,673
+     - 7,323
+     - 51,776
+   * - 18
+     - 51,725
+     - 7,803
+     -
+   * - 20
+     - 55,513
+     - 8,238
+     - 42,656
+
+A lane costs about 1,900 cells, and the rest of the block about 17,000, so no lane count in the range comes near 30,000. We set L = 15, the nearest, and correct the planned size to about 46,000 cells. Fourteen lanes would need a frame figure of exactly 57,120 with no gap at all, which the schedule cannot give, so 15 is also the fewest lanes that meet the specification's goal. The specification's cell ceiling of 60,000 leaves 90,000 synthesized cells for the size check.
+
+Flip-flops without a reset are mapped to the kit's resettable flop with its reset tied high, so the written netlist carries about 8,000 tie cells more than the count above.
 
 Floorplan
 ---------
@@ -332,7 +360,7 @@ The die is a 3:2 rectangle, wider than tall, sized for a starting utilization of
 - South strip, pins facing north: the four decision banks and the cleaned-header buffer, below the tail convolver and the window source.
 - West column, rotated with pins facing east: the two header buffers, by the sample pins.
 - East edge, rotated with pins facing west: the sparse-tap table, by the readout end and the threshold.
-- Lane band in the middle, lanes from west to east in window order. The window and the broadcast spine run along its south side, the capture chain along its north side to the readout end in the north-east.
+- Lane band in the middle, lanes in window order with lane 0 at the east, by the readout end, since the readout takes lags in increasing order. The window and the broadcast spine run along its south side, the capture chain along its north side to the readout end in the north-east.
 - Soft-bit corridor of plain rows below the north strip, with the entry register at the west pins, the middle at mid-width and the exit at the east pins. No macro lies under it.
 - Pins: decisions and response in the north-west corner, the register port, clocks, resets and test pins in the south-east corner, samples and bus in on the west edge, bus out on the east edge.
 

@@ -1,6 +1,6 @@
 // Rovereto-CE channel estimator top level.
 module rovereto_ce #(
-  parameter int LANES = 16
+  parameter int LANES = 15
 ) (
   input  logic         clk_core,
   input  logic         clk_reg,
