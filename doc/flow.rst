@@ -1,7 +1,7 @@
 Rovereto-CE physical flow
 =========================
 
-The block is implemented flat, in one OpenROAD database, from a Yosys netlist. The floorplan follows the data flow of the plan: samples enter on the west edge into the two header buffers, the cleaned header and the decisions leave the south strip northwards into the lane band, the capture chain carries the lane results to the readout end in the north-east, and the response banks in the north strip feed the response port in the north-west corner. The soft-bit bus crosses the die from west to east in a corridor of its own below the north strip.
+The block is implemented flat, in one OpenROAD database, from a Yosys netlist. The floorplan follows the data flow of the implementation plan: samples enter on the west edge into the two header buffers, the cleaned header and the decisions leave the south strip northwards into the lane band, the capture chain carries the lane results to the readout end in the north-east, and the response banks in the north strip feed the response port in the north-west corner. The soft-bit bus crosses the die from west to east in a corridor of its own below the north strip.
 
 Each stage is one Tcl script under ``flow/scripts`` that reads the database of the stage before it and writes its own into ``build/flow``. All sizes and margins live in ``flow/settings.tcl``, grouped by stage.
 
@@ -29,9 +29,15 @@ Each stage is one Tcl script under ``flow/scripts`` that reads the database of t
    * - ``make route-estimate``
      - ``route_estimate.tcl``
      - global route of the placed design, for its overflow
+   * - ``make check-constraints``
+     - ``check_constraints.tcl``
+     - both SDC files read on the stitched design
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.tcl``
      - the floorplan and scan targets, on ``global_place.odb``
+   * - ``make flow``
+     -
+     - all of the above except the route estimate
 
 Synthesis
 ---------
@@ -45,7 +51,7 @@ ABC maps for delay at the ``clk_core`` period (``flow/synth/abc.script``). The b
 Die size
 --------
 
-The plan defines the starting utilization as the standard-cell area at global placement plus the macro area, over the core area, and sets it to 46%. Global placement sees the cells after the scan swap, so the core area is computed from the synthesized cell area plus the exact area that the swap adds:
+The plan defines the starting utilization as the standard-cell area at global placement plus the macro area, over the core area, and sets it to 46%. Global placement sees the cells after the scan swap, and timing-driven placement buffers and resizes as it goes. We measured that growth at 4.8%, 9.0% and 7.4% of the cell area on three runs of successive RTL versions, so the floorplan allows 7% for it. The core area is computed from the synthesized netlist as follows (figures of the current RTL):
 
 .. list-table::
    :header-rows: 1
@@ -53,23 +59,25 @@ The plan defines the starting utilization as the standard-cell area at global pl
    * - Term
      - Area (um2)
    * - Standard cells, ties included
-     - 1,069,014
-   * - Scan swap, 8,202 flops of ``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` (+14.515 each)
-     - 119,054
+     - 780,363
+   * - Scan swap, 7,109 flops of ``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` (+14.515 each)
+     - 103,189
+   * - Growth in global placement, 7% of the two above
+     - 61,849
    * - Macros (7 of 512x32, 4 of 512x16, 1 of 64x64)
      - 789,766
    * - Sum
-     - 1,977,833
+     - 1,735,166
    * - Core area at 46%
-     - 4,299,637
+     - 3,772,099
 
-The die is 3:2. The core is inset by 10.08 um (21 sites) on the west and east and by 11.34 um (3 rows) on the south and north, so its height h solves (1.5 h - 20.16)(h - 22.68) = 4,299,637 um2. Rounded to whole rows and sites, this gives:
+The die is 3:2. The core is inset by 10.08 um (21 sites) on the west and east and by 11.34 um (3 rows) on the south and north, so the die height h solves (1.5 h - 20.16)(h - 22.68) = 3,772,099 um2. Rounded to whole rows and sites, this gives:
 
-- die 2,568.48 x 1,712.34 um (aspect 1.49999),
-- core 2,548.32 x 1,689.66 um (5,309 sites by 447 rows), 4,305,794 um2,
-- utilization 45.93% at the floorplan.
+- die 2,404.32 x 1,602.72 um,
+- core 2,384.16 x 1,580.04 um (4,967 sites by 418 rows), 3,767,068 um2,
+- 46.06% expected at global placement.
 
-Timing-driven global placement resizes and buffers as it goes. At the end of global placement the cells cover 1,238,190 um2, and the utilization is 47.10%. The check holds it to 46% within 2 points.
+The outline is recomputed at every synthesis until the RTL is frozen, and is then fixed in the settings.
 
 Macros
 ------
@@ -88,7 +96,7 @@ Each macro is found by its master and by a pattern on its instance name, so the 
      - ``u_rsp_bank0`` to ``u_rsp_bank3``
      - R0
      - south
-     - north strip, flush with the north-east corner: x 831.36 to 2,558.40, y 1,508.22
+     - north strip, flush with the north-east corner: x 667.20 to 2,394.24, y 1,398.60
    * - Cleaned header
      - ``u_clean_buf``
      - MX
@@ -108,12 +116,12 @@ Each macro is found by its master and by a pattern on its instance name, so the 
      - ``u_tap_table``
      - R270
      - west
-     - east edge: 2,493.60, 570.78
+     - east edge: 2,329.44, 461.16
 
 The strips are laid out from these rules:
 
-- The north strip holds four 416.64 um banks and three channels of 20.16 um, 1,727 um in all. Placed against the north-east corner, it leaves 821 um of the north edge free in the north-west corner for the equalizer's ports and the response port logic.
-- The south strip starts 60.48 um east of the west column, because the lower header buffer's pins face that gap and its capture registers sit there. It holds the cleaned-header buffer and the four decision banks, 1,444 um in all, and ends at x = 1,705.60, which leaves 851 um of the south edge for the register port.
+- The north strip holds four 416.64 um banks and three channels of 20.16 um, 1,727 um in all. Placed against the north-east corner, it leaves 657 um of the north edge free in the north-west corner for the equalizer's ports and the response port logic.
+- The south strip starts 60.48 um east of the west column, because the lower header buffer's pins face that gap and its capture registers sit there. It holds the cleaned-header buffer and the four decision banks, 1,444 um in all, and ends at x = 1,705.60, which leaves 689 um of the south edge for the register port.
 - The header buffers are 60.48 um apart (rounded to rows), and the sample pins enter between them.
 - The tap table's top lies 151.2 um below the north strip, so that the soft-bit outputs reach the east edge above it.
 
@@ -122,7 +130,7 @@ Keep-outs and corridor
 
 - Rows are cut 8 um around every macro, and row pieces shorter than 30 um are dropped, so no cell sits in a halo or in a channel that only a few cells would fill.
 - The seven channels between neighbours in a strip carry a hard placement blockage. Cells there would choke the escape of the neighbouring pins.
-- The soft-bit corridor is a band of plain rows 75.6 um high (20 rows), from the west edge to the east edge, directly below the north strip's halo (y 1,424.62 to 1,500.22). A partial blockage holds it to 40% density, so that the bus, its middle register and the response capture registers find room. No macro lies under it.
+- The soft-bit corridor is a band of plain rows 75.6 um high (20 rows), from the west edge to the east edge, directly below the north strip's halo (y 1,315.00 to 1,390.60). No macro lies under it. An inclusive region fences the bus registers and their clock gates (``u_softbit``, and the exit register named after ``sb_out_*``) into it, and other cells may share it. The placer then puts the entry register by the west pins, the exit register by the east pins and the middle register between them. A partial blockage was tried first, but the placers kept every cell out of it.
 - The flops of the readout (``u_readout``), the decision port (``u_decision_in``) and the status crossing (``u_cdc_status``) are padded by 2 sites on each side, which keeps the density low beside them for the ECO cells. Every later legalization has to set the same padding.
 
 Pins
@@ -141,16 +149,16 @@ Pins lie on Metal2 and Metal4 along the north and south edges, and on Metal3 and
      - 429.98 to 485.62, between the header buffers
    * - ``sb_in_*``
      - west
-     - 906.26 to 1,506.22, above the upper header buffer
+     - 1,241.40 to 1,396.60, at the corridor's west end
    * - ``sb_out_*``
      - east
-     - 1,357.26 to 1,506.22, between the tap table and the north strip
+     - 1,247.64 to 1,396.60, at the corridor's east end, above the tap table
    * - ``dec_*``, ``rsp_*``
      - north
-     - 12.08 to 829.36, west of the north strip
+     - 12.08 to 665.20, west of the north strip
    * - ``reg_*``, ``clk_*``, ``rst_*``, ``scan_*``, ``test_mode``
      - south
-     - 1,707.60 to 2,556.40, east of the south strip
+     - 1,707.60 to 2,392.24, east of the south strip
 
 Power grid
 ----------
@@ -207,7 +215,7 @@ After global placement the flops are grouped by the clock port that their clock 
      - Flops per chain
    * - ``scan_in[7:0]`` to ``scan_out[7:0]``
      - ``clk_core``
-     - 998 to 1,001
+     - 862 or 863
    * - ``scan_in[8]`` to ``scan_out[8]``
      - ``clk_reg``
      - 207
@@ -217,7 +225,7 @@ Constraints
 
 ``flow/constraints/func.sdc`` and ``flow/constraints/shift.sdc`` hold one mode each and are arranged by clock and interface. Both bound the crossings between ``clk_reg`` and ``clk_core`` and the asynchronous resets with ``set_max_delay -ignore_clock_latency`` at one ``clk_core`` period (8.2672 ns) and remove only their hold checks. Port budgets count from the mean clock arrival at the port registers (``at_mean_arrival``), so after the clock tree is built the flow sets ``clock_tree_built`` to 1 and reads the SDC again.
 
-In functional mode the scan ports get a zero budget. The ``SCD`` setup and hold checks of the kit's scan flops hold in every mode, so the first and last flop of each chain stay timed without an exception. In shift mode the tester's budget is 10.0 ns outside the block on each side of the 40 ns cycle, for ``scan_in``, ``scan_out`` and ``scan_en``, and the functional ports keep their functional budgets.
+In functional mode the scan ports get half a period (4.0 ns) each way. The tester holds them still, but the ``SCD`` setup and hold checks of the kit's scan flops hold in every mode, so the first and last flop of each chain stay timed without an exception. In shift mode the tester's budget is 10.0 ns outside the block on each side of the 40 ns cycle, for ``scan_in``, ``scan_out`` and ``scan_en``, and the functional ports keep their functional budgets.
 
 Checks that stop the flow
 -------------------------
@@ -229,4 +237,49 @@ Checks that stop the flow
 - A supply pin off its net, or a failed ``check_power_grid``, stops the pdn stage.
 - A flop without a scan twin, or a flop clocked from a port that has no chain, stops the scan stages.
 
-``scripts/check_floorplan.tcl`` then holds the stitched database and the settings to the targets: utilization 46% within 2 points, a 3:2 die, each macro role in the orientation whose pins face its planned side, the halos, channel blockages and corridor, every signal pin on its planned edge and on Metal2 to Metal5, supply pins on TopMetal1 only, nothing on TopMetal2, and eight chains on ``clk_core`` and one on ``clk_reg`` that cover every scan flop. ``make check-floorplan-cases`` runs it on two bad inputs in ``tests/cases`` (the tap table turned R90, and the soft-bit outputs expected on the west edge) and fails unless the check rejects both.
+``make check-constraints`` reads both SDC files on the stitched design with the same two checks, and ``make check-constraint-cases`` fails unless both bad inputs in ``tests/cases`` are rejected: an SDC that names a port the block does not have, and one with clocks but no port budgets.
+
+``scripts/check_floorplan.tcl`` then holds the stitched database and the settings to the targets: utilization 46% within 2 points, a 3:2 die, each macro role in the orientation whose pins face its planned side, the halos and channel blockages, the corridor with the soft-bit registers inside it, every signal pin on its planned edge and on Metal2 to Metal5, supply pins on TopMetal1 only, nothing on TopMetal2, and eight chains on ``clk_core`` and one on ``clk_reg`` that cover every scan flop. ``make check-floorplan-cases`` runs it on two bad inputs in ``tests/cases`` (the tap table turned R90, and the soft-bit outputs expected on the west edge) and fails unless the check rejects both.
+
+Results at placement
+--------------------
+
+The figures below come from ``make flow`` and ``make route-estimate`` on the current RTL. Timing is for functional mode at the slow corner (1.08 V, 125 C) with the SRAMs' slow Liberty, 5% derates, ideal clocks and parasitics estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Target
+   * - Cells after synthesis, without buffers and ties
+     - 45,735 (53,622 with 7,866 ties and 9 pass buffers; ABC had inserted 49,174 buffers)
+     -
+   * - Flops, clock gates
+     - 7,109, 90 (60 from the RTL, 30 inferred over 644 flops)
+     -
+   * - Utilization at global placement
+     - 46.32%
+     - 46% within 2 points
+   * - Setup WNS, TNS after placement repair
+     - -0.180 ns, -0.180 ns (one endpoint)
+     - WNS no worse than -0.41 ns
+   * - Hold WNS (ideal clocks, not yet repaired)
+     - -0.439 ns
+     - repaired after the clock tree
+   * - Global route overflow
+     - 0, after 26 extra iterations of the router; 4.66 m of wire, Metal2 and Metal3 at 44% of their capacity
+     - 0
+   * - Setup WNS, TNS on global-route parasitics, no further repair
+     - -0.707 ns, -10.678 ns
+     - repaired after the clock tree
+
+The worst setup paths run from the window symbol registers and the broadcast spine registers of the lane array (``u_corr_array``) through a lane's complex multiplier into its product register. They are 30 to 40 gates deep with short wires, so logic depth and not distance sets them. The one failing endpoint also has a weak driver on a 79 fF net, with a 1.03 ns slew, that repair left in place. The global route used adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5.
+
+Not yet done or checked:
+
+- Static IR drop was not computed here. The grid passes ``check_power_grid`` on both nets, and the drop is judged at sign-off.
+- Hold is repaired after the clock tree, by the next stage. The flow has not yet built a tree, so the port budgets have not been read against a measured mean clock arrival.
+- The 64x64 Liberty in the platform folder gives ``A_DOUT`` a max_capacitance of 6.4e-14 pF. The flow reads the kit's copy, whose value is 0.064 pF. Sign-off reads the platform's copy unless the configuration names the kit's view.
+- The outline follows the RTL until it is frozen.
+

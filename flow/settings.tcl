@@ -58,7 +58,6 @@ set repair_dont_use_cells {
 
 # CONSTRAINTS
 set sdc_func flow/constraints/func.sdc
-set sdc_shift flow/constraints/shift.sdc
 
 # SYNTHESIS
 set abc_script flow/synth/abc.script
@@ -74,7 +73,7 @@ set pass_buffer {sg13g2_buf_1 A X}
 
 # FLOORPLAN
 set target_utilization 0.46
-set utilization_tolerance 0.02              ;# +-2 points at global placement
+set placement_growth 1.07                   ;# cell area added by timing-driven global placement
 set aspect_ratio 1.5                        ;# width over height
 set core_margin_x 10.08                      ;# whole sites
 set core_margin_y 11.34                      ;# whole rows
@@ -131,7 +130,6 @@ set strip_strap_offset 4.0
 set rotated_strap_width 1.8                 ;# TopMetal1 across the rotated macros' bars
 set rotated_strap_pitch 8.0
 set rotated_strap_offset 2.0
-set rotated_grid_reach 20.0                 ;# past the macro edge, 12 um into the rows
 
 # ROUTING
 set min_routing_layer Metal2
@@ -151,3 +149,15 @@ set setup_slack_margin 0.0
 set worst_path_count 5
 set case_ports {scan_en test_mode}
 set port_buffer sg13g2_buf_4
+
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8                      ;# the kit's fanout limit holds on clock nets too
+set cts_buffer_distance 200.0
+set sram_clock_port clk_core
+set sram_clock_pin A_CLK
+set sram_clock_lead 0.5                     ;# macro clock ahead of the flops' mean, slow corner
+set sram_lead_tolerance 0.05
+set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set hold_slack_margin 0.04

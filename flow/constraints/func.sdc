@@ -67,14 +67,19 @@ set_output_delay {*}$reg_clock -max 13.3 $register_out
 set_output_delay {*}$reg_clock -min 0.0 $register_out
 
 # SCAN PORTS
-# The tester holds the scan ports still in this mode. A zero budget keeps the ends of each
-# chain timed, hold included, without an exception.
+# The tester holds the scan ports still in this mode, but the kit's scan flops check SCD in
+# every mode. Half a period each way keeps the first and last flop of each chain timed
+# without an exception.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_clock 0.0 $core_scan_in
-set_output_delay {*}$core_clock 0.0 $core_scan_out
-set_input_delay {*}$reg_clock 0.0 [get_ports {scan_in[8]}]
-set_output_delay {*}$reg_clock 0.0 [get_ports {scan_out[8]}]
+set_input_delay {*}$core_clock -max 4.0 $core_scan_in
+set_input_delay {*}$core_clock -min 0.0 $core_scan_in
+set_output_delay {*}$core_clock -max 4.0 $core_scan_out
+set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+set_input_delay {*}$reg_clock -max 4.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$reg_clock -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$reg_clock -max 4.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$reg_clock -min 0.0 [get_ports {scan_out[8]}]
 
 # CROSSINGS
 # clk_reg and clk_core are asynchronous. The held-data handshakes allow at least two

@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # AREA
-# The core holds the cells as global placement sees them, after the scan swap, and the macros.
+# The core holds the cells as global placement leaves them, after the scan swap and with the
+# buffers and resizing of timing-driven placement, and the macros.
 set cell_area 0.0
 set scan_area 0.0
 set macro_area 0.0
@@ -25,7 +26,7 @@ foreach inst [$block getInsts] {
         set scan_area [expr {$scan_area + [microns [$twin getWidth]] * [microns [$twin getHeight]] - $area}]
     }
 }
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $target_utilization}]
+set core_area [expr {(($cell_area + $scan_area) * $placement_growth + $macro_area) / $target_utilization}]
 
 # The die is 3:2. Its height solves (1.5 h - 2 mx) (h - 2 my) = core area, then both sides
 # snap to whole rows and sites.
@@ -211,10 +212,11 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -
 set report [open $report_dir/floorplan.rpt w]
 puts $report [format "standard cells      %12.1f um2" $cell_area]
 puts $report [format "scan swap           %12.1f um2" $scan_area]
+puts $report [format "placement growth    %12.1f um2" [expr {($cell_area + $scan_area) * ($placement_growth - 1)}]]
 puts $report [format "macros              %12.1f um2" $macro_area]
 puts $report [format "core                %9.2f x %.2f um (%.1f um2)" $core_width $core_height [expr {$core_width * $core_height}]]
 puts $report [format "die                 %9.2f x %.2f um" $die_width $die_height]
-puts $report [format "utilization         %12.2f %%" [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "utilization         %12.2f %% expected at global placement" [expr {100.0 * (($cell_area + $scan_area) * $placement_growth + $macro_area) / ($core_width * $core_height)}]]
 dict for {name box} $placed {
     set inst [$block findInst $name]
     puts $report [format "%-40s %-4s %9.2f %9.2f %9.2f %9.2f" $name [$inst getOrient] {*}$box]
