@@ -14,7 +14,7 @@ while [ $# -gt 0 ]; do
         --fault) fault=$2; shift 2 ;;
         --expect) overrides="$overrides $2"; shift 2 ;;
         --name) name=$2; shift 2 ;;
-        *) echo "usage: $0 [--odb FILE] [--report FILE] [--fault TCL] [--expect CHAIN:LENGTH] [--name NAME]"; exit 2 ;;
+        *) echo "usage: $0 [--odb FILE] [--report FILE] [--fault TCL] [--expect CHAIN:[+-]LENGTH] [--name NAME]"; exit 2 ;;
     esac
 done
 
@@ -46,8 +46,14 @@ while read -r word chain domain count unit rest; do
     expected[$chain]=$count
 done < "$report"
 [ ${#expected[@]} -eq 9 ] || { echo "SCAN FAIL: $report lists ${#expected[@]} chains, 9 expected"; exit 1; }
+# An override such as 3:+1 moves the report's length, and 3:862 replaces it.
 for override in $overrides; do
-    expected[${override%%:*}]=${override##*:}
+    chain=${override%%:*}
+    value=${override##*:}
+    case "$value" in
+        [+-]*) expected[$chain]=$(( ${expected[$chain]} $value )) ;;
+        *) expected[$chain]=$value ;;
+    esac
 done
 
 # NETLIST AND TRACE

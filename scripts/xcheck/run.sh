@@ -60,7 +60,8 @@ if [ -z "$netlist" ]; then
     done < rtl/files.f
 
     # ELABORATION
-    # Icarus does not read the RTL as written, so it runs on the design as
+    # Icarus 13 rejects some of the RTL's SystemVerilog (whole unpacked arrays
+    # in nonblocking assignments among it), so it runs on the design as
     # elaborated by the synthesis front end, before any optimization. Its
     # multiplexers pass an unknown select on as X, where the RTL's if would
     # take the else branch, so this is the stricter of the two.

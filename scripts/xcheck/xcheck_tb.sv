@@ -104,7 +104,7 @@ module xcheck_tb;
   task automatic unknown(input string name, input logic [127:0] value);
     unknowns++;
     if (unknowns <= REPORT_LIMIT) begin
-      $display("XCHECK: %0.1f ns: %s is %h", $realtime, name, value);
+      $display("XCHECK: %0.1f ns: %s is %0h", $realtime, name, value);
     end
   endtask
 
