@@ -17,6 +17,7 @@ module xcheck_tb;
   localparam int STATUS_LATENCY = 24;
   localparam int REG_TIMEOUT = 64;
   localparam int REPORT_LIMIT = 20;
+  localparam int OUTPUTS = 10;
 
   // CLOCKS
   logic clk_core = 1'b0;
@@ -101,10 +102,17 @@ module xcheck_tb;
   int   core_checks = 0;
   int   reg_checks = 0;
 
-  task automatic unknown(input string name, input logic [127:0] value);
+  // Each output reports its own first few unknowns, so a late one is not
+  // hidden behind an early one.
+  string output_name [OUTPUTS] = '{"dec_ready", "rsp_valid", "rsp_index", "rsp_i", "rsp_q",
+                                   "sb_out_valid", "reg_ack", "reg_rdata", "scan_out", "scan_out[8]"};
+  int    output_unknowns [OUTPUTS];
+
+  task automatic unknown(input int index, input logic [127:0] value);
     unknowns++;
-    if (unknowns <= REPORT_LIMIT) begin
-      $display("XCHECK: %0.1f ns: %s is %0h", $realtime, name, value);
+    output_unknowns[index]++;
+    if (output_unknowns[index] <= 3) begin
+      $display("XCHECK: %0.1f ns: %s is %0h", $realtime, output_name[index], value);
     end
   endtask
 
@@ -121,14 +129,14 @@ module xcheck_tb;
   always @(negedge clk_core) begin
     if (armed) begin
       core_checks++;
-      if ((^dec_ready) === 1'bx) unknown("dec_ready", dec_ready);
-      if ((^rsp_valid) === 1'bx) unknown("rsp_valid", rsp_valid);
-      if ((^sb_out_valid) === 1'bx) unknown("sb_out_valid", sb_out_valid);
-      if ((^scan_out) === 1'bx) unknown("scan_out", scan_out);
+      if ((^dec_ready) === 1'bx) unknown(0, dec_ready);
+      if ((^rsp_valid) === 1'bx) unknown(1, rsp_valid);
+      if ((^sb_out_valid) === 1'bx) unknown(5, sb_out_valid);
+      if ((^scan_out[7:0]) === 1'bx) unknown(8, scan_out[7:0]);
       if (rsp_valid === 1'b1) begin
-        if ((^rsp_index) === 1'bx) unknown("rsp_index", rsp_index);
-        if ((^rsp_i) === 1'bx) unknown("rsp_i", rsp_i);
-        if ((^rsp_q) === 1'bx) unknown("rsp_q", rsp_q);
+        if ((^rsp_index) === 1'bx) unknown(2, rsp_index);
+        if ((^rsp_i) === 1'bx) unknown(3, rsp_i);
+        if ((^rsp_q) === 1'bx) unknown(4, rsp_q);
       end
     end
   end
@@ -136,9 +144,9 @@ module xcheck_tb;
   always @(negedge clk_reg) begin
     if (armed) begin
       reg_checks++;
-      if ((^reg_ack) === 1'bx) unknown("reg_ack", reg_ack);
-      if ((^scan_out) === 1'bx) unknown("scan_out", scan_out);
-      if (reg_ack === 1'b1 && (^reg_rdata) === 1'bx) unknown("reg_rdata", reg_rdata);
+      if ((^reg_ack) === 1'bx) unknown(6, reg_ack);
+      if ((^scan_out[8]) === 1'bx) unknown(9, scan_out[8]);
+      if (reg_ack === 1'b1 && (^reg_rdata) === 1'bx) unknown(7, reg_rdata);
     end
   end
 
@@ -403,6 +411,11 @@ module xcheck_tb;
     $display("XCHECK: %0d core and %0d register cycles checked from %0.1f ns to %0.1f ns", core_checks, reg_checks, reset_end, $realtime);
     $display("XCHECK: %0d register accesses, %0d samples, %0d decision beats taken, %0d taps, %0d soft-bit words",
              reg_accesses, samples_sent, beats_taken, taps_taken, sb_words);
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (output_unknowns[index] != 0) begin
+        $display("XCHECK: %s unknown in %0d cycles", output_name[index], output_unknowns[index]);
+      end
+    end
     if (unknowns == 0 && mismatches == 0) begin
       $display("XCHECK PASS");
       $finish;
