@@ -190,7 +190,7 @@ Decisions
 
 The equalizer sends, for every frame body, the decisions on its last 840 symbols in time order, two per beat, in exactly 420 beats. ``dec_code0`` is the earlier of the two. Each code holds the in-phase level in bits 7:4 and the quadrature level in bits 3:0, each a 4-bit two's complement number. The levels of the square QAM constellations are odd numbers from -7 to +7; the block uses any code as its two's complement value.
 
-The block counts accepted beats without a break from the moment run takes effect. Beats 420g to 420g+419 form group g, the decisions on the body of frame g, which frame g+1 uses. ``dec_ready`` is high in a cycle when all of the following hold:
+The block counts accepted beats without a break from the moment run takes effect. After run takes effect, ``dec_ready`` stays low until frame 0's header has ended, because group 0 is the decisions on frame 0's body. Beats 420g to 420g+419 form group g, the decisions on the body of frame g, which frame g+1 uses. ``dec_ready`` is high in a cycle when all of the following hold:
 
 - the core is out of reset and run is in effect,
 - the beat's group is not still held by the frame being processed: a beat of group g+1 waits, with ``dec_ready`` low, until the header of frame g+1 has ended.
@@ -202,12 +202,12 @@ Response
 
 After the second iteration of frame f, its 840 taps are sent in index order 0 to 839 with ``rsp_index`` equal to the lag. ``rsp_valid`` stays high with stable ``rsp_index``, ``rsp_i`` and ``rsp_q`` until the tap is taken. With ``rsp_ready`` held high, one tap is sent every cycle. The equalizer may hold ``rsp_ready`` low for any time.
 
-If the taps of the previous frame have not all been taken when the next frame's response is complete, the new response is dropped and ``STATUS.OVERRUN`` is set. The delivery under way continues. Frame f's response starts at most the plan's frame figure after the last header sample of frame f (Frame schedule).
+If the taps of the previous frame have not all been taken when the next frame's response is complete, the new response is dropped and ``STATUS.OVERRUN`` is set. The delivery under way continues. Frame f's response starts at most the plan's frame figure after the last header sample of frame f (Frame schedule), and never earlier than 42,000 cycles after it.
 
 Soft-bit bus
 ------------
 
-``sb_out_valid`` and ``sb_out_data`` repeat ``sb_in_valid`` and ``sb_in_data`` exactly three ``clk_core`` cycles later. The bus has no ready and never stalls. Data is captured only in cycles with valid high, so ``sb_out_data`` holds the last valid word while ``sb_out_valid`` is low. The bus runs whatever the run bit is, and a core reset only clears its valid stages.
+``sb_out_valid`` and ``sb_out_data`` repeat ``sb_in_valid`` and ``sb_in_data`` exactly three ``clk_core`` cycles later. The bus has no ready and never stalls. Data is captured only in cycles with valid high, so ``sb_out_data`` holds the last valid word while ``sb_out_valid`` is low. The bus runs whatever the run bit is, and a core reset only clears its valid stages, so words accepted within 8 ``clk_core`` cycles of a core reset may be lost. A word is never altered.
 
 Register port
 -------------
@@ -219,7 +219,7 @@ The port is a four-phase handshake on ``clk_reg``:
 3. The host lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The host may raise the next request once ``reg_ack`` is low.
 
-``reg_ack`` rises at the second rising edge of ``clk_reg`` at which ``reg_req`` is high, and falls at the second edge at which it is low. A request that is high while the register logic is in reset is served after the reset has been released. After ``rst_reg_n`` rises, the register logic leaves reset at the second rising edge of ``clk_reg``, and edges before that do not count toward the two edges of ``reg_ack``. A request that is still high when the register reset is asserted is performed again after the release. Writes to read-only or unmapped addresses are acknowledged and have no effect, and reads of unmapped addresses return zero.
+``reg_ack`` rises at the second rising edge of ``clk_reg`` at which ``reg_req`` is high, and falls at the second edge at which it is low. A request that is high while the register logic is in reset is served after the reset has been released. After ``rst_reg_n`` rises, the register logic leaves reset at the second rising edge of ``clk_reg``, so the first edge that counts toward the two edges of ``reg_ack`` is the third rising edge after ``rst_reg_n`` rises. A request that is still high when the register reset is asserted is performed again after the release. Writes to read-only or unmapped addresses are acknowledged and have no effect, and reads of unmapped addresses return zero.
 
 Registers
 ---------
@@ -361,7 +361,7 @@ After the release the register side sends the whole register image to the core. 
 - holds ``reg_ack`` low,
 - clears the register and core sides of both crossings.
 
-After the release the register side sends the reset image, which clears run in the core. Until it arrives the core goes on with its earlier settings.
+After the release the register side sends the reset image, which clears run in the core at most 16 ``clk_reg`` cycles after ``rst_reg_n`` rises. Until it arrives the core goes on with its earlier settings.
 
 An overrun or late event that has not reached the register side when either reset is asserted is lost. After either reset the read-only registers read 0 until the first status transfer, at most 8 ``clk_reg`` cycles after the release.
 
