@@ -175,6 +175,11 @@ The budgets count from the mean clock arrival at the port registers. Every input
    * - ``scan_in``, ``scan_en``, ``scan_out`` (shift mode)
      - both
      - input 10.0, output 10.0 at 40 ns
+   * - ``scan_in``, ``scan_en``, ``scan_out`` (functional mode)
+     - both
+     - input 4.0, output 4.0
+
+In shift mode the functional ports keep their functional budgets. The scan ports keep a budget in functional mode too, because the kit's scan flops check their scan input in every mode.
 
 Every output comes directly from a register, and every input is registered before it reaches other logic, except ``dec_valid`` and ``rsp_ready``, which qualify the handshake in the same cycle, and ``sb_in_valid``, which enables the clock gate of the bus entry register.
 
