@@ -141,7 +141,7 @@ Ports
      - out
      - 9
      -
-     - Scan chain outputs, same order
+     - Scan chain outputs, same order; defined in shift mode only
 
 Port timing
 -----------

@@ -118,8 +118,10 @@ module ce_known_seq #(
 
   // The fetch index runs free, so the shadow reader can always find the
   // cycles that the main reader leaves.
-  always_ff @(posedge clk) begin
-    if (pass_mark) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_fetch <= '0;
+    end else if (pass_mark) begin
       main_fetch <= base - 12'sd1;
     end else begin
       main_fetch <= main_fetch + 12'sd1;

@@ -416,6 +416,8 @@ module rovereto_ce #(
     .shadow_shift  (shadow_shift)
   );
 
+  logic [31:0] clean_rdata;
+
   ce_corr_array #(
     .LANES (LANES)
   ) u_corr_array (
@@ -443,7 +445,6 @@ module rovereto_ce #(
   logic        clean_we;
   logic [8:0]  clean_addr;
   logic [31:0] clean_wdata;
-  logic [31:0] clean_rdata;
   logic        readout_table_en;
   logic [5:0]  readout_table_addr;
   logic [1:0]  readout_bank_we;

@@ -125,14 +125,15 @@ module xcheck_tb;
 
   // CONTROL OUTPUTS
   // Outputs come straight from registers, so one look in the middle of every
-  // cycle of their own clock sees every value they take.
+  // cycle of their own clock sees every value they take. The scan outputs
+  // carry the last flop of each chain, which may be an unreset data flop, so
+  // they are defined only in shift mode and are checked by the scan check.
   always @(negedge clk_core) begin
     if (armed) begin
       core_checks++;
       if ((^dec_ready) === 1'bx) unknown(0, dec_ready);
       if ((^rsp_valid) === 1'bx) unknown(1, rsp_valid);
       if ((^sb_out_valid) === 1'bx) unknown(5, sb_out_valid);
-      if ((^scan_out[7:0]) === 1'bx) unknown(8, scan_out[7:0]);
       if (rsp_valid === 1'b1) begin
         if ((^rsp_index) === 1'bx) unknown(2, rsp_index);
         if ((^rsp_i) === 1'bx) unknown(3, rsp_i);
@@ -145,7 +146,6 @@ module xcheck_tb;
     if (armed) begin
       reg_checks++;
       if ((^reg_ack) === 1'bx) unknown(6, reg_ack);
-      if ((^scan_out[8]) === 1'bx) unknown(9, scan_out[8]);
       if (reg_ack === 1'b1 && (^reg_rdata) === 1'bx) unknown(7, reg_rdata);
     end
   end
