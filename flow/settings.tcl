@@ -157,7 +157,23 @@ set cts_cluster_size 8                      ;# the kit's fanout limit holds on c
 set cts_buffer_distance 200.0
 set sram_clock_port clk_core
 set sram_clock_pin A_CLK
+set sram_branch_cell sg13g2_buf_2              ;# outside the tree's buffer list
 set sram_clock_lead 0.5                     ;# macro clock ahead of the flops' mean, slow corner
 set sram_lead_tolerance 0.05
 set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set hold_slack_margin 0.04
+
+# GLOBAL AND DETAILED ROUTE
+set grt_congestion_iterations 50
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 10
+set detail_end_iteration 64
+
+# FINISH
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap cells
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# VIEWS
+set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set macro_corner(typ) typ_1p20V_25C
