@@ -73,3 +73,69 @@ check-floorplan-cases: $(FLOW)/place.odb
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# CLOCK TREE, ROUTING AND HAND-OFF
+VIEWS := $(FLOW)/views
+KLAYOUT := klayout -zz
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lef/$(master).lef)
+STREAM_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/gds/$(master).gds)
+STAGE_SCRIPTS := flow/scripts/report.tcl flow/constraints/func.sdc $(FLOW_SETTINGS)
+VIEW_FILES := $(VIEWS)/rovereto_ce.gds $(VIEWS)/rovereto_ce.lef $(VIEWS)/rovereto_ce.v \
+	$(VIEWS)/rovereto_ce.spef $(VIEWS)/rovereto_ce_func.sdc $(VIEWS)/rovereto_ce_shift.sdc \
+	$(VIEWS)/rovereto_ce_slow.lib $(VIEWS)/rovereto_ce_typ.lib $(VIEWS)/rovereto_ce_fast.lib
+
+.PHONY: cts grt route finish gds views signoff
+
+cts: $(FLOW)/cts.odb
+grt: $(FLOW)/grt.odb
+route: $(FLOW)/route.odb
+finish: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds
+views: $(VIEW_FILES)
+
+$(FLOW)/cts.odb: $(FLOW)/place.odb flow/scripts/cts.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) -log $(LOGS)/cts.log flow/scripts/cts.tcl
+
+$(FLOW)/grt.odb: $(FLOW)/cts.odb flow/scripts/route.tcl $(STAGE_SCRIPTS)
+	ROUTE_STEP=global $(OPENROAD) -log $(LOGS)/grt.log flow/scripts/route.tcl
+
+$(FLOW)/route.odb: $(FLOW)/grt.odb flow/scripts/route.tcl $(STAGE_SCRIPTS)
+	ROUTE_STEP=detailed $(OPENROAD) -log $(LOGS)/route.log flow/scripts/route.tcl
+
+# The DEF and the netlist are written with the final database.
+$(FLOW)/final.odb: $(FLOW)/route.odb flow/scripts/finish.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) -log $(LOGS)/finish.log flow/scripts/finish.tcl
+
+$(FLOW)/final.gds: $(FLOW)/final.odb flow/scripts/gds.py
+	$(KLAYOUT) -r flow/scripts/gds.py -rd in_def=$(FLOW)/final.def -rd out=$@ -rd top=rovereto_ce \
+	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" > $(LOGS)/gds.log 2>&1 || (tail $(LOGS)/gds.log; exit 1)
+
+# HAND-OFF VIEWS
+$(VIEWS)/rovereto_ce.gds: $(FLOW)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/rovereto_ce.lef $(VIEWS)/rovereto_ce.v $(VIEWS)/rovereto_ce.spef &: $(FLOW)/final.odb flow/scripts/views.tcl
+	VIEW=abstract $(OPENROAD) -log $(LOGS)/views_abstract.log flow/scripts/views.tcl
+
+$(VIEWS)/rovereto_ce_%.sdc: $(FLOW)/final.odb flow/scripts/views.tcl flow/constraints/%.sdc
+	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*_sdc.log flow/scripts/views.tcl
+
+$(VIEWS)/rovereto_ce_%.lib: $(FLOW)/final.odb $(VIEWS)/rovereto_ce.spef flow/scripts/views.tcl flow/constraints/func.sdc
+	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*_lib.log flow/scripts/views.tcl
+
+# SIGN-OFF
+# Every stage is rebuilt as needed, then the sign-off command and the project's own checks run.
+# All of them run even when one fails, and the target fails if any did.
+signoff: views
+	@status=0; \
+	signoff run signoff/rovereto_ce.toml -j 8 || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-constraints || status=1; \
+	exit $$status

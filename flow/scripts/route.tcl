@@ -1,0 +1,92 @@
+source flow/scripts/common.tcl
+source flow/scripts/report.tcl
+
+# The global step writes grt.odb and the detailed step continues from it, so that congestion
+# and timing are judged before the long run starts.
+set step global
+if {[info exists ::env(ROUTE_STEP)]} { set step $::env(ROUTE_STEP) }
+
+read_kit
+read_corners
+read_db [expr {$step eq "global" ? "$build_dir/cts.odb" : "$build_dir/grt.odb"}]
+set ::clock_tree_built 1
+read_constraints $sdc_func
+source $rc_script
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $repair_dont_use_cells
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc count_antenna_violations {file} {
+    check_antennas -report_file $file
+    set count 0
+    set report [open $file]
+    while {[gets $report line] >= 0} {
+        if {[regexp {^\s*Net:} $line]} { incr count }
+    }
+    close $report
+    return $count
+}
+
+if {$step eq "global"} {
+    # GLOBAL ROUTE
+    # Without -allow_congestion the router stops on overflow, so no overflowed route goes on.
+    global_route -congestion_iterations $grt_congestion_iterations \
+        -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+    report_timing_summary $report_dir/grt_timing.rpt
+
+    # TIMING REPAIR
+    repair_timing -setup -setup_margin $setup_slack_margin -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_slack_margin
+    pad_eco_room
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+
+    # ANTENNAS
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    detailed_placement
+    check_placement -verbose -report_file_name $report_dir/grt_check_placement.rpt
+    set antennas [count_antenna_violations $report_dir/grt_antenna.rpt]
+    puts "antenna violations after repair: $antennas"
+
+    write_db $build_dir/grt.odb
+
+    estimate_parasitics -global_routing
+    report_worst_paths $report_dir/grt
+    report_timing_summary $report_dir/grt_repaired_timing.rpt
+    report_design_area
+} else {
+    # DETAILED ROUTE
+    detailed_route -output_drc $report_dir/route_drc.rpt \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -droute_end_iter $detail_end_iteration -verbose 1
+
+    # A net that the router took a long way round can break an antenna rule again. One round
+    # of diodes and routing then follows.
+    set antennas [count_antenna_violations $report_dir/route_antenna.rpt]
+    if {$antennas > 0} {
+        puts "antenna violations after detailed route: $antennas"
+        repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+        detailed_route -output_drc $report_dir/route_drc.rpt \
+            -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+            -droute_end_iter $detail_end_iteration -verbose 1
+        set antennas [count_antenna_violations $report_dir/route_antenna.rpt]
+    }
+
+    set violations 0
+    set report [open $report_dir/route_drc.rpt]
+    while {[gets $report line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} { incr violations }
+    }
+    close $report
+    set summary [open $report_dir/route.rpt w]
+    puts $summary "router_violations $violations"
+    puts $summary "antenna_violations $antennas"
+    close $summary
+    puts [exec cat $report_dir/route.rpt]
+
+    write_db $build_dir/route.odb
+}
