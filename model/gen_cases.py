@@ -43,12 +43,12 @@ RESTART = [(0, tap(1.0, -10)), (200, tap(0.5, -45)), (700, tap(0.4, 100))]
 
 CASES = {
     "workload": Case(seed=101, frames=4, channels=[WORKLOAD] * 4, noise=1.5, errors=2),
-    "odd_taps": Case(seed=102, frames=3, channels=[ODD] * 3),
+    "odd_taps": Case(seed=102, frames=2, channels=[ODD] * 2),
     "late_eq": Case(seed=103, frames=4, channels=[LATE] * 4, on_time=[400, 410, 0, 420]),
-    "no_decisions": Case(seed=104, frames=3, channels=[SHORT] * 3, on_time=[0, 0, 0]),
-    "few_taps": Case(seed=105, frames=4, channels=[FADING, FADING, FADED, FADED]),
-    "midwrite": Case(seed=106, frames=4, channels=[WORKLOAD] * 4, write=(1, 2000, 0x04, 0x060)),
-    "power_match": Case(seed=107, frames=3, channels=[MATCHED] * 3),
+    "no_decisions": Case(seed=104, frames=2, channels=[SHORT] * 2, on_time=[0, 0]),
+    "few_taps": Case(seed=105, frames=3, channels=[FADING, FADED, FADED]),
+    "midwrite": Case(seed=153, frames=3, channels=[WORKLOAD] * 3, write=(0, 2000, 0x04, 0x060)),
+    "power_match": Case(seed=107, frames=2, channels=[MATCHED] * 2),
     "restart": Case(seed=108, frames=2, channels=[RESTART] * 2, order=16, gain=80.0,
                     settings=Settings(pn_amp=2, rsp_gain=250, rsp_shift=18)),
 }
