@@ -139,3 +139,40 @@ signoff: views
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-constraints || status=1; \
 	exit $$status
+
+# OWN CHECKS
+# A failing case must end in a check failure (exit 1), not in a setup error (exit 2).
+define expect_failure
+	@$(1) > $(LOGS)/$(2).log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "$(2): failed as it must"; \
+	else echo "$(2): exit $$status, a check failure was expected"; tail -5 $(LOGS)/$(2).log; exit 1; fi
+endef
+
+.PHONY: test-model bench early check-xcheck check-xcheck-cases check-scan check-scan-cases ci
+
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+bench:
+	signoff run signoff/rovereto_ce.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
+
+early: $(FLOW)/place.odb
+	signoff run signoff/rovereto_ce.toml --early $(FLOW)/global_place.odb -j 8 --out build/signoff/early
+
+check-xcheck:
+	scripts/xcheck/run.sh
+
+check-xcheck-cases:
+	@mkdir -p $(LOGS)
+	$(call expect_failure,scripts/xcheck/run.sh --patch tests/faults/xcheck_run_no_reset.patch,xcheck_run_no_reset)
+
+check-scan: $(FLOW)/place.odb
+	scripts/scan/run.sh --odb $(FLOW)/place.odb
+
+check-scan-cases: $(FLOW)/place.odb
+	$(call expect_failure,scripts/scan/run.sh --odb $(FLOW)/place.odb --fault tests/faults/scan_break_chain.tcl,scan_break_chain)
+
+# CONTINUOUS INTEGRATION
+# The model, the bench with coverage and mutants, the flow through placement with its own
+# checks, and the early sign-off on the stitched global placement.
+ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan check-scan-cases
