@@ -76,3 +76,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_config.req_toggle", "u_cdc_config.ack_toggle", "u_cdc_status.req_toggle", "u_cdc_status.ack_toggle"]
+reason = "request and acknowledge toggles of the two held-data handshakes, each into a two-stage ce_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_config.hold_image"]
+to = ["core_image"]
+reason = "register image held on the register side, loaded through the core-side clock gate that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_status.hold_status", "u_cdc_status.hold_events"]
+to = ["status_image", "status_events"]
+reason = "status words held on the core side, loaded through the register-side clock gate that the synchronized request enables"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+reason = "asynchronous resets, asserted at once and released through the two-stage reset synchronizers of each domain"
