@@ -61,7 +61,6 @@ if {$step eq "global"} {
 } else {
     # DETAILED ROUTE
     detailed_route -output_drc $report_dir/route_drc.rpt \
-        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
         -droute_end_iter $detail_end_iteration -verbose 1
 
     # A net that the router took a long way round can break an antenna rule again. One round
@@ -71,7 +70,6 @@ if {$step eq "global"} {
         puts "antenna violations after detailed route: $antennas"
         repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
         detailed_route -output_drc $report_dir/route_drc.rpt \
-            -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
             -droute_end_iter $detail_end_iteration -verbose 1
         set antennas [count_antenna_violations $report_dir/route_antenna.rpt]
     }
