@@ -215,7 +215,7 @@ After global placement the flops are grouped by the clock port that their clock 
      - Flops per chain
    * - ``scan_in[7:0]`` to ``scan_out[7:0]``
      - ``clk_core``
-     - 862 or 863
+     - 861 to 865
    * - ``scan_in[8]`` to ``scan_out[8]``
      - ``clk_reg``
      - 207
