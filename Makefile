@@ -89,7 +89,7 @@ VIEW_FILES := $(VIEWS)/rovereto_ce.gds $(VIEWS)/rovereto_ce.lef $(VIEWS)/roveret
 	$(VIEWS)/rovereto_ce.spef $(VIEWS)/rovereto_ce_func.sdc $(VIEWS)/rovereto_ce_shift.sdc \
 	$(VIEWS)/rovereto_ce_slow.lib $(VIEWS)/rovereto_ce_typ.lib $(VIEWS)/rovereto_ce_fast.lib
 
-.PHONY: cts grt route finish gds views signoff
+.PHONY: cts grt route finish gds views signoff layout-image
 
 cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
@@ -116,6 +116,10 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/scripts/gds.py
 	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" > $(LOGS)/gds.log 2>&1 || (tail $(LOGS)/gds.log; exit 1)
 
+# The picture of the routed layout that the records show.
+layout-image: $(FLOW)/final.gds flow/scripts/layout_image.py
+	$(KLAYOUT) -r flow/scripts/layout_image.py -rd gds=$< -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=runs/layout.png
+
 # HAND-OFF VIEWS
 $(VIEWS)/rovereto_ce.gds: $(FLOW)/final.gds
 	@mkdir -p $(VIEWS)
@@ -138,6 +142,8 @@ signoff: views
 	signoff run signoff/rovereto_ce.toml -j 8 || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-constraints || status=1; \
+	$(MAKE) check-xcheck || status=1; \
+	$(MAKE) check-scan || status=1; \
 	exit $$status
 
 # OWN CHECKS
