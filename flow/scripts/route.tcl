@@ -64,11 +64,12 @@ if {$step eq "global"} {
         -droute_end_iter $detail_end_iteration -verbose 1
 
     # A net that the router took a long way round can break an antenna rule again. One round
-    # of diodes and routing then follows.
+    # of diodes and routing then follows, with a single repair pass as the router asks on a
+    # detailed route.
     set antennas [count_antenna_violations $report_dir/route_antenna.rpt]
     if {$antennas > 0} {
         puts "antenna violations after detailed route: $antennas"
-        repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+        repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
         detailed_route -output_drc $report_dir/route_drc.rpt \
             -droute_end_iter $detail_end_iteration -verbose 1
         set antennas [count_antenna_violations $report_dir/route_antenna.rpt]
