@@ -75,6 +75,8 @@ if {$step eq "global"} {
         set antennas [count_antenna_violations $report_dir/route_antenna.rpt]
     }
 
+    write_db $build_dir/route.odb
+
     set violations 0
     set report [open $report_dir/route_drc.rpt]
     while {[gets $report line] >= 0} {
@@ -86,6 +88,4 @@ if {$step eq "global"} {
     puts $summary "antenna_violations $antennas"
     close $summary
     puts [exec cat $report_dir/route.rpt]
-
-    write_db $build_dir/route.odb
 }
