@@ -29,7 +29,7 @@ switch -- $view {
     }
     func -
     shift {
-        read_constraints [set sdc_$view]
+        read_constraints flow/constraints/$view.sdc
         write_sdc -no_timestamp -digits 4 $views_dir/${design}_$view.sdc
     }
     default {
