@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow from the RTL named by its commit, at 8 threads. Timing is setup and hold WNS and setup TNS in ns at the slow corner (hold also at the fast corner), on the parasitics of the stage: estimated from placement for the tree, from the global route at global route, and extracted by OpenRCX after detailed routing. Area is the design area that OpenROAD reports, cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS, TNS
+     - Hold WNS slow, fast
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``d9bd61e`` placement
+     - place
+     - -0.110, -0.180
+     - -0.584 (ideal clocks, not repaired)
+     -
+     -
+     - 1,758,635
+   * - ``d9bd61e`` tree
+     - cts
+     - -0.176, -0.673
+     - +0.086, +0.039
+     -
+     -
+     - 1,870,773
+   * - ``d9bd61e`` global route, before repair
+     - grt
+     - -0.833, -26.353
+     - -0.124, -0.059
+     - 0
+     -
+     -
+   * - ``d9bd61e`` global route, repaired
+     - grt
+     - -0.433, -6.883
+     - +0.059, +0.027
+     - 0
+     -
+     - 1,875,884
+   * - ``d9bd61e`` detailed route, first
+     - route (database lost, ``route_first.rst``)
+     -
+     -
+     - 0
+     - 0 router, 2 antenna
+     -
+   * - ``d9bd61e`` detailed route, repeated, fill
+     - final, GDS, views
+     - -0.383, -2.825 (OpenRCX)
+     - -0.062, -0.041
+     - 0
+     - 0 router, 3 antenna
+     - 1,875,960
+
+Records:
+
+- ``cts_sram_branch.rst``: the clock tree settings and the early SRAM branch.
+- ``grt_scan_enable.rst``: the unbuffered scan enable net and its repair.
+- ``route_first.rst``: the first detailed route and the antenna nets left on SRAM pins.
+
+Stage times of the ``d9bd61e`` run, at 8 threads: synthesis 1.5 min, floorplan, scan and grid 0.5 min, placement 11 min, clock tree and repair 8 min, global route with repair and antennas 12 min (the route itself 1 min), detailed route 30 min (23 for the first pass, 7 for the pass after antenna repair), fill, final database and extraction 3 min, GDS 0.5 min, views 3 min.
