@@ -184,7 +184,7 @@ Every unit is one module with the prefix ``ce_``. Memories, clock gates and sync
    * - ``rovereto_ce``
      - Top. Instantiates units, macros and wrappers only.
    * - ``ce_corr_lane``
-     - One lane: registered product of the broadcast cleaned sample with the conjugate of its window symbol, 30-bit accumulators that close in one cycle, the 16-bit decision energy, and the capture register loaded at pass end.
+     - One lane: the product of the broadcast cleaned sample with the conjugate of its window symbol, registered as its four real products (rI cI, rQ cQ, rQ cI and -rI cQ, 20 bits each) and summed into 30-bit accumulators that close in one cycle, the 16-bit decision energy, and the capture register loaded at pass end.
    * - ``ce_corr_array``
      - L lanes, the window shift register and its preload shadow, the broadcast spine re-registered every four lanes with the window offset to match, and the capture chain.
    * - ``ce_readout``
