@@ -84,16 +84,17 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 	$(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lef/$(master).lef)
 STREAM_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/gds/$(master).gds)
-STAGE_SCRIPTS := flow/scripts/report.tcl flow/constraints/func.sdc $(FLOW_SETTINGS)
+STAGE_SCRIPTS := flow/scripts/report.tcl flow/scripts/repair.tcl flow/constraints/func.sdc $(FLOW_SETTINGS)
 VIEW_FILES := $(VIEWS)/rovereto_ce.gds $(VIEWS)/rovereto_ce.lef $(VIEWS)/rovereto_ce.v \
 	$(VIEWS)/rovereto_ce.spef $(VIEWS)/rovereto_ce_func.sdc $(VIEWS)/rovereto_ce_shift.sdc \
 	$(VIEWS)/rovereto_ce_slow.lib $(VIEWS)/rovereto_ce_typ.lib $(VIEWS)/rovereto_ce_fast.lib
 
-.PHONY: cts grt route finish gds views signoff layout-image
+.PHONY: cts grt route eco finish gds views signoff layout-image
 
 cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb
 finish: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 views: $(VIEW_FILES)
@@ -107,8 +108,12 @@ $(FLOW)/grt.odb: $(FLOW)/cts.odb flow/scripts/route.tcl $(STAGE_SCRIPTS)
 $(FLOW)/route.odb: $(FLOW)/grt.odb flow/scripts/route.tcl $(STAGE_SCRIPTS)
 	ROUTE_STEP=detailed $(OPENROAD) -log $(LOGS)/route.log flow/scripts/route.tcl
 
+# Repair on extracted parasitics at both corners, with incremental routing.
+$(FLOW)/eco.odb: $(FLOW)/route.odb flow/scripts/eco.tcl flow/scripts/scale_spef.py $(STAGE_SCRIPTS)
+	$(OPENROAD) -log $(LOGS)/eco.log flow/scripts/eco.tcl
+
 # The DEF and the netlist are written with the final database.
-$(FLOW)/final.odb: $(FLOW)/route.odb flow/scripts/finish.tcl $(STAGE_SCRIPTS)
+$(FLOW)/final.odb: $(FLOW)/eco.odb flow/scripts/finish.tcl $(STAGE_SCRIPTS)
 	$(OPENROAD) -log $(LOGS)/finish.log flow/scripts/finish.tcl
 
 $(FLOW)/final.gds: $(FLOW)/final.odb flow/scripts/gds.py
@@ -143,7 +148,8 @@ signoff: views
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-constraints || status=1; \
 	$(MAKE) check-xcheck || status=1; \
-	$(MAKE) check-scan || status=1; \
+	$(MAKE) check-scan SCAN_ODB=$(FLOW)/final.odb || status=1; \
+	$(MAKE) measure || status=1; \
 	exit $$status
 
 # OWN CHECKS
@@ -155,6 +161,9 @@ define expect_failure
 endef
 
 .PHONY: test-model bench early check-xcheck check-xcheck-cases check-scan check-scan-cases ci
+.PHONY: measure measure-cases
+
+SCAN_ODB ?= $(FLOW)/place.odb
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -172,11 +181,19 @@ check-xcheck-cases:
 	@mkdir -p $(LOGS)
 	$(call expect_failure,scripts/xcheck/run.sh --patch tests/faults/xcheck_run_no_reset.patch,xcheck_run_no_reset)
 
-check-scan: $(FLOW)/place.odb
-	scripts/scan/run.sh --odb $(FLOW)/place.odb
+check-scan: $(SCAN_ODB)
+	scripts/scan/run.sh --odb $(SCAN_ODB)
 
 check-scan-cases: $(FLOW)/place.odb
 	$(call expect_failure,scripts/scan/run.sh --odb $(FLOW)/place.odb --fault tests/faults/scan_break_chain.tcl,scan_break_chain)
+
+# Soft-bit latency, utilization, clock insertion and skew on the routed database.
+measure: $(FLOW)/final.odb
+	$(OPENROAD) -log $(LOGS)/measure.log scripts/measure/measure.tcl
+
+measure-cases: $(FLOW)/final.odb
+	$(call expect_failure,MEASURE_FAULT=tests/faults/softbit_extra_stage.tcl MEASURE_REPORT=$(LOGS)/measure_fault.rpt $(OPENROAD) scripts/measure/measure.tcl,measure_softbit_extra_stage)
+	$(call expect_failure,MEASURE_LIMITS=tests/cases/measure_tight_skew.tcl MEASURE_REPORT=$(LOGS)/measure_tight.rpt $(OPENROAD) scripts/measure/measure.tcl,measure_tight_skew)
 
 # CONTINUOUS INTEGRATION
 # The model, the bench with coverage and mutants, the flow through placement with its own

@@ -73,6 +73,9 @@ set pass_buffer {sg13g2_buf_1 A X}
 
 # FLOORPLAN
 set target_utilization 0.46
+# The outline, fixed at RTL freeze from the frozen netlist sized at the target utilization:
+# width and height of the die in um, 3,981,194.6 um2. Empty, the floorplan sizes the die itself.
+set fixed_die {2443.68 1629.18}
 set placement_growth 1.07                   ;# cell area added by timing-driven global placement
 set aspect_ratio 1.5                        ;# width over height
 set core_margin_x 10.08                      ;# whole sites
@@ -145,7 +148,13 @@ set scan_chains {clk_core 8 clk_reg 1}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_band_height 40.0                   ;# serpentine bands of the stitch order
-set setup_slack_margin 0.0
+# Sign-off extracts the slow corner with its maximum RC, about 11% above the nominal rules that
+# the flow estimates with; on the long lane paths that cost 0.4 ns in the first sign-off run.
+set setup_slack_margin 0.3
+set rebuffer_chain_length 4                ;# removed after setup repair from this length on
+set max_fanout 8                            ;# the kit's limit, on clock nets too
+set repair_slew_margin 15                   ;# percent, for the wire growth after routing
+set repair_cap_margin 20                    ;# percent; SRAM outputs read 84 fF against 64 routed
 set worst_path_count 5
 set case_ports {scan_en test_mode}
 set port_buffer sg13g2_buf_4
@@ -161,7 +170,9 @@ set sram_branch_cell sg13g2_buf_2              ;# outside the tree's buffer list
 set sram_clock_lead 0.5                     ;# macro clock ahead of the flops' mean, slow corner
 set sram_lead_tolerance 0.05
 set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-set hold_slack_margin 0.04
+set hold_slack_margin 0.10                  ;# 0.04 left -0.062 ns on routed scan-in paths
+array set scan_hold_cells {short sg13g2_dlygate4sd1_1 long sg13g2_dlygate4sd3_1}
+set clock_split_buffer sg13g2_buf_8         ;# regroups clock loads beyond the fanout limit
 
 # GLOBAL AND DETAILED ROUTE
 set grt_congestion_iterations 50
@@ -169,6 +180,15 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
 set detail_end_iteration 64
+set macro_input_diodes 1                    ;# a diode beside each driven SRAM input pin
+
+# ECO ON THE ROUTED DATABASE
+# Parasitics from the flow's rules, scaled to the corners that sign-off times: the slow corner
+# with maximum RC and the fast one with minimum RC.
+set eco_rc_scale(slow) 1.11
+set eco_rc_scale(fast) 0.89
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 
 # FINISH
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap cells

@@ -47,6 +47,98 @@ proc read_constraints {sdc} {
     if {$failed} {
         fail "$sdc: $message"
     }
+    # The kit's fanout limit is not in its Liberty, so repair learns it here.
+    set_max_fanout $::max_fanout [current_design]
+}
+
+# Clock nets, as the timer traces them from the clock ports, with more loads than the fanout
+# limit. The tree builder leaves a few at the roots of gated subtrees and on the SRAM branch.
+proc clock_fanout_violators {} {
+    set found {}
+    foreach net [sta::find_all_clk_nets] {
+        if {[$net getBTerms] ne ""} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] > $::max_fanout} { lappend found [list $net $loads] }
+    }
+    return $found
+}
+
+# Splits a list of {iterm x y} into groups of at most limit by halving along the longer side.
+proc split_by_location {items limit} {
+    set count [llength $items]
+    if {$count <= $limit} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $items]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set left [expr {$count * ($groups / 2) / $groups}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$left - 1}]] $limit] \
+                [split_by_location [lrange $sorted $left end] $limit]]
+}
+
+# Puts every load of each clock net beyond the fanout limit behind buffers of its own group,
+# so that each load of a net gains the same buffer delay. Repeats until no net is over.
+set ::clock_split_count 0
+proc split_clock_fanout {buffer_cell} {
+    set master [[ord::get_db] findMaster $buffer_cell]
+    if {$master eq "NULL"} { fail "no cell $buffer_cell" }
+    set in_pin ""
+    set out_pin ""
+    foreach mterm [$master getMTerms] {
+        switch [$mterm getIoType] {
+            INPUT { if {[$mterm getSigType] eq "SIGNAL"} { set in_pin [$mterm getName] } }
+            OUTPUT { set out_pin [$mterm getName] }
+        }
+    }
+    set inserted 0
+    for {set round 0} {$round < 4} {incr round} {
+        set violators [clock_fanout_violators]
+        if {![llength $violators]} break
+        foreach entry $violators {
+            lassign $entry net loads
+            puts "clock net [$net getName]: [llength $loads] loads, over the limit of $::max_fanout"
+            set items {}
+            foreach iterm $loads {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                lappend items [list $iterm [microns $x] [microns $y]]
+            }
+            foreach group [split_by_location $items $::max_fanout] {
+                set sx 0.0
+                set sy 0.0
+                foreach item $group {
+                    set sx [expr {$sx + [lindex $item 1]}]
+                    set sy [expr {$sy + [lindex $item 2]}]
+                }
+                set n [llength $group]
+                set name clock_split_$::clock_split_count
+                incr ::clock_split_count
+                set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+                set out [odb::dbNet_create [ord::get_db_block] $name]
+                $out setSigType CLOCK
+                [$buffer findITerm $in_pin] connect $net
+                [$buffer findITerm $out_pin] connect $out
+                foreach item $group {
+                    set iterm [lindex $item 0]
+                    $iterm disconnect
+                    $iterm connect $out
+                }
+                $buffer setLocation [dbu [expr {$sx / $n}]] [dbu [expr {$sy / $n}]]
+                $buffer setPlacementStatus PLACED
+                incr inserted
+            }
+        }
+    }
+    set left [llength [clock_fanout_violators]]
+    puts "clock fanout: $inserted buffers inserted, $left nets still over the limit"
+    if {$left} { fail "$left clock nets over the fanout limit of $::max_fanout" }
+    return $inserted
 }
 
 proc check_constraints {} {
@@ -123,5 +215,55 @@ proc check_supplies {} {
         if {[catch {check_power_grid -net $net -error_file $::report_dir/grid_$net.rpt} message]} {
             fail "check_power_grid $net: $message"
         }
+    }
+}
+
+# Names of the buffers in chains of repair's rebuffer cells, each buffer driving only the next,
+# min_length or more long. Setup repair after the tree strung 50 such buffers on one lane path.
+proc rebuffer_chain_names {min_length} {
+    set chain_cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "rebuffer*" [$inst getName]] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+            dict set chain_cells [$inst getName] $inst
+        }
+    }
+    set next [dict create]
+    set has_previous [dict create]
+    dict for {name inst} $chain_cells {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set loads {}
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} { lappend loads $load }
+            }
+            if {[llength $loads] != 1 || [llength [[$iterm getNet] getBTerms]]} continue
+            set follower [[[lindex $loads 0] getInst] getName]
+            if {[dict exists $chain_cells $follower]} {
+                dict set next $name $follower
+                dict set has_previous $follower 1
+            }
+        }
+    }
+    set names {}
+    dict for {name inst} $chain_cells {
+        if {[dict exists $has_previous $name]} continue
+        set chain [list $name]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        if {[llength $chain] >= $min_length} { lappend names {*}$chain }
+    }
+    return $names
+}
+
+# Setup repair, with the rebuffer chains it leaves taken out again and a second pass that only
+# resizes and swaps.
+proc repair_setup {margin} {
+    repair_timing -setup -setup_margin $margin -skip_last_gasp
+    set names [rebuffer_chain_names $::rebuffer_chain_length]
+    puts "rebuffer chains: [llength $names] buffers removed"
+    if {[llength $names]} {
+        remove_buffers {*}$names
+        repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_buffering
     }
 }

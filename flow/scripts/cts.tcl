@@ -1,5 +1,7 @@
 source flow/scripts/common.tcl
 source flow/scripts/report.tcl
+source flow/scripts/repair.tcl
+proc estimate_parasitics_for_stage {} { estimate_parasitics -placement }
 
 read_kit
 read_corners
@@ -61,6 +63,14 @@ $root_input connect $port_net
 estimate_parasitics -placement
 repair_clock_nets
 
+# CLOCK FANOUT
+# The kit's fanout limit of 8 holds on clock nets, which the builder overran at the roots of
+# the gated subtrees and on the SRAM branch (16 loads in the first sign-off run).
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+split_clock_fanout $clock_split_buffer
+
 # SRAM LEAD
 # Delay cells go in ahead of the branch until the macros' late arrival at the slow corner leads
 # the flops' mean arrival by the planned lead. The read path gains that much, and the macro
@@ -115,8 +125,9 @@ report_timing_summary $report_dir/cts_tree_timing.rpt
 
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow one and hold at both.
-repair_timing -setup -setup_margin $setup_slack_margin -skip_last_gasp
+repair_setup $setup_slack_margin
 repair_timing -hold -hold_margin $hold_slack_margin
+repair_scan_hold $hold_slack_margin
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_check_placement.rpt
 

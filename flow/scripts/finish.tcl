@@ -3,7 +3,7 @@ source flow/scripts/report.tcl
 
 read_kit
 read_corners
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 source $rc_script

@@ -26,17 +26,27 @@ foreach inst [$block getInsts] {
         set scan_area [expr {$scan_area + [microns [$twin getWidth]] * [microns [$twin getHeight]] - $area}]
     }
 }
-set core_area [expr {(($cell_area + $scan_area) * $placement_growth + $macro_area) / $target_utilization}]
+if {[llength $fixed_die]} {
+    # The outline fixed at RTL freeze. Its core must still be whole rows and sites.
+    lassign $fixed_die die_width die_height
+    set core_height [expr {$die_height - 2 * $core_margin_y}]
+    set core_width [expr {$die_width - 2 * $core_margin_x}]
+    foreach {length unit what} [list $core_height $row_height rows $core_width $site_width sites] {
+        if {abs($length / $unit - round($length / $unit)) > 1e-6} { fail "the fixed outline's core is not whole $what" }
+    }
+} else {
+    set core_area [expr {(($cell_area + $scan_area) * $placement_growth + $macro_area) / $target_utilization}]
 
-# The die is 3:2. Its height solves (1.5 h - 2 mx) (h - 2 my) = core area, then both sides
-# snap to whole rows and sites.
-set b [expr {3.0 * $core_margin_y + 2.0 * $core_margin_x}]
-set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 6.0 * $c)) / 3.0}]
-set core_height [expr {round(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-set core_width [expr {round(($aspect_ratio * $die_height - 2 * $core_margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
+    # The die is 3:2. Its height solves (1.5 h - 2 mx) (h - 2 my) = core area, then both sides
+    # snap to whole rows and sites.
+    set b [expr {3.0 * $core_margin_y + 2.0 * $core_margin_x}]
+    set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_area}]
+    set die_height [expr {($b + sqrt($b * $b - 6.0 * $c)) / 3.0}]
+    set core_height [expr {round(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
+    set die_height [expr {$core_height + 2 * $core_margin_y}]
+    set core_width [expr {round(($aspect_ratio * $die_height - 2 * $core_margin_x) / $site_width) * $site_width}]
+    set die_width [expr {$core_width + 2 * $core_margin_x}]
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

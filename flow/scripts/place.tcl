@@ -62,7 +62,7 @@ foreach port $case_ports {
     insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${port}_buffer
 }
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # DETAILED PLACEMENT AND TIMING
 detailed_placement

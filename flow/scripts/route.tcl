@@ -1,5 +1,7 @@
 source flow/scripts/common.tcl
 source flow/scripts/report.tcl
+source flow/scripts/repair.tcl
+proc estimate_parasitics_for_stage {} { estimate_parasitics -global_routing }
 
 # The global step writes grt.odb and the detailed step continues from it, so that congestion
 # and timing are judged before the long run starts.
@@ -29,7 +31,62 @@ proc count_antenna_violations {file} {
     return $count
 }
 
+# A diode beside each SRAM input that logic drives. The macros' abstracts carry no antenna
+# areas, so the router's check cannot see these nets; the first sign-off run found two SRAM
+# data inputs and one SRAM clock pin over the ratio of 200.
+proc place_macro_input_diodes {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::antenna_diode]
+    set halo [dbu [expr {$::macro_halo + 1.0}]]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} continue
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            # Out through the nearest macro edge, past the halo.
+            set west [expr {$x - [$box xMin]}]
+            set east [expr {[$box xMax] - $x}]
+            set south [expr {$y - [$box yMin]}]
+            set north [expr {[$box yMax] - $y}]
+            set nearest [tcl::mathfunc::min $west $east $south $north]
+            if {$nearest == $south} {
+                set y [expr {[$box yMin] - $halo - [$master getHeight]}]
+            } elseif {$nearest == $north} {
+                set y [expr {[$box yMax] + $halo}]
+            } elseif {$nearest == $west} {
+                set x [expr {[$box xMin] - $halo - [$master getWidth]}]
+            } else {
+                set x [expr {[$box xMax] + $halo}]
+            }
+            set diode [odb::dbInst_create $block $master "macro_diode_$count"]
+            [$diode findITerm A] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            incr count
+        }
+    }
+    puts "SRAM input diodes: $count"
+    return $count
+}
+
 if {$step eq "global"} {
+    # SRAM INPUT DIODES
+    if {$macro_input_diodes} {
+        place_macro_input_diodes
+        global_connect
+        pad_eco_room
+        detailed_placement
+        check_placement -verbose -report_file_name $report_dir/grt_diode_placement.rpt
+    }
+
     # GLOBAL ROUTE
     # Without -allow_congestion the router stops on overflow, so no overflowed route goes on.
     global_route -congestion_iterations $grt_congestion_iterations \
@@ -37,9 +94,12 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     report_timing_summary $report_dir/grt_timing.rpt
 
-    # TIMING REPAIR
-    repair_timing -setup -setup_margin $setup_slack_margin -skip_last_gasp
+    # ELECTRICAL AND TIMING REPAIR
+    # Margins on slew and load, for the SRAM pins above all (0.595 ns and 64 fF).
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_setup $setup_slack_margin
     repair_timing -hold -hold_margin $hold_slack_margin
+    repair_scan_hold $hold_slack_margin
     pad_eco_room
     detailed_placement
     global_route -start_incremental
