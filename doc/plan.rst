@@ -316,6 +316,8 @@ The only paths between the clocks are the two held-data handshakes and the reset
 
 Every register bank that can stop sits behind a ``ce_clock_gate``, whose test enable is ``scan_en``. Macro clock pins are clocked about 0.5 ns early from their own branch of the tree, to widen the read path. The address and data pins have negative setup at the macro, while ``A_MEN`` and ``A_WEN`` need up to 0.52 ns, so their paths are still about 6.5 ns long and absorb this.
 
+Clock trees: every register's clock arrives within 4.0 ns of the clock port at the slow corner, under half the ``clk_core`` period, and the register arrivals of each clock spread over at most 1.0 ns; the timing of every register pair carries its own skew. The tree keeps the kit's fanout limit of 8 and a clock pin slew of at most 150 ps at the typical corner. The project's measurement script reads these figures from the routed database.
+
 Resets are described in the interface note, with their minimum length. Scan chains are stitched by location after global placement: eight on ``clk_core`` and one on ``clk_reg``, each within one clock domain, and none ending on a synchronizer's first stage.
 
 Size
@@ -356,6 +358,8 @@ Floorplan
 
 The die is a 3:2 rectangle, wider than tall, sized for a starting utilization of 46%: the standard-cell area at global placement plus the macro area (789,766 um2), over the core area. The derivation of the die, the strips, channels and grid pitches is in the flow notes.
 
+The outline is fixed at RTL freeze: the die is 2443.68 um wide and 1629.18 um tall (3,981,194.6 um2), the core 2423.52 by 1606.50 um (3,893,384.9 um2) inside margins of 10.08 um at the sides and 11.34 um at top and bottom. The frozen netlist fills it to 45.82% at global placement. The floorplan script takes the outline from the flow settings and no longer sizes it.
+
 - North strip, pins facing south: the four response banks, by the readout end.
 - South strip, pins facing north: the four decision banks and the cleaned-header buffer, below the tail convolver and the window source.
 - West column, rotated with pins facing east: the two header buffers, by the sample pins.
@@ -365,6 +369,11 @@ The die is a 3:2 rectangle, wider than tall, sized for a starting utilization of
 - Pins: decisions and response in the north-west corner, the register port, clocks, resets and test pins in the south-east corner, samples and bus in on the west edge, bus out on the east edge.
 
 Signals use Metal1 to Metal5. The power grid uses Metal5 and TopMetal1, with the block's supply pins on TopMetal1, and TopMetal2 stays empty for the chip. The unrotated macros' Metal4 supply bars are crossed by horizontal Metal5 straps. On the three rotated macros the bars run parallel to Metal5, so a macro grid places vertical TopMetal1 straps across them with stacked vias down to Metal4, at least two on every supply band. The static IR-drop limit is 3% per rail.
+
+RTL freeze
+----------
+
+The RTL is frozen at the revision in which each lane registers its four real products apart. From freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message and in the run record, and the bench with coverage runs in CI on every change.
 
 ECO provisions
 --------------

@@ -24,3 +24,63 @@ proc repair_scan_hold {margin} {
     puts "scan-in hold: $inserted delay cells"
     return $inserted
 }
+
+# Clock pin slew. The tree builder can leave a far register on a leaf net of a gated subtree
+# (0.365 ns at the slow corner on u_sample_in.read_buffer after the tree). Each such pin, with
+# its neighbours on the net, goes behind a buffer of its own placed among them.
+proc repair_clock_slew {limit buffer_cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    if {$master eq "NULL"} { fail "no cell $buffer_cell" }
+    set inserted 0
+    for {set round 0} {$round < 3} {incr round} {
+        set slow_nets [dict create]
+        foreach net [sta::find_all_clk_nets] {
+            if {[$net getBTerms] ne ""} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                if {$pin eq "NULL" || $pin eq ""} continue
+                if {[get_property $pin slew_max] > $limit} { dict lappend slow_nets [$net getName] $iterm }
+            }
+        }
+        if {![dict size $slow_nets]} break
+        dict for {name loads} $slow_nets {
+            set net [$block findNet $name]
+            puts "clock net $name: [llength $loads] pins over $limit ns"
+            set items {}
+            foreach iterm $loads {
+                set box [[$iterm getInst] getBBox]
+                lappend items [list $iterm [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                   [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            }
+            foreach group [split_by_location $items $::max_fanout] {
+                set sx 0.0
+                set sy 0.0
+                foreach item $group {
+                    set sx [expr {$sx + [lindex $item 1]}]
+                    set sy [expr {$sy + [lindex $item 2]}]
+                }
+                set n [llength $group]
+                set cell_name clock_slew_$::clock_split_count
+                incr ::clock_split_count
+                set buffer [odb::dbInst_create $block $master $cell_name]
+                set out [odb::dbNet_create $block $cell_name]
+                $out setSigType CLOCK
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $out
+                foreach item $group {
+                    set iterm [lindex $item 0]
+                    $iterm disconnect
+                    $iterm connect $out
+                }
+                $buffer setLocation [dbu [expr {$sx / $n}]] [dbu [expr {$sy / $n}]]
+                $buffer setPlacementStatus PLACED
+                incr inserted
+            }
+        }
+        estimate_parasitics_for_stage
+    }
+    puts "clock pin slew: $inserted buffers inserted"
+    return $inserted
+}
