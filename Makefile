@@ -108,8 +108,12 @@ $(FLOW)/grt.odb: $(FLOW)/cts.odb flow/scripts/route.tcl $(STAGE_SCRIPTS)
 $(FLOW)/route.odb: $(FLOW)/grt.odb flow/scripts/route.tcl $(STAGE_SCRIPTS)
 	ROUTE_STEP=detailed $(OPENROAD) -log $(LOGS)/route.log flow/scripts/route.tcl
 
-# Repair on extracted parasitics at both corners, with incremental routing.
-$(FLOW)/eco.odb: $(FLOW)/route.odb flow/scripts/eco.tcl flow/scripts/scale_spef.py $(STAGE_SCRIPTS)
+# Repair on extracted parasitics at both corners, with incremental routing. The routed
+# database is extracted in a session of its own, since extraction rewrites its wires.
+$(FLOW)/route.spef: $(FLOW)/route.odb flow/scripts/extract.tcl $(FLOW_SETTINGS)
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(LOGS)/extract_route.log flow/scripts/extract.tcl
+
+$(FLOW)/eco.odb: $(FLOW)/route.odb $(FLOW)/route.spef flow/scripts/eco.tcl flow/scripts/scale_spef.py $(STAGE_SCRIPTS)
 	$(OPENROAD) -log $(LOGS)/eco.log flow/scripts/eco.tcl
 
 # The DEF and the netlist are written with the final database.
@@ -140,11 +144,12 @@ $(VIEWS)/rovereto_ce_%.lib: $(FLOW)/final.odb $(VIEWS)/rovereto_ce.spef flow/scr
 	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*_lib.log flow/scripts/views.tcl
 
 # SIGN-OFF
+SIGNOFF_FLAGS ?=                            # --record renews runs/signoff.csv
 # Every stage is rebuilt as needed, then the sign-off command and the project's own checks run.
 # All of them run even when one fails, and the target fails if any did.
 signoff: views
 	@status=0; \
-	signoff run signoff/rovereto_ce.toml -j 8 || status=1; \
+	signoff run signoff/rovereto_ce.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-constraints || status=1; \
 	$(MAKE) check-xcheck || status=1; \

@@ -191,6 +191,9 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_clock_slew 0.20                     ;# ns at slow, for the specification's 150 ps at typical
 set eco_clock_buffer sg13g2_buf_4
+set eco_sram_input_slew 0.45                ;# ns at slow, against the macros' 0.595
+set eco_sram_input_distance 150.0           ;# um from the driver
+set eco_sram_input_buffer sg13g2_buf_4
 
 # FINISH
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap cells

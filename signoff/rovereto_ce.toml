@@ -2,10 +2,15 @@ include = "signoff/rovereto_ce.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; -D flow=FOLDER judges a copy of it, so that a run can go on while
+# the flow rebuilds.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"

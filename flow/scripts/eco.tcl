@@ -23,12 +23,12 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 set block [ord::get_db_block]
 
-proc read_scaled_parasitics {tag} {
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $::build_dir/eco_${tag}_nominal.spef
+# The nominal SPEF of the routed database comes from a session of its own (extract.tcl); the
+# one after the ECO is extracted here once the database is written.
+proc read_scaled_parasitics {tag nominal} {
     foreach corner {slow fast} {
         set scaled $::build_dir/eco_${tag}_$corner.spef
-        exec python3 flow/scripts/scale_spef.py $::build_dir/eco_${tag}_nominal.spef $scaled $::eco_rc_scale($corner)
+        exec python3 flow/scripts/scale_spef.py $nominal $scaled $::eco_rc_scale($corner)
         read_spef -corner $corner $scaled
     }
 }
@@ -45,7 +45,7 @@ proc report_electrical {file} {
 }
 
 # BEFORE
-read_scaled_parasitics before
+read_scaled_parasitics before $build_dir/route.spef
 report_timing_summary $report_dir/eco_before_timing.rpt
 set electrical [report_electrical $report_dir/eco_before_electrical.rpt]
 puts "electrical violations before the ECO: $electrical"
@@ -72,6 +72,7 @@ foreach net [$block getNets] {
 # REPAIR
 global_route -start_incremental
 repair_clock_slew $eco_clock_slew $eco_clock_buffer
+repair_macro_input_slew $eco_sram_input_slew $eco_sram_input_distance $eco_sram_input_buffer
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
 set chain [rebuffer_chain_names $rebuffer_chain_length]
@@ -157,7 +158,9 @@ while {[gets $report line] >= 0} {
 close $report
 
 # AFTER
-read_scaled_parasitics after
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/eco_after_nominal.spef
+read_scaled_parasitics after $build_dir/eco_after_nominal.spef
 report_timing_summary $report_dir/eco_after_timing.rpt
 set electrical [report_electrical $report_dir/eco_after_electrical.rpt]
 report_worst_paths $report_dir/eco_after

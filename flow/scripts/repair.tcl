@@ -84,3 +84,58 @@ proc repair_clock_slew {limit buffer_cell} {
     puts "clock pin slew: $inserted buffers inserted"
     return $inserted
 }
+
+# SRAM input slew. A long net into an SRAM input, driven from far away by a small buffer, broke
+# the macros' 0.595 ns slew limit after routing (up to 1.01 ns at the slow corner with the ECO's
+# own long-wire buffers). Each SRAM input over the limit, or farther than max_distance from its
+# driver, gets a buffer of its own beside the pin, just outside the macro's halo; the long wire
+# then ends in a buffer input, whose limit is the cell's.
+proc repair_macro_input_slew {limit max_distance buffer_cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    if {$master eq "NULL"} { fail "no cell $buffer_cell" }
+    set halo [dbu [expr {$::macro_halo + 1.0}]]
+    set inserted 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set driver_master [[$driver getInst] getMaster]
+            if {[string match "sg13g2_tie*" [$driver_master getName]] || [$driver_master isBlock]} continue
+            set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set pin [sta::find_pin $pin_name]
+            if {$pin eq "NULL" || $pin eq ""} continue
+            if {[[$iterm getMTerm] getName] eq $::sram_clock_pin} continue
+            set pin_box [$iterm getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            lassign [[$driver getInst] getLocation] dx dy
+            set distance [microns [expr {abs($x - $dx) + abs($y - $dy)}]]
+            if {[get_property $pin slew_max] <= $limit && $distance <= $max_distance} continue
+            set west [expr {$x - [$box xMin]}]
+            set east [expr {[$box xMax] - $x}]
+            set south [expr {$y - [$box yMin]}]
+            set north [expr {[$box yMax] - $y}]
+            set nearest [tcl::mathfunc::min $west $east $south $north]
+            if {$nearest == $south} {
+                set y [expr {[$box yMin] - $halo - [$master getHeight]}]
+            } elseif {$nearest == $north} {
+                set y [expr {[$box yMax] + $halo}]
+            } elseif {$nearest == $west} {
+                set x [expr {[$box xMin] - $halo - [$master getWidth]}]
+            } else {
+                set x [expr {[$box xMax] + $halo}]
+            }
+            insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [list [microns $x] [microns $y]] \
+                -buffer_name sram_input -net_name sram_input
+            incr inserted
+        }
+    }
+    puts "SRAM input buffers: $inserted"
+    return $inserted
+}
