@@ -51,7 +51,7 @@ ABC maps for delay at the ``clk_core`` period (``flow/synth/abc.script``). The b
 Die size
 --------
 
-The plan defines the starting utilization as the standard-cell area at global placement plus the macro area, over the core area, and sets it to 46%. Global placement sees the cells after the scan swap, and timing-driven placement buffers and resizes as it goes. We measured that growth at 4.8%, 9.0% and 7.4% of the cell area on three runs of successive RTL versions, so the floorplan allows 7% for it. The core area is computed from the synthesized netlist as follows (figures of the current RTL):
+The plan defines the starting utilization as the standard-cell area at global placement plus the macro area, over the core area, and sets it to 46%. Global placement sees the cells after the scan swap, and timing-driven placement buffers and resizes as it goes. We measured that growth at 4.8%, 9.0% and 7.4% of the cell area on three runs of successive RTL versions, so the floorplan allowed 7% for it. Until RTL freeze the core area was computed from the synthesized netlist; for the frozen netlist (``reports/floorplan.rpt`` of ``make floorplan``):
 
 .. list-table::
    :header-rows: 1
@@ -59,25 +59,23 @@ The plan defines the starting utilization as the standard-cell area at global pl
    * - Term
      - Area (um2)
    * - Standard cells, ties included
-     - 780,363
-   * - Scan swap, 7,109 flops of ``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` (+14.515 each)
-     - 103,189
+     - 824,986
+   * - Scan swap, 7,709 flops to their scan twins
+     - 111,898
    * - Growth in global placement, 7% of the two above
-     - 61,849
+     - 65,582
    * - Macros (7 of 512x32, 4 of 512x16, 1 of 64x64)
      - 789,766
-   * - Sum
-     - 1,735,166
    * - Core area at 46%
-     - 3,772,099
+     - 3,893,385
 
-The die is 3:2. The core is inset by 10.08 um (21 sites) on the west and east and by 11.34 um (3 rows) on the south and north, so the die height h solves (1.5 h - 20.16)(h - 22.68) = 3,772,099 um2. Rounded to whole rows and sites, this gives:
+The die is 3:2. The core is inset by 10.08 um (21 sites) on the west and east and by 11.34 um (3 rows) on the south and north, so the die height h solves (1.5 h - 20.16)(h - 22.68) = core area. Rounded to whole rows and sites, this gave:
 
-- die 2,404.32 x 1,602.72 um,
-- core 2,384.16 x 1,580.04 um (4,967 sites by 418 rows), 3,767,068 um2,
-- 46.06% expected at global placement.
+- die 2,443.68 x 1,629.18 um (3,981,194.6 um2),
+- core 2,423.52 x 1,606.50 um (5,049 sites by 425 rows), 3,893,384.9 um2,
+- 46.03% expected and 45.82% measured at global placement.
 
-The outline is recomputed at every synthesis until the RTL is frozen, and is then fixed in the settings.
+At RTL freeze this outline was fixed in the settings (``fixed_die``), and the floorplan script now takes it from there instead of sizing the die. The floorplan it gives is the one it had computed.
 
 Macros
 ------
@@ -240,6 +238,45 @@ Checks that stop the flow
 ``make check-constraints`` reads both SDC files on the stitched design with the same two checks, and ``make check-constraint-cases`` fails unless both bad inputs in ``tests/cases`` are rejected: an SDC that names a port the block does not have, and one with clocks but no port budgets.
 
 ``scripts/check_floorplan.tcl`` then holds the stitched database and the settings to the targets: utilization 46% within 2 points, a 3:2 die, each macro role in the orientation whose pins face its planned side, the halos and channel blockages, the corridor with the soft-bit registers inside it, every signal pin on its planned edge and on Metal2 to Metal5, supply pins on TopMetal1 only, nothing on TopMetal2, and eight chains on ``clk_core`` and one on ``clk_reg`` that cover every scan flop. ``make check-floorplan-cases`` runs it on two bad inputs in ``tests/cases`` (the tap table turned R90, and the soft-bit outputs expected on the west edge) and fails unless the check rejects both.
+
+Clock tree, routing and ECO
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Writes
+   * - ``make cts``
+     - ``cts.tcl``
+     - ``cts.odb``: the tree, the SRAM branch and its lead, repaired setup and hold
+   * - ``make grt``
+     - ``route.tcl`` (global step)
+     - ``grt.odb``: SRAM input diodes, global route, repair on its parasitics, antenna diodes
+   * - ``make route``
+     - ``route.tcl`` (detailed step)
+     - ``route.odb``: detailed route, one antenna round
+   * - ``make eco``
+     - ``extract.tcl``, ``eco.tcl``
+     - ``route.spef``, ``eco.odb``: repair on extracted parasitics, incremental route
+   * - ``make finish``, ``make gds``
+     - ``finish.tcl``, ``gds.py``
+     - filler cells, ``final.odb``, DEF, netlist, SPEF; the GDS stream
+   * - ``make views``
+     - ``views.tcl``
+     - LEF, Liberty at slow, typical and fast (one corner a session), netlist, SPEF, SDC of each mode
+
+The tree is built with clusters of 8 and buffers every 200 um. The SRAM clock pins go on a branch of their own, moved ahead of the tree to the clock port, with delay cells until they lead the registers' mean arrival by 0.5 ns at the slow corner. Clock nets that still carry more than 8 loads are regrouped behind buffers of their own. The SDC is then read again with ``clock_tree_built`` set, so that the port budgets count from the measured mean arrival, and setup (with a margin of 0.3 ns, for the slow corner's maximum RC at sign-off) and hold (margin 0.1 ns) are repaired at both corners.
+
+Two tool behaviours are worked around in every repair stage (``flow/scripts/repair.tcl``, ``flow/scripts/common.tcl``):
+
+- Setup repair strings chains of ``rebuffer`` cells on some paths, 50 on one lane path after the tree. Chains of four or more are removed again and a sizing-only pass follows.
+- Hold repair declines to buffer a scan-in net whose driver also feeds setup-critical logic, such as a spine register of the correlator. A delay cell goes in right before each such ``SCD`` pin instead.
+
+Before global routing a diode is placed beside each SRAM input that logic drives, since the macros' abstracts carry no antenna areas. Global routing uses adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above and must end without overflow; ``repair_design`` (15% slew and 20% load margins), setup and hold repair and the antenna repair follow on its parasitics.
+
+The ECO stage starts from the routed database. It is extracted in a session of its own, because OpenRCX rewrites the routed wires of the database that it reads, and the router then rejects them (DRT-1010). The SPEF is scaled to the sign-off corners, 1.11 for the slow corner's maximum RC and 0.89 for the fast corner's minimum RC (``flow/scripts/scale_spef.py``). On that timing the stage puts far clock pins and far or slow SRAM inputs behind buffers of their own, runs ``repair_design``, setup and hold repair, locks every cell it did not change while the new ones are legalized, removes the wires of each net whose pins changed or moved, and routes those again incrementally, with one more antenna round if the router reports any.
 
 Results at placement
 --------------------

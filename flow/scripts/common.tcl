@@ -120,7 +120,7 @@ proc split_clock_fanout {buffer_cell} {
                 set name clock_split_$::clock_split_count
                 incr ::clock_split_count
                 set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
-                set out [odb::dbNet_create [ord::get_db_block] $name]
+                set out [odb::dbNet_create [ord::get_db_block] ${name}_net]
                 $out setSigType CLOCK
                 [$buffer findITerm $in_pin] connect $net
                 [$buffer findITerm $out_pin] connect $out

@@ -65,7 +65,7 @@ proc repair_clock_slew {limit buffer_cell} {
                 set cell_name clock_slew_$::clock_split_count
                 incr ::clock_split_count
                 set buffer [odb::dbInst_create $block $master $cell_name]
-                set out [odb::dbNet_create $block $cell_name]
+                set out [odb::dbNet_create $block ${cell_name}_net]
                 $out setSigType CLOCK
                 [$buffer findITerm A] connect $net
                 [$buffer findITerm X] connect $out
