@@ -184,13 +184,15 @@ set macro_input_diodes 1                    ;# a diode beside each driven SRAM i
 
 # ECO ON THE ROUTED DATABASE
 # Parasitics from the flow's rules, scaled to the corners that sign-off times: the slow corner
-# with maximum RC and the fast one with minimum RC.
-set eco_rc_scale(slow) 1.11
-set eco_rc_scale(fast) 0.89
-set eco_setup_margin 0.05
+# with maximum RC and the fast one with minimum RC, which sign-off takes as the nominal
+# capacitance times 1.12 and 0.88.
+set eco_cap_scale(slow) 1.12
+set eco_cap_scale(fast) 0.88
+set eco_setup_margin 0.10                   ;# 0.05 left -0.031 ns at sign-off on the lane paths
 set eco_hold_margin 0.05
 set eco_clock_slew 0.20                     ;# ns at slow, for the specification's 150 ps at typical
-set eco_clock_buffer sg13g2_buf_4
+set eco_clock_buffer sg13g2_buf_8
+set eco_clock_group_span 120.0             ;# um, width plus height of the pins behind one buffer
 set eco_sram_input_slew 0.45                ;# ns at slow, against the macros' 0.595
 set eco_sram_input_distance 150.0           ;# um from the driver
 set eco_sram_input_buffer sg13g2_buf_4

@@ -28,7 +28,7 @@ set block [ord::get_db_block]
 proc read_scaled_parasitics {tag nominal} {
     foreach corner {slow fast} {
         set scaled $::build_dir/eco_${tag}_$corner.spef
-        exec python3 flow/scripts/scale_spef.py $nominal $scaled $::eco_rc_scale($corner)
+        exec python3 flow/scripts/scale_spef.py $nominal $scaled $::eco_cap_scale($corner)
         read_spef -corner $corner $scaled
     }
 }

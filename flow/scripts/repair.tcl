@@ -25,6 +25,21 @@ proc repair_scan_hold {margin} {
     return $inserted
 }
 
+# Splits a list of {item x y} into groups of at most limit items whose bounding box is at most
+# span um wide plus high, by halving along the longer side.
+proc split_by_spread {items limit span} {
+    set count [llength $items]
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= 1 || ($count <= $limit && $dx + $dy <= $span)} { return [list $items] }
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $items]
+    set half [expr {$count / 2}]
+    return [concat [split_by_spread [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                [split_by_spread [lrange $sorted $half end] $limit $span]]
+}
+
 # Clock pin slew. The tree builder can leave a far register on a leaf net of a gated subtree
 # (0.365 ns at the slow corner on u_sample_in.read_buffer after the tree). Each such pin, with
 # its neighbours on the net, goes behind a buffer of its own placed among them.
@@ -54,7 +69,7 @@ proc repair_clock_slew {limit buffer_cell} {
                 lappend items [list $iterm [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                                    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
             }
-            foreach group [split_by_location $items $::max_fanout] {
+            foreach group [split_by_spread $items $::max_fanout $::eco_clock_group_span] {
                 set sx 0.0
                 set sy 0.0
                 foreach item $group {

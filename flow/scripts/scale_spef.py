@@ -1,8 +1,9 @@
-"""Scale the resistance and capacitance of a SPEF file by one factor.
+"""Scale the capacitances of a SPEF file by one factor.
 
 The flow extracts with the platform's nominal rules. Sign-off times the slow corner with its
-maximum RC and the fast corner with its minimum RC, about 11% either side of nominal, so the
-ECO stage times each corner on a copy of the nominal SPEF scaled this way.
+maximum RC and the fast corner with its minimum RC, which it takes as the nominal capacitance
+times 1.12 and 0.88, so the ECO stage times each corner on a copy of the nominal SPEF scaled
+this way. Resistances are left as they are.
 
     python3 scale_spef.py IN OUT FACTOR
 """
@@ -24,13 +25,13 @@ def scale_file(source, sink, factor):
                 line = " ".join(fields) + "\n"
                 scaled += 1
                 section = None
-            elif head in ("*CAP", "*RES"):
+            elif head == "*CAP":
                 section = head
-            elif head in ("*CONN", "*END", "*NAME_MAP", "*PORTS"):
+            elif head in ("*RES", "*CONN", "*END", "*NAME_MAP", "*PORTS"):
                 section = None
             sink.write(line)
             continue
-        if section in ("*CAP", "*RES") and len(fields) in (3, 4):
+        if section == "*CAP" and len(fields) in (3, 4):
             fields[-1] = "%.6g" % (float(fields[-1]) * factor)
             line = " ".join(fields) + "\n"
             scaled += 1
@@ -45,7 +46,7 @@ def main():
     with open(sys.argv[1]) as source, open(sys.argv[2], "w") as sink:
         scaled = scale_file(source, sink, factor)
     if scaled == 0:
-        sys.exit("scale_spef: no net, capacitance or resistance found in " + sys.argv[1])
+        sys.exit("scale_spef: no net or capacitance found in " + sys.argv[1])
     print("scale_spef: %d values scaled by %g" % (scaled, factor))
 
 
