@@ -10,9 +10,17 @@ proc estimate_parasitics_for_stage {} {}
 # and resized cells move; the nets whose pins changed or moved lose their wires and are routed
 # again, incrementally, with the rest of the routing kept.
 
+# A round reads ECO_IN.odb with its SPEF ECO_IN.spef and writes ECO_OUT.odb, in build/flow.
+# The first round starts from the routed database; the second from the first's result.
+set eco_in route
+set eco_out eco
+if {[info exists ::env(ECO_IN)]} { set eco_in $::env(ECO_IN) }
+if {[info exists ::env(ECO_OUT)]} { set eco_out $::env(ECO_OUT) }
+set tag $eco_out
+
 read_kit
 read_corners
-read_db $build_dir/route.odb
+read_db $build_dir/$eco_in.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 source $rc_script
@@ -27,7 +35,7 @@ set block [ord::get_db_block]
 # one after the ECO is extracted here once the database is written.
 proc read_scaled_parasitics {tag nominal} {
     foreach corner {slow fast} {
-        set scaled $::build_dir/eco_${tag}_$corner.spef
+        set scaled $::build_dir/${tag}_$corner.spef
         exec python3 flow/scripts/scale_spef.py $nominal $scaled $::eco_cap_scale($corner)
         read_spef -corner $corner $scaled
     }
@@ -45,11 +53,11 @@ proc report_electrical {file} {
 }
 
 # BEFORE
-read_scaled_parasitics before $build_dir/route.spef
-report_timing_summary $report_dir/eco_before_timing.rpt
-set electrical [report_electrical $report_dir/eco_before_electrical.rpt]
+read_scaled_parasitics ${tag}_before $build_dir/$eco_in.spef
+report_timing_summary $report_dir/${tag}_before_timing.rpt
+set electrical [report_electrical $report_dir/${tag}_before_electrical.rpt]
 puts "electrical violations before the ECO: $electrical"
-report_worst_paths $report_dir/eco_before
+report_worst_paths $report_dir/${tag}_before
 
 # STATE OF EVERY CELL AND NET
 proc net_signature {net} {
@@ -97,7 +105,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose -report_file_name $report_dir/eco_check_placement.rpt
+check_placement -verbose -report_file_name $report_dir/${tag}_check_placement.rpt
 
 # NETS TO ROUTE AGAIN
 set touched 0
@@ -127,8 +135,8 @@ foreach net [$block getNets] {
 }
 puts "ECO: $moved_cells cells new, resized or moved; $touched nets unrouted"
 
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $detail_end_iteration -verbose 1
+global_route -end_incremental -congestion_report_file $report_dir/${tag}_congestion.rpt
+detailed_route -output_drc $report_dir/${tag}_drc.rpt -droute_end_iter $detail_end_iteration -verbose 1
 
 proc count_antenna_violations {file} {
     check_antennas -report_file $file
@@ -140,18 +148,19 @@ proc count_antenna_violations {file} {
     close $report
     return $count
 }
-set antennas [count_antenna_violations $report_dir/eco_antenna.rpt]
+set antennas [count_antenna_violations $report_dir/${tag}_antenna.rpt]
 if {$antennas > 0} {
     puts "antenna violations after the ECO route: $antennas"
     repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $detail_end_iteration -verbose 1
-    set antennas [count_antenna_violations $report_dir/eco_antenna.rpt]
+    detailed_route -output_drc $report_dir/${tag}_drc.rpt -droute_end_iter $detail_end_iteration -verbose 1
+    set antennas [count_antenna_violations $report_dir/${tag}_antenna.rpt]
 }
 
-write_db $build_dir/eco.odb
+rename_nets_apart_from_cells
+write_db $build_dir/$eco_out.odb
 
 set violations 0
-set report [open $report_dir/eco_drc.rpt]
+set report [open $report_dir/${tag}_drc.rpt]
 while {[gets $report line] >= 0} {
     if {[string match "violation type:*" [string trim $line]]} { incr violations }
 }
@@ -159,17 +168,17 @@ close $report
 
 # AFTER
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/eco_after_nominal.spef
-read_scaled_parasitics after $build_dir/eco_after_nominal.spef
-report_timing_summary $report_dir/eco_after_timing.rpt
-set electrical [report_electrical $report_dir/eco_after_electrical.rpt]
-report_worst_paths $report_dir/eco_after
-set summary [open $report_dir/eco.rpt w]
+write_spef $build_dir/${tag}_after_nominal.spef
+read_scaled_parasitics ${tag}_after $build_dir/${tag}_after_nominal.spef
+report_timing_summary $report_dir/${tag}_after_timing.rpt
+set electrical [report_electrical $report_dir/${tag}_after_electrical.rpt]
+report_worst_paths $report_dir/${tag}_after
+set summary [open $report_dir/${tag}.rpt w]
 puts $summary "cells_changed $moved_cells"
 puts $summary "nets_rerouted $touched"
 puts $summary "router_violations $violations"
 puts $summary "antenna_violations $antennas"
 puts $summary "electrical_violations $electrical"
 close $summary
-puts [exec cat $report_dir/eco.rpt]
+puts [exec cat $report_dir/${tag}.rpt]
 report_design_area

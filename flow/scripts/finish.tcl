@@ -1,5 +1,6 @@
 source flow/scripts/common.tcl
 source flow/scripts/report.tcl
+source flow/scripts/repair.tcl
 
 read_kit
 read_corners
@@ -14,6 +15,9 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose -report_file_name $report_dir/final_check_placement.rpt
 check_supplies
+
+# NAMES
+rename_nets_apart_from_cells
 
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches from the database.

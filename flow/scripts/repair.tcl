@@ -1,3 +1,21 @@
+# insert_buffer can give a buffer and its output net the same name, and the Verilog and SPEF
+# readers cannot tell such a net from the cell (a sign-off run could not read the netlist).
+# Each such net gets a suffix, before any database that later stages read is written.
+proc rename_nets_apart_from_cells {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} continue
+        set new ${name}_net
+        while {[$block findNet $new] ne "NULL"} { append new _ }
+        $net rename $new
+        incr renamed
+    }
+    puts "nets renamed apart from cells: $renamed"
+    return $renamed
+}
+
 # Hold on scan-in pins. A scan flop's SCD pin often hangs on the output of a flop whose other
 # loads are setup-critical, such as a spine register of the correlator, and hold repair then
 # declines to buffer the net. A delay cell right before the SCD pin leaves the other loads alone;
