@@ -63,6 +63,7 @@ proc split_by_spread {items limit span} {
 # its neighbours on the net, goes behind a buffer of its own placed among them.
 proc repair_clock_slew {limit buffer_cell} {
     set block [ord::get_db_block]
+    set ::antenna_master [[ord::get_db] findMaster $::antenna_diode]
     set master [[ord::get_db] findMaster $buffer_cell]
     if {$master eq "NULL"} { fail "no cell $buffer_cell" }
     set inserted 0
@@ -72,6 +73,8 @@ proc repair_clock_slew {limit buffer_cell} {
             if {[$net getBTerms] ne ""} continue
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
+                # Diodes stay on the net whose wire they guard, and do not count as fanout.
+                if {[[$iterm getInst] getMaster] eq $::antenna_master} continue
                 set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
                 if {$pin eq "NULL" || $pin eq ""} continue
                 if {[get_property $pin slew_max] > $limit} { dict lappend slow_nets [$net getName] $iterm }
@@ -87,7 +90,11 @@ proc repair_clock_slew {limit buffer_cell} {
                 lappend items [list $iterm [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                                    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
             }
-            foreach group [split_by_spread $items $::max_fanout $::eco_clock_group_span] {
+            set groups [split_by_spread $items $::max_fanout $::eco_clock_group_span]
+            if {[llength $groups] > $::max_fanout} {
+                set groups [split_by_location $items $::max_fanout]
+            }
+            foreach group $groups {
                 set sx 0.0
                 set sy 0.0
                 foreach item $group {
