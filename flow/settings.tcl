@@ -192,6 +192,7 @@ set eco_setup_margin 0.10                   ;# 0.05 left -0.031 ns at sign-off o
 set eco_hold_margin 0.05
 set eco_clock_slew 0.20                     ;# ns at slow, for the specification's 150 ps at typical
 set eco_clock_buffer sg13g2_buf_8
+set clock_pin_names {CLK A_CLK}               ;# register, clock gate and SRAM clock pins
 set eco_clock_group_span 120.0             ;# um, width plus height of the pins behind one buffer
 set eco_sram_input_slew 0.45                ;# ns at slow, against the macros' 0.595
 set eco_sram_input_distance 150.0           ;# um from the driver

@@ -63,7 +63,6 @@ proc split_by_spread {items limit span} {
 # its neighbours on the net, goes behind a buffer of its own placed among them.
 proc repair_clock_slew {limit buffer_cell} {
     set block [ord::get_db_block]
-    set ::antenna_master [[ord::get_db] findMaster $::antenna_diode]
     set master [[ord::get_db] findMaster $buffer_cell]
     if {$master eq "NULL"} { fail "no cell $buffer_cell" }
     set inserted 0
@@ -73,8 +72,9 @@ proc repair_clock_slew {limit buffer_cell} {
             if {[$net getBTerms] ne ""} continue
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
-                # Diodes stay on the net whose wire they guard, and do not count as fanout.
-                if {[[$iterm getInst] getMaster] eq $::antenna_master} continue
+                # Register, gate and macro clock pins only; a buffer's input has the cell's own
+                # limit, and diodes stay on the net whose wire they guard.
+                if {[[$iterm getMTerm] getName] ni $::clock_pin_names} continue
                 set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
                 if {$pin eq "NULL" || $pin eq ""} continue
                 if {[get_property $pin slew_max] > $limit} { dict lappend slow_nets [$net getName] $iterm }
@@ -102,6 +102,7 @@ proc repair_clock_slew {limit buffer_cell} {
                     set sy [expr {$sy + [lindex $item 2]}]
                 }
                 set n [llength $group]
+                while {[$block findInst clock_slew_$::clock_split_count] ne "NULL"} { incr ::clock_split_count }
                 set cell_name clock_slew_$::clock_split_count
                 incr ::clock_split_count
                 set buffer [odb::dbInst_create $block $master $cell_name]
