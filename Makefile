@@ -113,17 +113,12 @@ $(FLOW)/route.odb: $(FLOW)/grt.odb flow/scripts/route.tcl $(STAGE_SCRIPTS)
 $(FLOW)/route.spef: $(FLOW)/route.odb flow/scripts/extract.tcl $(FLOW_SETTINGS)
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(LOGS)/extract_route.log flow/scripts/extract.tcl
 
-# Two rounds: the second repairs what the first round's routing left, on its own extraction.
+# One round. A second round on the first's extraction was tried: it reached -0.031 ns where the
+# first had left -0.038, and stopped on a padding check, so it is not part of the flow.
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/scale_spef.py $(STAGE_SCRIPTS)
 
-$(FLOW)/eco1.odb: $(FLOW)/route.odb $(FLOW)/route.spef $(ECO_SCRIPTS)
-	ECO_IN=route ECO_OUT=eco1 $(OPENROAD) -log $(LOGS)/eco1.log flow/scripts/eco.tcl
-
-$(FLOW)/eco1.spef: $(FLOW)/eco1.odb flow/scripts/extract.tcl $(FLOW_SETTINGS)
-	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(LOGS)/extract_eco1.log flow/scripts/extract.tcl
-
-$(FLOW)/eco.odb: $(FLOW)/eco1.odb $(FLOW)/eco1.spef $(ECO_SCRIPTS)
-	ECO_IN=eco1 ECO_OUT=eco $(OPENROAD) -log $(LOGS)/eco.log flow/scripts/eco.tcl
+$(FLOW)/eco.odb: $(FLOW)/route.odb $(FLOW)/route.spef $(ECO_SCRIPTS)
+	ECO_IN=route ECO_OUT=eco $(OPENROAD) -log $(LOGS)/eco.log flow/scripts/eco.tcl
 
 # The DEF and the netlist are written with the final database.
 $(FLOW)/final.odb: $(FLOW)/eco.odb flow/scripts/finish.tcl $(STAGE_SCRIPTS)

@@ -55,11 +55,55 @@ Each row is one run of the flow from the RTL named by its commit, at 8 threads. 
      - 0
      - 0 router, 3 antenna
      - 1,875,960
+   * - ``0becc39`` placement
+     - place
+     - +0.252, 0 (margin 0.3)
+     - -0.533 (ideal clocks, not repaired)
+     -
+     -
+     - 1,790,460
+   * - ``0becc39`` tree
+     - cts
+     - +0.017, 0
+     - +0.187, +0.001
+     -
+     -
+     - 1,925,090
+   * - ``0becc39`` global route, before repair
+     - grt
+     - -0.742, -13.660
+     - -0.090, -0.005
+     - 0
+     -
+     -
+   * - ``0becc39`` global route, repaired
+     - grt
+     - +0.017, 0
+     - +0.074, +0.052
+     - 0
+     - 0 antenna (router's check)
+     - 1,937,243
+   * - ``0becc39`` detailed route
+     - route
+     -
+     -
+     - 0
+     - 0 router, 2 antenna
+     -
+   * - ``0becc39`` ECO round 1, scripts of ``3b31c2a``
+     - eco1
+     - -0.038, -0.041 (extracted, capacitance x1.12)
+     - +0.128, +0.049
+     - 0
+     - 0 router, 0 antenna
+     - 1,942,719
 
 Records:
 
 - ``cts_sram_branch.rst``: the clock tree settings and the early SRAM branch.
 - ``grt_scan_enable.rst``: the unbuffered scan enable net and its repair.
 - ``route_first.rst``: the first detailed route and the antenna nets left on SRAM pins.
+- ``signoff_first.rst``: the first whole sign-off run and its misses.
+- ``second_pass.rst``: the second pass to GDS, with the ECO rounds and the sign-off runs on them.
 
 Stage times of the ``d9bd61e`` run, at 8 threads: synthesis 1.5 min, floorplan, scan and grid 0.5 min, placement 11 min, clock tree and repair 8 min, global route with repair and antennas 12 min (the route itself 1 min), detailed route 30 min (23 for the first pass, 7 for the pass after antenna repair), fill, final database and extraction 3 min, GDS 0.5 min, views 3 min.
