@@ -3,8 +3,8 @@ set block [ord::get_db_block]
 set work $::env(SCAN_WORK)
 
 # NET WALK
-# Returns the scan data pins and ports that a net reaches through buffers and
-# inverters, each with its count of inversions on the way.
+# Returns the scan data pins and ports that a net reaches through buffers, inverters and
+# the delay cells of hold repair, each with its count of inversions on the way.
 proc reached {net inversions} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -17,7 +17,7 @@ proc reached {net inversions} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD" && [string match sg13g2_sdf* $master]} {
             lappend found [list flop $inst $inversions]
-        } elseif {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} {
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_[0-9]+$} $master -> kind]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     set step [expr {$kind eq "inv" ? 1 : 0}]
