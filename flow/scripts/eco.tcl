@@ -88,6 +88,7 @@ if {[llength $chain]} {
     remove_buffers {*}$chain
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering
 }
+repair_slow_drivers $eco_setup_margin $eco_slow_driver_slew $eco_slow_driver_buffer
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning
 repair_scan_hold $eco_hold_margin
 

@@ -180,3 +180,35 @@ proc repair_macro_input_slew {limit max_distance buffer_cell} {
     puts "SRAM input buffers: $inserted"
     return $inserted
 }
+
+# Weak drivers on long nets. Setup repair left an o21ai_1 driving 104 fF across 500 um to its
+# load buffer (1.24 ns, 1.56 ns of slew) on the worst lane path after routing, since the cell
+# has no larger size and its rebuffering failed. A buffer right beside each such driver on a
+# path short of the margin takes the wire over.
+proc repair_slow_drivers {slack_margin slew_limit buffer_cell} {
+    set drivers [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $slack_margin -sort_by_slack] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} continue
+            if {[get_property $pin slew_max] <= $slew_limit} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            dict set drivers [$net getName] $iterm
+        }
+    }
+    set inserted 0
+    dict for {name iterm} $drivers {
+        set box [[$iterm getInst] getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        puts "slow driver [[$iterm getInst] getName] on $name"
+        insert_buffer -net $name -buffer_cell $buffer_cell -location [list $x $y] \
+            -buffer_name slow_driver_buf -net_name slow_driver_net
+        incr inserted
+    }
+    puts "slow drivers: $inserted buffers inserted"
+    return $inserted
+}
