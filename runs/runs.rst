@@ -90,13 +90,20 @@ Each row is one run of the flow from the RTL named by its commit, at 8 threads. 
      - 0
      - 0 router, 2 antenna
      -
-   * - ``0becc39`` ECO round 1, scripts of ``3b31c2a``
-     - eco1
+   * - ``0becc39`` ECO, scripts of ``3b31c2a``
+     - eco, final, GDS, views; whole sign-off (setup -0.038)
      - -0.038, -0.041 (extracted, capacitance x1.12)
      - +0.128, +0.049
      - 0
      - 0 router, 0 antenna
      - 1,942,719
+   * - ``0becc39`` ECO with weak-driver buffers, scripts of ``e3db0ed``
+     - eco, final, GDS, views; whole sign-off
+     - +0.086, 0 (extracted, capacitance x1.12); +0.348 on the nominal extraction of the final database
+     - +0.128, +0.049
+     - 0
+     - 0 router, 0 antenna
+     - 1,942,621
 
 Records:
 
@@ -105,5 +112,7 @@ Records:
 - ``route_first.rst``: the first detailed route and the antenna nets left on SRAM pins.
 - ``signoff_first.rst``: the first whole sign-off run and its misses.
 - ``second_pass.rst``: the second pass to GDS, with the ECO rounds and the sign-off runs on them.
+
+Stage times of the ``0becc39`` run, at 8 threads: synthesis 1 min, floorplan to grid 1 min, placement 5 min, clock tree and repair 4 min, global route with repair and antennas 8 min, detailed route 15 min, extraction 1 min, ECO 15 to 20 min, fill and final database 3 min, GDS 1 min, views 4 min; the whole sign-off run about 60 minutes, most of it DRC.
 
 Stage times of the ``d9bd61e`` run, at 8 threads: synthesis 1.5 min, floorplan, scan and grid 0.5 min, placement 11 min, clock tree and repair 8 min, global route with repair and antennas 12 min (the route itself 1 min), detailed route 30 min (23 for the first pass, 7 for the pass after antenna repair), fill, final database and extraction 3 min, GDS 0.5 min, views 3 min.
