@@ -112,6 +112,7 @@ Records:
 - ``route_first.rst``: the first detailed route and the antenna nets left on SRAM pins.
 - ``signoff_first.rst``: the first whole sign-off run and its misses.
 - ``second_pass.rst``: the second pass to GDS, with the ECO rounds and the sign-off runs on them.
+- ``signoff_second.rst``: the whole sign-off run that passed, with its excerpts and figures (``signoff.csv``).
 
 Stage times of the ``0becc39`` run, at 8 threads: synthesis 1 min, floorplan to grid 1 min, placement 5 min, clock tree and repair 4 min, global route with repair and antennas 8 min, detailed route 15 min, extraction 1 min, ECO 15 to 20 min, fill and final database 3 min, GDS 1 min, views 4 min; the whole sign-off run about 60 minutes, most of it DRC.
 
