@@ -276,12 +276,12 @@ Two tool behaviours are worked around in every repair stage (``flow/scripts/repa
 
 Before global routing a diode is placed beside each SRAM input that logic drives, since the macros' abstracts carry no antenna areas. Global routing uses adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above and must end without overflow; ``repair_design`` (15% slew and 20% load margins), setup and hold repair and the antenna repair follow on its parasitics.
 
-The ECO stage starts from the routed database. It is extracted in a session of its own, because OpenRCX rewrites the routed wires of the database that it reads, and the router then rejects them (DRT-1010). The SPEF is scaled to the sign-off corners, 1.11 for the slow corner's maximum RC and 0.89 for the fast corner's minimum RC (``flow/scripts/scale_spef.py``). On that timing the stage puts far clock pins and far or slow SRAM inputs behind buffers of their own, runs ``repair_design`` and setup repair, puts a buffer beside each weak driver (over 0.8 ns of slew) of a long net on a path short of the setup margin, runs hold repair, locks every cell it did not change while the new ones are legalized, removes the wires of each net whose pins changed or moved, and routes those again incrementally, with one more antenna round if the router reports any. Nets that share a name with a cell, which ``insert_buffer`` can create, are renamed before the database is written. A second round on the first round's extraction was tried once and is not part of the flow (``runs/second_pass.rst``).
+The ECO stage starts from the routed database. It is extracted in a session of its own, because OpenRCX rewrites the routed wires of the database that it reads, and the router then rejects them (DRT-1010). The SPEF's capacitances are scaled to the sign-off corners, by 1.12 for the slow corner's maximum RC and 0.88 for the fast corner's minimum RC, as sign-off takes them (``flow/scripts/scale_spef.py``). On that timing the stage puts far clock pins and far or slow SRAM inputs behind buffers of their own, runs ``repair_design`` and setup repair, puts a buffer beside each weak driver (over 0.8 ns of slew) of a long net on a path short of the setup margin, runs hold repair, locks every cell it did not change while the new ones are legalized, removes the wires of each net whose pins changed or moved, and routes those again incrementally, with one more antenna round if the router reports any. Nets that share a name with a cell, which ``insert_buffer`` can create, are renamed before the database is written. A second round on the first round's extraction was tried once and is not part of the flow (run record, Second pass to GDS).
 
 Results at placement
 --------------------
 
-The figures below come from ``make flow`` and ``make route-estimate`` on the RTL of ``d9bd61e``, before RTL freeze. Those of the frozen RTL, through every stage, are in the run records (``runs/second_pass.rst``). Timing is for functional mode at the slow corner (1.08 V, 125 C) with the SRAMs' slow Liberty, 5% derates, ideal clocks and parasitics estimated from placement.
+The figures below come from ``make flow`` and ``make route-estimate`` on the RTL of ``d9bd61e``, before RTL freeze. Those of the frozen RTL, through every stage, are in the run record Second pass to GDS. Timing is for functional mode at the slow corner (1.08 V, 125 C) with the SRAMs' slow Liberty, 5% derates, ideal clocks and parasitics estimated from placement.
 
 .. list-table::
    :header-rows: 1
