@@ -378,3 +378,67 @@ Minimum reset length
 Each reset must be held low for at least two ``clk_reg`` cycles (66.7 ns, which is eight ``clk_core`` cycles). Assertion is asynchronous, so every register that a reset reaches clears at once. The length is set by the slowest clock whose synchronizer the reset must reload: ``rst_core_n`` clears the register side of both crossings through a synchronizer on ``clk_reg``, and ``rst_reg_n`` the core side through one on ``clk_core``. Two cycles of ``clk_reg`` let either synchronizer see the reset on a clock edge, so its output is low for at least one full cycle of its domain even where the asynchronous path is slow.
 
 A reset released in the first cycle of a transfer between clocks leaves the handshake idle on both sides, and the next transfer starts from the beginning.
+
+Revisions
+---------
+
+Everything above describes the base. Two revisions change it after netlist freeze: ECO 1 on the base, and ECO 2 on ECO 1, so ECO 2 carries both. Their rules and arithmetic are in the implementation plan (Revisions after netlist freeze). Neither adds a port, and what is not named here behaves as in the base.
+
+ECO 1, tap rule
+^^^^^^^^^^^^^^^
+
+No port or register changes. A tap is kept only when its magnitude m satisfies both of::
+
+    m > TAP_FLOOR
+    16 m > S
+
+where S is the strongest magnitude of the previous iteration. The previous iteration of a frame's iteration 1 is the previous frame's iteration 2. S is zero, and the floor alone applies, in iteration 1 of the first frame after a core reset, after run is set and after an abandoned frame (``LATE``). The response and ``KEPT`` follow from the rule. ``STRONGEST`` is unchanged: the strongest magnitude over all 840 lags of the last completed iteration. Note that ``STRONGEST`` is not cleared by run or by ``LATE``, while S is zero for the next frame in both cases, so ``STRONGEST`` does not always show the S in use.
+
+Each reset alone:
+
+- ``rst_core_n`` makes S zero for iteration 1 of the next frame, which is the first frame after run is set again.
+- ``rst_reg_n`` leaves S alone until the reset image reaches the core. The image clears run, so the frame after run is next set uses S = 0.
+
+ECO 2, decision-starved bypass
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A frame whose ``DEC_COUNT`` is below 840 is processed without tail subtraction and add-back (plan), and sets ``STATUS.STARVED``. ``DEC_COUNT`` is 840 only when all 420 beats of the group have been accepted in time, and 838 when 419 have.
+
+Let E be the rising edge of ``clk_core`` at which the last header sample (sample 419) of frame g + 1 is taken. The header ends in the core two edges later, at E + 2. A beat of group g accepted at E + 1 or earlier counts toward frame g + 1's ``DEC_COUNT``. A beat accepted at E + 2, in the cycle at which the header ends, or later does not count and is treated as a late beat. So when the last beat of a group is accepted at E + 2, the count is 838 and the frame is bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 10 60
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x10
+     - ``STATUS``
+     - RW1C
+     - 0x0000
+     - Sticky events: bit 0 ``OVERRUN``, bit 1 ``LATE``, bit 2 ``CORE_RESET``, bit 3 ``STARVED``; other bits read 0
+
+``STARVED`` is set when a frame starts processing with ``DEC_COUNT`` below 840. The first frame after a core reset, after run is set and after ``LATE`` does not set it, because no decisions are due for it (plan). The event is raised in the core four ``clk_core`` cycles after E, reaches the register side as bit 2 of the status crossing's event word, and sets the bit at most 24 ``clk_reg`` cycles later. Writing 1 to bit 3 clears it, and writing 0 leaves it. A frame that is abandoned after it has started still sets it, while one stopped by run in the cycle in which it would start does not.
+
+Each reset alone:
+
+- ``rst_reg_n`` clears ``STARVED``.
+- ``rst_core_n`` keeps ``STARVED``, as it keeps the rest of ``STATUS``. A ``STARVED`` event that has not reached the register side when either reset is asserted is lost, as an overrun or late event is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - A write of 1 to ``STARVED`` in the ``clk_reg`` cycle in which a status transfer with a new ``STARVED`` event is loaded
+     - The bit stays set
+   * - The last beat of a group accepted at E + 2
+     - Not counted, ``DEC_COUNT`` is 838, the frame is bypassed and sets ``STARVED``
+   * - All 420 beats accepted by E + 1
+     - ``DEC_COUNT`` is 840, no bypass
+   * - A bypassed frame followed by a frame with ``DEC_COUNT`` of 840
+     - The second frame subtracts the taps that the bypassed frame kept
