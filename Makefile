@@ -204,6 +204,42 @@ measure-cases: $(FLOW)/final.odb
 	$(call expect_failure,MEASURE_FAULT=tests/faults/softbit_extra_stage.tcl MEASURE_REPORT=$(LOGS)/measure_fault.rpt $(OPENROAD) scripts/measure/measure.tcl,measure_softbit_extra_stage)
 	$(call expect_failure,MEASURE_LIMITS=tests/cases/measure_tight_skew.tcl MEASURE_REPORT=$(LOGS)/measure_tight.rpt $(OPENROAD) scripts/measure/measure.tcl,measure_tight_skew)
 
+# ECO REVISIONS
+# Each revision is a copy of the tracked sources with its patches applied, built by the copy's
+# own unchanged Makefile. ECO 2 is patched on top of ECO 1. The copy is renewed through rsync by
+# content, so that an unchanged file keeps its time and the copy's synthesis is not rerun.
+ECO_SOURCES := rtl tb tests model flow scripts Makefile design.json signoff
+
+.PHONY: eco1-src eco2-src eco1-synth eco2-synth
+
+eco1-src:
+	@rm -rf build/eco1/src.next
+	@mkdir -p build/eco1/src.next
+	git ls-files -z $(ECO_SOURCES) | xargs -0 cp --parents -t build/eco1/src.next
+	$(call eco_patch,eco1)
+
+eco2-src: eco1-src
+	@rm -rf build/eco2/src.next
+	@mkdir -p build/eco2/src.next
+	rsync -r --exclude=/build build/eco1/src/ build/eco2/src.next/
+	$(call eco_patch,eco2)
+
+define eco_patch
+	@for patch in eco/$(1)/*.patch; do \
+	    echo "patch $$patch"; \
+	    patch -p1 -s -N --no-backup-if-mismatch -r - -d build/$(1)/src.next < $$patch || exit 1; \
+	done
+	rsync -rc --delete --exclude=/build build/$(1)/src.next/ build/$(1)/src/
+	@rm -rf build/$(1)/src.next
+	python3 eco/design_json.py build/$(1)/src build/$(1)/design.json
+endef
+
+eco1-synth: eco1-src
+	$(MAKE) -C build/eco1/src synth
+
+eco2-synth: eco2-src
+	$(MAKE) -C build/eco2/src synth
+
 # CONTINUOUS INTEGRATION
 # The model, the bench with coverage and mutants, the flow through placement with its own
 # checks, and the early sign-off on the stitched global placement.
