@@ -394,7 +394,7 @@ A lag becomes a candidate only when its magnitude m exceeds the floor and also e
 
     m > TAP_FLOOR  and  16 m > S
 
-The comparison is exact, with no truncation, so a magnitude of exactly S / 16 is not kept. For integers, 16 m > S holds exactly when m > floor(S / 16), so the threshold stage compares m with S shifted right by four bits and needs no multiplier. Magnitudes are those of the Arithmetic section, and |hI| + |hQ| never exceeds 65,534, so m is exact.
+The comparison is exact, with no truncation, so a magnitude of exactly S / 16 is not kept. For integers, 16 m > S holds exactly when m > floor(S / 16), so the threshold stage compares m with S shifted right by four bits and needs no multiplier. Magnitudes are those of the Arithmetic section, and ``|hI| + |hQ|`` never exceeds 65,534, so m is exact.
 
 - The previous iteration of iteration 2 is iteration 1 of the same frame. The previous iteration of iteration 1 is iteration 2 of the previous frame, whose tail set iteration 1 subtracts.
 - S is zero in iteration 1 of every frame that starts with an empty tail set: the first frame after a core reset, after run is set, and after an abandoned frame (``STATUS.LATE``). Since 16 m > 0 follows from m > ``TAP_FLOOR``, the floor alone applies there.
