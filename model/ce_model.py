@@ -9,6 +9,9 @@ SLOTS = 32
 PREAMBLE = 82
 MSEQ = 255
 
+# Revisions after netlist freeze: ECO 1 adds the tap rule, ECO 2 the bypass on top of it
+REVISIONS = ("base", "eco1", "eco2")
+
 
 # ARITHMETIC
 
@@ -212,11 +215,14 @@ def magnitude(tap):
 
 # THRESHOLD
 
-def threshold(magnitudes, floor):
-    """Kept lags in increasing order, and the strongest magnitude."""
+def threshold(magnitudes, floor, previous=0):
+    """Kept lags in increasing order, and the strongest magnitude.
+
+    previous is the strongest magnitude of the previous iteration (ECO 1), zero for the floor alone.
+    """
     slots = []
     for lag, mag in enumerate(magnitudes):
-        if mag <= floor:
+        if mag <= floor or 16 * mag <= previous:
             continue
         if len(slots) < SLOTS:
             slots.append((lag, mag))
@@ -244,6 +250,8 @@ class Iteration:
 class FrameResult:
     dec_count: int
     iterations: list = field(default_factory=list)
+    bypass: bool = False       # ECO 2: no tail subtraction and no add-back
+    starved: bool = False      # ECO 2: the frame sets STATUS.STARVED
 
     @property
     def response(self):
@@ -254,44 +262,60 @@ class FrameResult:
         return self.iterations[-1].tail_set
 
 
-def iterate(header, group, known, energy, tail_set, settings, add_back=True):
-    clean_i, clean_q = clean(header, group, tail_set)
+def iterate(header, group, known, energy, tail_set, settings, add_back=True, previous=0, subtract=True):
+    subtracted = tail_set if subtract else []
+    clean_i, clean_q = clean(header, group, subtracted)
     acc_i, acc_q = correlate(clean_i, clean_q, *known)
-    response = scale(acc_i, acc_q, energy, tail_set, settings, add_back)
-    kept, strongest = threshold([magnitude(tap) for tap in response], settings.tap_floor)
+    response = scale(acc_i, acc_q, energy, subtracted, settings, add_back)
+    kept, strongest = threshold([magnitude(tap) for tap in response], settings.tap_floor, previous)
     new_set = [(lag,) + response[lag] for lag in kept]
     return Iteration(response, new_set, strongest)
 
 
-def process_frame(header, group, settings, tail_set, add_back=True, iterations=2):
+def process_frame(header, group, settings, tail_set, add_back=True, iterations=2, revision="base",
+                  previous=0, first=False):
+    """One frame. previous is S for iteration 1, and first marks a frame that starts with an empty tail set."""
+    if revision not in REVISIONS:
+        raise ValueError("unknown revision " + revision)
+    tap_rule = revision != "base"
+    bypass = revision == "eco2" and group.count < DECISIONS
     known = known_sequence(group, settings)
     energy = decision_energy(*known)
-    result = FrameResult(group.count)
+    result = FrameResult(group.count, bypass=bypass, starved=bypass and not first)
     for _ in range(iterations):
-        step = iterate(header, group, known, energy, tail_set, settings, add_back)
+        step = iterate(header, group, known, energy, tail_set, settings, add_back,
+                       previous if tap_rule else 0, not bypass)
         result.iterations.append(step)
         tail_set = step.tail_set
+        previous = step.strongest
     return result
 
 
 class Estimator:
-    """Frame-to-frame state: the tail set carried from one frame to the next."""
+    """Frame-to-frame state: the tail set and the strongest magnitude carried to the next frame."""
 
-    def __init__(self):
-        self.tail_set = []
+    def __init__(self, revision="base"):
+        self.revision = revision
+        self.restart()
 
+    # Core reset, run set again, or an abandoned frame
     def restart(self):
         self.tail_set = []
+        self.strongest = 0
+        self.first = True
 
     def frame(self, header, group, settings, add_back=True):
-        result = process_frame(header, group, settings, self.tail_set, add_back)
+        result = process_frame(header, group, settings, self.tail_set, add_back, revision=self.revision,
+                               previous=self.strongest, first=self.first)
         self.tail_set = result.tail_set
+        self.strongest = result.iterations[-1].strongest
+        self.first = False
         return result
 
 
-def run(headers, beats, on_time, settings, add_back=True):
+def run(headers, beats, on_time, settings, add_back=True, revision="base"):
     """Frames of a run from its start: frame 0 has no decisions, frame f uses group f-1."""
-    estimator = Estimator()
+    estimator = Estimator(revision)
     groups = [DecisionGroup()]
     groups += [DecisionGroup.from_beats(beats[g], on_time[g]) for g in range(len(headers) - 1)]
     return [estimator.frame(header, group, frame_settings, add_back)
