@@ -147,6 +147,15 @@ $(VIEWS)/rovereto_ce_%.sdc: $(FLOW)/final.odb flow/scripts/views.tcl flow/constr
 $(VIEWS)/rovereto_ce_%.lib: $(FLOW)/final.odb $(VIEWS)/rovereto_ce.spef flow/scripts/views.tcl flow/constraints/func.sdc
 	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*_lib.log flow/scripts/views.tcl
 
+# Pins by side, layer and offset for the integration notes. The database is read as it stands
+# and is no prerequisite, because make would rebuild every stage before it (even order-only);
+# the script fails when the database is missing.
+PINS_ODB ?= $(FLOW)/final.odb
+PINS_REPORT ?= build/handoff/pins.rpt
+.PHONY: pins
+pins:
+	PINS_ODB=$(PINS_ODB) PINS_REPORT=$(PINS_REPORT) $(OPENROAD) -threads 2 scripts/handoff/pins.tcl
+
 # SIGN-OFF
 SIGNOFF_FLAGS ?=                            # --record renews runs/signoff.csv
 # Every stage is rebuilt as needed, then the sign-off command and the project's own checks run.
