@@ -1,0 +1,199 @@
+source flow/scripts/common.tcl
+source flow/scripts/report.tcl
+source flow/scripts/repair.tcl
+source scripts/eco/eco_lib.tcl
+set_thread_count [env_or ECO_THREADS 4]
+proc estimate_parasitics_for_stage {} {}
+
+# Times a database on its extracted parasitics at both corners. With ECO_TOUCHED given, it also
+# times the paths through the nets that the ECO touched and, unless ECO_REPAIR is 0, repairs
+# those below the ECO margins with every other cell and net held.
+set odb_file $::env(ECO_TIMING_ODB)
+set spef_file $::env(ECO_TIMING_SPEF)
+set tag $::env(ECO_TIMING_TAG)
+set eco_dir $::env(ECO_DIR)
+set touched_file [env_or ECO_TOUCHED ""]
+set report_dir $eco_dir/reports
+file mkdir $report_dir
+foreach file [list $odb_file $spef_file] {
+    if {![file exists $file]} { fail "no file $file" }
+}
+
+read_kit
+read_corners
+read_db $odb_file
+set ::clock_tree_built 1
+read_constraints $sdc_func
+source $rc_script
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $repair_dont_use_cells
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# Capacitances scaled to the corners that sign-off times, as the flow's own ECO stage does.
+foreach corner {slow fast} {
+    set scaled $eco_dir/${tag}_$corner.spef
+    exec python3 flow/scripts/scale_spef.py $spef_file $scaled $eco_cap_scale($corner)
+    read_spef -corner $corner $scaled
+    file delete $scaled
+}
+report_timing_summary $report_dir/${tag}_timing.rpt
+report_worst_paths $report_dir/$tag
+if {$touched_file eq ""} { exit 0 }
+
+# TOUCHED PATHS
+# Paths through any pin of a touched signal net, and paths from and to the registers of a
+# touched clock leaf, whose arrival changed with its load.
+source $touched_file
+proc sta_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc touched_pins {} {
+    set pins {}
+    foreach name $::eco_touched_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK"} {
+            foreach iterm [net_loads $net] {
+                set inst [$iterm getInst]
+                if {![is_register $inst]} continue
+                foreach pin {D SCD Q} { lappend pins [sta_pin [$inst findITerm $pin]] }
+            }
+        } else {
+            foreach iterm [$net getITerms] { lappend pins [sta_pin $iterm] }
+        }
+    }
+    return [lsearch -all -inline -not -exact $pins ""]
+}
+
+proc worst_touched {side} {
+    set paths [find_timing_paths -through [touched_pins] -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { return "" }
+    set path [lindex $paths 0]
+    return [list [expr {[$path slack] * 1e9}] [get_full_name [$path pin]]]
+}
+
+proc report_touched {file} {
+    set report [open $file w]
+    foreach {check side} {setup max hold min} {
+        set worst [worst_touched $side]
+        if {$worst eq ""} {
+            puts $report "touched_${check}_wns none"
+        } else {
+            puts $report [format "touched_%s_wns %.3f %s" $check {*}$worst]
+        }
+    }
+    set pins [touched_pins]
+    report_checks -through $pins -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $file
+    report_checks -through $pins -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $file
+    close $report
+}
+report_touched $report_dir/${tag}_touched.rpt
+puts [exec head -2 $report_dir/${tag}_touched.rpt]
+if {![env_or ECO_REPAIR 1]} { exit 0 }
+
+set setup [worst_touched max]
+set hold [worst_touched min]
+set need_setup [expr {$setup ne "" && [lindex $setup 0] < $eco_setup_margin}]
+set need_hold [expr {$hold ne "" && [lindex $hold 0] < $eco_hold_margin}]
+set result [open $report_dir/${tag}_repair.rpt w]
+if {!$need_setup && !$need_hold} {
+    puts $result "repaired 0"
+    close $result
+    puts "touched paths meet the ECO margins ($eco_setup_margin ns setup, $eco_hold_margin ns hold)"
+    exit 0
+}
+
+# REPAIR OF THE TOUCHED PATHS
+# Every cell but the ECO's own and every net but the touched ones are held, so that repair
+# can only resize new cells and buffer touched nets.
+proc net_signature {net} {
+    return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set nets_before [$net getName] [net_signature $net] }
+}
+
+global_route -start_incremental
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells $eco_new_cells]
+set_dont_touch [get_nets *]
+foreach name $eco_touched_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} { unset_dont_touch [sta::find_net $name] }
+}
+if {$need_setup} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
+}
+if {$need_hold} {
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning
+}
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+
+set added {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        lappend added $name
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $name
+    }
+}
+puts $result "repaired [expr {[llength $added] + [llength $changed]}]"
+puts $result "cells_added $added"
+puts $result "cells_resized $changed"
+close $result
+if {![llength $added] && ![llength $changed]} { exit 0 }
+
+# LEGALIZE AND ROUTE AGAIN
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getName] in $added || [$inst getName] in $eco_new_cells || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $locked {
+    set name [$inst getName]
+    if {[lrange [dict get $cells_before $name] 1 2] ne [$inst getLocation]} { fail "$name moved in legalization" }
+}
+
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_signature $net]} {
+        set moved 0
+        foreach iterm [$net getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            if {$inst_name in $added || $inst_name in $changed} { set moved 1 }
+        }
+        if {!$moved} continue
+    }
+    lappend touched $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $report_dir/${tag}_congestion.rpt
+detailed_route -output_drc $report_dir/${tag}_drc.rpt -droute_end_iter $detail_end_iteration -verbose 1
+set antennas [count_antenna_violations $report_dir/${tag}_antenna.rpt]
+set violations [count_router_violations $report_dir/${tag}_drc.rpt]
+if {$violations || $antennas} { fail "the repair route left $violations router and $antennas antenna violations" }
+rename_nets_apart_from_cells
+write_db $odb_file
+
+set touch [open $touched_file w]
+puts $touch [list set eco_touched_nets [lsort -unique [concat $eco_touched_nets [lmap net $touched { $net getName }]]]]
+puts $touch [list set eco_new_cells [concat $eco_new_cells $added]]
+close $touch
