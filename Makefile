@@ -249,6 +249,40 @@ eco1-synth: eco1-src
 eco2-synth: eco2-src
 	$(MAKE) -C build/eco2/src synth
 
+# PHYSICAL ECO STAGE
+# The edit file of each revision's netlist patch is applied to the routed database of the
+# revision before it, ECO 1 to the base and ECO 2 to ECO 1. The stage writes the database, GDS
+# and views into build/ecoN/flow.
+ECO1_EDITS ?= eco/eco1/edits.tcl
+ECO2_EDITS ?= eco/eco2/edits.tcl
+ECO_STAGE := scripts/eco/run.sh scripts/eco/eco_lib.tcl scripts/eco/eco_edit.tcl scripts/eco/eco_timing.tcl \
+	scripts/eco/eco_finish.tcl flow/scripts/extract.tcl flow/scripts/views.tcl flow/scripts/gds.py $(STAGE_SCRIPTS)
+
+.PHONY: eco1 eco2 eco1-scan eco2-scan eco-survey
+
+eco1: build/eco1/flow/final.odb
+eco2: build/eco2/flow/final.odb
+
+build/eco1/flow/final.odb: $(FLOW)/final.odb $(ECO1_EDITS) $(ECO_STAGE)
+	scripts/eco/run.sh eco1 $(FLOW) $(ECO1_EDITS) build/eco1/flow
+
+build/eco2/flow/final.odb: build/eco1/flow/final.odb $(ECO2_EDITS) $(ECO_STAGE)
+	scripts/eco/run.sh eco2 build/eco1/flow $(ECO2_EDITS) build/eco2/flow
+
+# Scan shift through every chain, against the chain lengths that the revision's stage wrote.
+eco1-scan: build/eco1/flow/final.odb
+	scripts/scan/run.sh --odb $< --report build/eco1/flow/reports/scan_chains.rpt --name eco1
+
+eco2-scan: build/eco2/flow/final.odb
+	scripts/scan/run.sh --odb $< --report build/eco2/flow/reports/scan_chains.rpt --name eco2
+
+# Free sites, clock leaves with room and scan chains near the ECO sites. The database is read as
+# it stands and is no prerequisite, so that no stage is rebuilt; the script fails without it.
+SURVEY_ODB ?= $(FLOW)/final.odb
+SURVEY_REPORT ?= build/eco1/survey.rpt
+eco-survey:
+	SURVEY_ODB=$(SURVEY_ODB) SURVEY_REPORT=$(SURVEY_REPORT) $(OPENROAD) scripts/eco/survey.tcl
+
 # CONTINUOUS INTEGRATION
 # The model, the bench with coverage and mutants, the flow through placement with its own
 # checks, and the early sign-off on the stitched global placement.
