@@ -1,0 +1,354 @@
+Rovereto-CE integration notes
+=============================
+
+Rovereto-CE is the DTMB long-echo channel estimator of the demodulator, delivered as one flat hard block in IHP SG13G2. The die is 2443.68 x 1629.18 um with twelve SRAM macros inside. The block takes the received samples and the equalizer's decisions, returns an 840-tap channel response once per frame, and passes the 128-bit soft-bit bus from the demapper to the LDPC decoder through three registers. It runs on ``clk_core`` at 120.96 MHz and ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and registers are specified in the interface note, its algorithm and floorplan in the implementation plan.
+
+Every figure below names the run that produced it. Two runs are cited throughout:
+
+- The recorded sign-off run is the whole ``signoff`` run in both modes at commit ``140c67d`` on the final database of RTL ``0becc39`` (run record, Second whole sign-off run). It ended in SIGNOFF PASS. Its IR and clock figures are taken from the ``ir`` and ``clocks`` items of that run's report.
+- The pin list is ``make pins`` at commit ``1b162ae`` on the same database (``build/flow/final.odb``, SHA-256 ``fb07b00b...0690e5f``, as the sign-off report lists it). ``make pins`` writes every pin with its side, layer and offset into ``build/handoff/pins.rpt``.
+
+Revisions
+---------
+
+Three revisions of the block exist. ECO 1 was taken on the routed base and ECO 2 on ECO 1, so ECO 2 carries both changes. Neither ECO adds a port, a macro or a clock gate, and both keep the pins, the outline, the clock tree and the placement of the base, which each revision's sign-off configuration holds in its frozen table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Revision
+     - Change
+     - State
+   * - Base
+     - RTL ``0becc39``, tap floor only
+     - SIGNOFF PASS, recorded sign-off run
+   * - ECO 1
+     - A tap is kept only when 16 m > S as well as m > ``TAP_FLOOR`` (interface note, Revisions)
+     - Open: not yet signed off
+   * - ECO 2
+     - ECO 1, and a frame with ``DEC_COUNT`` below 840 skips tail subtraction and sets ``STATUS.STARVED`` (bit 3)
+     - Open: not yet signed off
+
+The chip must use ECO 2. Its figures are filled in here when its sign-off lands. Until then the base is the only signed-off revision, and its views serve for floorplanning and early timing only, since ECO 2 changes the register map (``STATUS`` bit 3) and the netlist.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the base into ``build/flow/views``. Each timing model and constraint file is written in an OpenROAD session of its own, with one corner or mode loaded. The ECO stage writes the same set for each revision into ``build/eco1/flow/views`` and ``build/eco2/flow/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``rovereto_ce.gds``
+     - Layout with the kit's standard cells and SRAMs streamed in. It holds no metal fill (see Density and fill).
+   * - ``rovereto_ce.lef``
+     - Abstract: signal pins, the supply straps on TopMetal1 as pins, and an obstruction over the whole outline on Metal1 to TopMetal1
+   * - ``rovereto_ce.v``
+     - Final netlist, scan chains stitched
+   * - ``rovereto_ce.spef``
+     - Parasitics of the final database from OpenRCX with the kit's nominal rules
+   * - ``rovereto_ce_slow.lib``
+     - Timing model at 1.08 V, 125 C
+   * - ``rovereto_ce_typ.lib``
+     - Timing model at 1.20 V, 25 C
+   * - ``rovereto_ce_fast.lib``
+     - Timing model at 1.32 V, -40 C (the SRAMs at their -55 C corner, the nearest that the kit provides)
+   * - ``rovereto_ce_func.sdc``, ``rovereto_ce_shift.sdc``
+     - Constraints of each mode as read on the final database, with the port budgets tied to a reference register
+
+The timing models are written from the functional constraints and the nominal SPEF, one corner per session. Their port drivers are taken out of the constraints first, so each arc starts at the port and the chip adds its own driver. The arcs count from the clock ports and include the block's clock insertion delay, which the chip must not add again. For example ``rsp_valid`` leaves 4.02 ns after ``clk_core`` at the slow corner into 1 fF. Scan shift mode has no timing model.
+
+Pins
+----
+
+Signal pins lie on the die edge, 0.20 um wide and 0.72 um deep. The flow allows Metal2 and Metal4 on the north and south sides and Metal3 and Metal5 on the east and west sides, and the pin placer used only Metal2 and Metal3. Offsets run from the die's south-west corner to the pin's centre (x on the north and south sides, y on the east and west sides).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 43 8 10 14 16
+
+   * - Side
+     - Ports
+     - Pins
+     - Layer
+     - Pitch (um)
+     - Span (um)
+   * - North
+     - ``dec_valid``, ``dec_code0[7:0]``, ``dec_code1[7:0]``, ``dec_ready``, ``rsp_valid``, ``rsp_index[9:0]``, ``rsp_i[15:0]``, ``rsp_q[15:0]``, ``rsp_ready``
+     - 62
+     - Metal2
+     - 0.96
+     - x 645.12 to 703.68
+   * - East
+     - ``sb_out_valid``, ``sb_out_data[127:0]``
+     - 129
+     - Metal3
+     - 0.84
+     - y 1274.28 to 1381.80
+   * - South
+     - ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[15:0]``, ``reg_ack``, ``reg_rdata[15:0]``, ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 67
+     - Metal2
+     - 0.96
+     - x 1707.84 to 1771.20
+   * - West
+     - ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``
+     - 25
+     - Metal3
+     - 0.84
+     - y 465.36 to 485.52
+   * - West
+     - ``sb_in_valid``, ``sb_in_data[127:0]``
+     - 129
+     - Metal3
+     - 0.84
+     - y 1268.40 to 1375.92
+
+The clock ports sit side by side on the south edge, ``clk_reg`` at x 1761.60 and ``clk_core`` at x 1762.56. Bits of a bus are not in index order within their span (``sb_out_data[93]`` is the lowest on the east side), so the chip must take the order from the LEF or the pin list. The LEF obstructs Metal1 to TopMetal1 over the whole outline, so chip signals cannot cross the block below TopMetal2.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, and is signed off at 1.08, 1.20 and 1.32 V. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` inside the block, and ``VSS!`` to ``VSS``. The grid uses Metal1 rails, Metal5 straps over the nine upright macros (2.0 um at a pitch of 20 um) and vertical TopMetal1 straps, which are the block's supply pins. TopMetal2 is empty and left to the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 12 12 22 22
+
+   * - Net
+     - Straps on TopMetal1
+     - Width (um)
+     - Pitch (um)
+     - Centres, x (um)
+     - Extent, y (um)
+   * - VDD
+     - 28 core straps
+     - 2.2
+     - 75.6
+     - 260.82 to 2302.02
+     - 11.12 to 1618.47
+   * - VDD
+     - 24 over the header buffers, 8 over the tap table
+     - 1.8
+     - 8.0
+     - 16.08 to 200.08, 2374.80 to 2430.80
+     - 11.12 to 1618.47
+   * - VDD
+     - 1 short strap
+     - 1.8
+     -
+     - 231.74
+     - 11.12 to 212.31
+   * - VSS
+     - 28 core straps
+     - 2.2
+     - 75.6
+     - 223.02 to 2264.22
+     - 10.71 to 1618.06
+   * - VSS
+     - 24 over the header buffers, 8 over the tap table
+     - 1.8
+     - 8.0
+     - 12.08 to 196.08, 2370.80 to 2426.80
+     - 10.71 to 1618.06
+
+The chip's TopMetal2 grid must reach every one of these straps (61 on ``VDD``, 60 on ``VSS``) through TopVia2. Fewer connections raise the block's own drop above the figures below.
+
+Static IR drop
+^^^^^^^^^^^^^^
+
+The limit is 3% per rail from the chip's supply to the cells, and the block's drop and the chip's drop add. The recorded sign-off run solved the block's grid with an ideal supply on every TopMetal1 pin shape, at 1.20 V with the power of the workload run (74.86 mW at the typical corner, about 62 mA).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's worst drop
+     - Where
+     - Left for the chip, of 3% (36 mV)
+   * - VDD
+     - 0.168% (2.01 mV)
+     - clock buffer of the soft-bit entry register, (1665.36, 1331.07)
+     - 2.83% (33.99 mV)
+   * - VSS
+     - 0.206% (2.47 mV)
+     - antenna diode at an SRAM input, (1926.00, 1334.34)
+     - 2.79% (33.53 mV)
+
+The chip's drop is measured from its supply to the block's TopMetal1 straps. The power figure leaves out glitch power, because the activity comes from a simulation without cell delays.
+
+Clocks and port budgets
+-----------------------
+
+``clk_core`` and ``clk_reg`` each enter on one pin and drive their own tree inside the block. The chip delivers them with no phase relation between them. In scan shift mode both run at 40 ns.
+
+The insertion delay is the clock's arrival at the register clock pins after the port, midway between its early and late arrival. The recorded sign-off run measured the mean over all registers at each corner with its own extraction (maximum RC at slow, minimum RC at fast), and the largest distance of a port register from that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` mean (ns)
+     - ``clk_core`` port registers within (ns)
+     - ``clk_reg`` mean (ns)
+     - ``clk_reg`` port registers within (ns)
+   * - Slow, 1.08 V, 125 C
+     - 2.799
+     - 0.412
+     - 1.009
+     - 0.059
+   * - Typical, 1.20 V, 25 C
+     - 1.766
+     - 0.243
+     - 0.643
+     - 0.036
+   * - Fast, 1.32 V, -40 C
+     - 1.185
+     - 0.155
+     - 0.430
+     - 0.025
+
+Over all registers at the slow corner, ``make measure`` on the same database read ``clk_core`` from 2.415 to 3.387 ns (7,502 registers) and ``clk_reg`` from 0.964 to 1.079 ns (207 registers), on the flow's nominal extraction. The spread over all registers at the typical and fast corners was not measured.
+
+Port budgets count from the mean clock arrival at the port registers. The SDC views tie them to the register nearest that mean (``header_buffer_rdata[0]`` for ``clk_core``, ``status_events[0]`` for ``clk_reg``). The outside delay is the chip's share, and the block keeps the period less the outside delay and the setup uncertainty. A chip register at the other end of a path must be clocked at the block's mean insertion delay after the clock reaches the block's clock pin, or the difference comes out of the chip's share. Every input is assumed to be driven by the equivalent of ``sg13g2_buf_2`` and every output to drive 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay, the chip's share (ns)
+     - Left inside the block (ns)
+   * - ``smp_*`` in
+     - ``clk_core``
+     - 3.3
+     - 4.72
+   * - ``sb_in_*`` in, ``sb_out_*`` out
+     - ``clk_core``
+     - 4.1
+     - 3.92
+   * - ``dec_*``, ``rsp_*``, in and out
+     - ``clk_core``
+     - 3.7
+     - 4.32
+   * - ``reg_*``, in and out
+     - ``clk_reg``
+     - 13.3
+     - 19.03
+   * - ``scan_*``, functional mode
+     - ``clk_core`` (bits 7:0), ``clk_reg`` (bit 8)
+     - 4.0
+     - 4.02 on ``clk_core``, 28.33 on ``clk_reg``
+   * - ``scan_*``, shift mode
+     - both, at 40 ns
+     - 10.0
+     - 29.75 on ``clk_core``, 29.0 on ``clk_reg``
+
+In shift mode the functional ports keep their functional budgets. The recorded sign-off run met every budget in both modes at all three corners, with setup slack of +0.086 ns (functional mode, slow corner) and hold slack of +0.0495 ns (shift mode, fast corner) as the worst figures.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in each clock domain that they reach. The interface note (Resets) gives what each does alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Note
+   * - ``rst_core_n``
+     - 2 ``clk_reg`` cycles (66.7 ns, 8 ``clk_core`` cycles)
+     - Clears the register side of both crossings through a synchronizer on ``clk_reg``, so both clocks must run while it is held
+   * - ``rst_reg_n``
+     - 2 ``clk_reg`` cycles (66.7 ns)
+     - Clears the core side of both crossings through a synchronizer on ``clk_core``
+
+After a core reset the host must write ``RUN`` = 0 and then ``RUN`` = 1, at least 12 ``clk_reg`` cycles apart, with the next sample the first symbol of a header. With ``test_mode`` high the synchronizers are bypassed, and the tester drives the resets directly. They must then be held still during shift.
+
+Scan
+----
+
+The block has nine chains, stitched by location after placement, each within one clock domain. In shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate is open through its test enable, and both clocks run at 40 ns (25 MHz). ``scan_out`` is defined in shift mode only. The lengths are those of the final netlist, shifted end to end by the project's scan check (``make check-scan``) in the recorded sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``scan_in[7:0]`` to ``scan_out[7:0]``
+     - ``clk_core``
+     - 938, 938, 941, 934, 938, 938, 938, 937 (7,502)
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - ``clk_reg``
+     - 207
+
+A full load takes 941 shift cycles, 37.6 us at 40 ns. Only shift was checked. No test patterns were generated, and capture (``scan_en`` at 0 with ``test_mode`` at 1) has no constraints, so capture timing is left to the chip's test flow.
+
+Density and fill
+----------------
+
+The GDS carries filler cells (``sg13g2_fill_*``, no decap cells) but no metal or active fill. The recorded sign-off run's DRC used the kit's deck and passed, but it did not check density, and the SRAMs were black boxes in DRC and LVS.
+
+The chip must therefore:
+
+- insert fill over the block on every layer that the kit's density rules cover, around the block's pins and straps,
+- run the density checks of the kit's deck on the chip with the block flattened in,
+- time the block again with the fill's parasitics, because the recorded sign-off run was made without fill and its setup slack at the slow corner is only +0.086 ns (a lane product path in ``u_corr_array``).
+
+Known limits
+------------
+
+- PN420 sidelobe (design review, C4). PN420 is cyclic, so a path at lag k also reads at lags k + 255 and k - 255, at about 0.39 of its value (0.40 to 0.48 in the model's cases). A sidelobe above ``TAP_FLOOR`` is kept and its tail subtracted, which lowers the real taps of the second iteration. The host must set ``TAP_FLOOR`` above the sidelobe of the strongest path. ECO 1's rule does not remove it, because the sidelobe lies well above one sixteenth of the strongest tap.
+- ``STRONGEST`` is not cleared by run or ``LATE``, so in ECO 1 and ECO 2 it does not always show the S in use (interface note, Revisions).
+- Soft-bit words accepted within 8 ``clk_core`` cycles of a core reset may be lost.
+- The ``clk_core`` register arrivals spread over 0.972 ns at the slow corner (``make measure``, nominal extraction), close to the plan's 1.0 ns.
+- The recorded sign-off run judged crossings by structure and left pulse widths and data stability to the testbench.
+
+Open items
+----------
+
+Every figure of ECO 1 and ECO 2 is open until the revision's own sign-off lands. None has been measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ECO 1
+     - ECO 2
+   * - Sign-off verdict, both modes
+     - open
+     - open
+   * - Cells added plus moved (at most 250)
+     - open
+     - open
+   * - Setup and hold slack, worst
+     - open
+     - open
+   * - Static IR drop, VDD and VSS
+     - open
+     - open
+   * - Clock insertion per corner
+     - open
+     - open
+   * - Scan chain lengths
+     - open
+     - open
+   * - Pins, outline and clock tree unchanged (frozen table)
+     - open
+     - open
+   * - Frame figure (at most the base's 54,286 cycles)
+     - open
+     - open
+   * - Hand-off views built
+     - open
+     - open
