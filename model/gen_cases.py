@@ -194,9 +194,9 @@ def write_case(folder, case, samples, beats, on_time, results, revision="base"):
     for result in results:
         first += [result.iterations[0].kept, result.iterations[0].strongest]
     write_hex(folder / "first.hex", first, 4)
-    last_beat = case.last_beat or {}
-    write_hex(folder / "lastbeat.hex", [last_beat.get(group, NO_BEAT) for group in range(case.frames)], 4)
     if revision == "eco2":
+        last_beat = case.last_beat or {}
+        write_hex(folder / "lastbeat.hex", [last_beat.get(group, NO_BEAT) for group in range(case.frames)], 4)
         write_hex(folder / "bypass.hex", [result.bypass | result.starved << 1 for result in results], 4)
 
 
