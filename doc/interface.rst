@@ -368,7 +368,7 @@ After the release the register side sends the whole register image to the core. 
 
 After the release the register side sends the reset image, which clears run in the core at most 16 ``clk_reg`` cycles after ``rst_reg_n`` rises. Until it arrives the core goes on with its earlier settings.
 
-An overrun or late event that has not reached the register side when either reset is asserted is lost. After either reset the read-only registers read 0 until the first status transfer, at most 8 ``clk_reg`` cycles after the release.
+An overrun or late event that has not reached the register side when either reset is asserted is lost. After either reset the read-only registers read 0 until the first status transfer, at most 8 ``clk_reg`` cycles after the release. After a register reset alone, the first transfer's ``FRAME_COUNT`` counts every header whose last sample was taken at a ``clk_core`` edge before ``rst_reg_n`` rose, and none whose last sample was taken after it.
 
 Both resets together clear everything above. The SRAM contents are never reset, and nothing reads a word before it has been written since the reset.
 
