@@ -535,11 +535,14 @@ def test_tap_rule_case_holds_its_edges():
     assert results[3].iterations[0].kept == 0 and results[3].iterations[0].strongest > floor
 
 
-def tie_or_above(magnitudes, floor, previous=0):
-    return ce_model_threshold(magnitudes, floor, previous - 1 if previous else 0)
-
-
+# WRONG RULES
+# Each stands for a plausible fault of the threshold stage, and the directed cases must tell it apart.
 ce_model_threshold = ce_model.threshold
+
+
+def tie_or_above(magnitudes, floor, previous=0):
+    # 16 m >= S
+    return ce_model_threshold(magnitudes, floor, previous - 1 if previous else 0)
 
 
 def rounded(magnitudes, floor, previous=0):
