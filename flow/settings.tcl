@@ -164,6 +164,8 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8                      ;# the kit's fanout limit holds on clock nets too
 set cts_buffer_distance 200.0
+set clock_wire_resistance 1.56e-3          ;# kohm/um, the routed clock layers' mix
+set clock_wire_capacitance 1.67e-4         ;# pF/um
 set sram_clock_port clk_core
 set sram_clock_pin A_CLK
 set sram_branch_cell sg13g2_buf_2              ;# outside the tree's buffer list
@@ -173,6 +175,9 @@ set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set hold_slack_margin 0.10                  ;# 0.04 left -0.062 ns on routed scan-in paths
 array set scan_hold_cells {short sg13g2_dlygate4sd1_1 long sg13g2_dlygate4sd3_1}
 set clock_split_buffer sg13g2_buf_8         ;# regroups clock loads beyond the fanout limit
+set clock_balance_cell sg13g2_buf_4         ;# ahead of clock gates whose registers are early
+set clock_balance_tolerance 0.05            ;# ns at slow, of each group's mean from the clock's
+set clock_delay_buffer_step 0.06            ;# ns at slow, one of the builder's delay buffers
 
 # GLOBAL AND DETAILED ROUTE
 set grt_congestion_iterations 50

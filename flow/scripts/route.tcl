@@ -93,6 +93,7 @@ if {$step eq "global"} {
         -congestion_report_file $report_dir/grt_congestion.rpt -verbose
     estimate_parasitics -global_routing
     report_timing_summary $report_dir/grt_timing.rpt
+    report_clock_groups $sram_clock_port $report_dir/grt_clock_groups.rpt
 
     # ELECTRICAL AND TIMING REPAIR
     # Margins on slew and load, for the SRAM pins above all (0.595 ns and 64 fF).
