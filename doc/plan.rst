@@ -387,6 +387,8 @@ Two functional changes are made after netlist freeze, each as an ECO on the rout
 
 Every gate and register of a revision is placed by script in the routed base, so each change reuses the registers that already exist and adds no clock gate, macro access, module or pin.
 
+Both revisions handle a frame without a tail set, as the interface note defines it (Revisions), differently from all other frames. The sequencer's flag ``empty`` marks exactly these frames. ``launch`` loads it at the start of every frame, high only for such a frame, and it falls when iteration 1 ends. A tail set of no entries (K = 0) is still a tail set, and so is one that ECO 2's bypass keeps from being subtracted, so neither sets ``empty``.
+
 ECO 1, tap rule
 ^^^^^^^^^^^^^^^
 
@@ -396,33 +398,40 @@ A lag becomes a candidate only when its magnitude m exceeds the floor and also e
 
 The comparison is exact, with no truncation, so a magnitude of exactly S / 16 is not kept. For integers, 16 m > S holds exactly when m > floor(S / 16), so the threshold stage compares m with S shifted right by four bits and needs no multiplier. Magnitudes are those of the Arithmetic section, and ``|hI| + |hQ|`` never exceeds 65,534, so m is exact.
 
-- The previous iteration of iteration 2 is iteration 1 of the same frame. The previous iteration of iteration 1 is iteration 2 of the previous frame, whose tail set iteration 1 subtracts.
-- S is zero in iteration 1 of every frame that starts with an empty tail set: the first frame after a core reset, after run is set, and after an abandoned frame (``STATUS.LATE``). Since 16 m > 0 follows from m > ``TAP_FLOOR``, the floor alone applies there.
+- The previous iteration of iteration 2 is iteration 1 of the same frame. The previous iteration of iteration 1 is iteration 2 of the previous frame, whose tail set iteration 1 uses unless ECO 2 bypasses the frame.
+- S is zero in iteration 1 of a frame without a tail set. Since 16 m > 0 follows from m > ``TAP_FLOOR``, the floor alone applies there.
+- In every other iteration S is the previous iteration's strongest magnitude, also when that iteration kept no tap and when ECO 2 bypasses the frame.
 - A response dropped for overrun leaves its S for the next frame, as it leaves its tail set.
 - The rule only decides which lags are candidates, and the kept-set rule is unchanged. A lag above the floor with 16 m at most S is dropped whether the kept set is full or not, so it never takes a free slot and never replaces an entry.
 - The strongest magnitude is still measured over all 840 lags, candidates or not. ``STRONGEST`` and ``KEPT`` keep their meaning.
 
-The base already holds S. The threshold stage loads the iteration's strongest magnitude into the register behind ``STRONGEST`` when the iteration finishes, and it keeps that value through the next iteration. That register is cleared only by a core reset, not by run or by an abandoned frame, so it cannot stand for S = 0 by itself. The sequencer's flag for an iteration without a tail set (``empty``) is set exactly in iteration 1 of the frames listed above, so the threshold stage takes the candidate condition as::
+The base already holds S. The threshold stage loads the iteration's strongest magnitude into the register behind ``STRONGEST`` when the iteration finishes, and it keeps that value through the next iteration. That register is cleared only by a core reset, not by run or by an abandoned frame, so it cannot stand for S = 0 by itself, and ``empty`` decides instead. The readout strobes every lag below 840 into the threshold stage on the input that the base named ``candidate``. Written ``lag_valid`` here, to keep it apart from a candidate of the Threshold section, it gives the candidate condition::
 
-    candidate and (m > TAP_FLOOR) and (empty or m > S[15:4])
+    lag_valid and (m > TAP_FLOOR) and (empty or m > S[15:4])
 
 This adds one comparator of 16 against 12 bits and two gates, and no register.
 
 ECO 2, decision-starved bypass
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A frame is bypassed when its decision count C, fixed at the end of its header and shown in ``DEC_COUNT``, is below 840. C is counted as in the base, and the interface note gives the cycle at which a beat still counts.
+A frame is bypassed when its decision count C, fixed at the end of its header and shown in ``DEC_COUNT``, is below 840. C is counted as in the base, and the interface note gives the edge up to which a beat still counts.
 
 - C = 840 is no bypass. C = 838, the count after 419 beats, is a bypass, as is every lower count.
 - A bypassed frame runs both iterations without tail subtraction and without add-back. The tail is zero, so r[n] = sat16(16 y[n]), and the add-back is zero at every lag.
-- The correlation still takes the decisions below C as the known sequence, with zeros from C up, as in the base. The threshold, with ECO 1's rule, runs as usual.
+- The correlation still takes the decisions below C as the known sequence, with zeros from C up, as in the base. The threshold runs as usual, with ECO 1's rule and S as ECO 1 defines it.
 - Iteration 2's kept taps are written to the sparse-tap table as usual, and the next frame's iteration 1 subtracts them normally if that frame is not bypassed itself.
 - The schedule is unchanged, so a bypassed frame takes as many cycles as any other.
-- A bypassed frame sets the sticky status bit ``STATUS.STARVED`` (interface note), unless it is a frame that starts with an empty tail set.
+- When its iteration 1 starts, a bypassed frame raises the event of the sticky status bit ``STATUS.STARVED`` (interface note), unless it is a frame without a tail set.
 
-We decided that the first frame after a core reset, after run is set, or after an abandoned frame does not set the bit. Its count is zero by the base's rule and not because the equalizer was slow: after a reset or after run no decisions are due for its group, and after ``STATUS.LATE`` the block itself dropped the group, which ``LATE`` already reports. If such a frame set the bit, every start of the block would set it, and the host could no longer tell a starved equalizer from a restart. The frame is still processed as a bypass, and with C = 0 this gives the base's response, because every decision reads as zero and both the tail and the add-back are zero anyway.
+We decided that a frame without a tail set does not raise the event. Its count is zero by the base's rule and not because the equalizer was slow. After a core reset or after run is set, no decisions are due for its group. After ``STATUS.LATE`` decisions were due, but the block dropped them with the abandoned frame, which ``LATE`` already reports. If such a frame set the bit, every start of the block would set it, and the host could no longer tell a starved equalizer from a restart. The frame is still processed as a bypass, and with C = 0 this gives the base's response, because every decision reads as zero and both the tail and the add-back are zero anyway.
 
-The sequencer already holds C for the whole frame (``dec_count``), and the tail convolver and the readout both take the tail count from the sequencer, which the base forces to zero for an empty tail set. The bypass widens that condition to ``empty or C != 840``, so both the subtraction and the add-back see no entries and neither unit changes. The event is raised in the cycle in which iteration 1 starts (``tail_start`` with ``second`` low), when the frame is bypassed and ``empty`` is low. It is bit 2 of the status crossing's event word, so the status image becomes:
+The sequencer already holds C for the whole frame (``dec_count``), and the tail convolver and the readout both take the tail count from the sequencer, which the base forces to zero while ``empty`` is high. The bypass widens that condition to ``empty or C != 840``, so both the subtraction and the add-back see no entries and neither unit changes. ``empty`` itself is not changed, so S and the event see a bypassed frame like any other.
+
+The sequencer takes the end of a header as ``header_end``. At the next edge ``launch`` is taken, which fixes C and loads ``empty``, and at the edge after that ``tail_start`` (with ``second`` low) starts iteration 1. The event is raised in that cycle when the frame is bypassed and ``empty`` is low, and the status crossing takes it at the same edge as the tail convolver takes ``tail_start``. The event is not gated by run, so a frame that run stops at that very edge still raises it. The interface note gives these edges counted from the last header sample (Revisions, ECO 2).
+
+The base's sequencer has a limit that both revisions keep. When run is cleared in the core at the edge that takes ``header_end``, ``launch`` is still taken at that edge, while the stop holds the state machine for that one edge only. The frame then starts at the next edge and runs to the end with run clear. The interface note gives what this does at the ports.
+
+The event is bit 2 of the status crossing's event word, so the status image becomes:
 
 .. list-table::
    :header-rows: 1
