@@ -384,6 +384,21 @@ Revisions
 
 Everything above describes the base. Two revisions change it after netlist freeze: ECO 1 on the base, and ECO 2 on ECO 1, so ECO 2 carries both. Their rules and arithmetic are in the implementation plan (Revisions after netlist freeze). Neither adds a port, and what is not named here behaves as in the base.
 
+Frames without a tail set
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both revisions single out a frame without a tail set, which is exactly one of:
+
+- the first frame after a core reset,
+- the first frame after run is set, which happens only when ``RUN`` changes from 0 to 1 in the core,
+- the first frame after ``LATE``, whose header ended while the previous frame was processed.
+
+A write of ``RUN`` = 1 while run is in effect sends the same value again, as every configuration write does, and has no effect. It neither restarts frame 0 nor starts a frame without a tail set. Every other frame has a tail set, also when the previous iteration kept no tap (``KEPT`` = 0) and when ECO 2 bypasses the frame.
+
+``DEC_COUNT`` of a frame without a tail set reads 0 in every revision, whatever the equalizer wrote for it. After ``LATE`` this is the count that the frame uses, since its group was dropped with the abandoned frame.
+
+With samples at least 16 cycles apart, processing ends within the plan's frame figure, well inside a frame, and nothing stalls it. A header can then end during processing only after the run clear of the known limit below (ECO 2, Run near the end of a header). The testbench reaches ``LATE`` by driving one frame body faster than the rated spacing.
+
 ECO 1, tap rule
 ^^^^^^^^^^^^^^^
 
@@ -392,7 +407,7 @@ No port or register changes. A tap is kept only when its magnitude m satisfies b
     m > TAP_FLOOR
     16 m > S
 
-where S is the strongest magnitude of the previous iteration. The previous iteration of a frame's iteration 1 is the previous frame's iteration 2. S is zero, and the floor alone applies, in iteration 1 of the first frame after a core reset, after run is set and after an abandoned frame (``LATE``). The response and ``KEPT`` follow from the rule. ``STRONGEST`` is unchanged: the strongest magnitude over all 840 lags of the last completed iteration. Note that ``STRONGEST`` is not cleared by run or by ``LATE``, while S is zero for the next frame in both cases, so ``STRONGEST`` does not always show the S in use.
+where S is the strongest magnitude of the previous iteration. The previous iteration of a frame's iteration 1 is the previous frame's iteration 2. S is zero, and the floor alone applies, in iteration 1 of a frame without a tail set. The response and ``KEPT`` follow from the rule. ``STRONGEST`` is unchanged: the strongest magnitude over all 840 lags of the last completed iteration. Note that ``STRONGEST`` is not cleared by run or by ``LATE``, while S is zero for the next frame in both cases, so ``STRONGEST`` does not always show the S in use.
 
 Each reset alone:
 
@@ -402,9 +417,7 @@ Each reset alone:
 ECO 2, decision-starved bypass
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A frame whose ``DEC_COUNT`` is below 840 is processed without tail subtraction and add-back (plan), and sets ``STATUS.STARVED``. ``DEC_COUNT`` is 840 only when all 420 beats of the group have been accepted in time, and 838 when 419 have.
-
-Let E be the rising edge of ``clk_core`` at which the last header sample (sample 419) of frame g + 1 is taken. The header ends in the core two edges later, at E + 2. A beat of group g accepted at E + 1 or earlier counts toward frame g + 1's ``DEC_COUNT``. A beat accepted at E + 2, in the cycle at which the header ends, or later does not count and is treated as a late beat. So when the last beat of a group is accepted at E + 2, the count is 838 and the frame is bypassed.
+A frame whose ``DEC_COUNT`` is below 840 is processed without tail subtraction and add-back (plan). Unless it is a frame without a tail set, it also sets the new sticky bit ``STATUS.STARVED``. For a frame with a tail set, ``DEC_COUNT`` is 840 only when all 420 beats of the group have been accepted in time, and 838 when 419 have.
 
 .. list-table::
    :header-rows: 1
@@ -421,12 +434,44 @@ Let E be the rising edge of ``clk_core`` at which the last header sample (sample
      - 0x0000
      - Sticky events: bit 0 ``OVERRUN``, bit 1 ``LATE``, bit 2 ``CORE_RESET``, bit 3 ``STARVED``; other bits read 0
 
-``STARVED`` is set when a frame starts processing with ``DEC_COUNT`` below 840. The first frame after a core reset, after run is set and after ``LATE`` does not set it, because no decisions are due for it (plan). The event is raised in the core four ``clk_core`` cycles after E, reaches the register side as bit 2 of the status crossing's event word, and sets the bit at most 24 ``clk_reg`` cycles later. Writing 1 to bit 3 clears it, and writing 0 leaves it. A frame that is abandoned after it has started still sets it, while one stopped by run in the cycle in which it would start does not.
+Let E be the rising edge of ``clk_core`` at which the last header sample (sample 419) of frame g + 1 is taken. Edges are counted from E, and each event below is placed at the edge at which the registers take it.
 
-Each reset alone:
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
 
-- ``rst_reg_n`` clears ``STARVED``.
-- ``rst_core_n`` keeps ``STARVED``, as it keeps the rest of ``STATUS``. A ``STARVED`` event that has not reached the register side when either reset is asserted is lost, as an overrun or late event is.
+   * - Edge
+     - At the ports and in the core
+   * - E + 1
+     - Last edge at which a beat of group g counts toward frame g + 1's ``DEC_COUNT``
+   * - E + 2
+     - The header ends in the core. A beat of group g accepted here or later is late and does not count. When group g was complete by E + 1, ``dec_ready`` is low at this edge.
+   * - E + 3
+     - The count is fixed. First edge at which a beat of group g + 1 can be accepted.
+   * - E + 4
+     - Iteration 1 starts, and a bypassed frame with a tail set raises the ``STARVED`` event
+
+The event reaches ``STATUS`` through the status crossing, as bit 2 of its event word, within the latency that the base gives for status events (Registers). Writing 1 to bit 3 clears ``STARVED``, and writing 0 leaves it. A ``STATUS`` write takes effect at the rising edge of ``clk_reg`` at which its ``reg_ack`` rises, as every register write does. When a clear and a new event meet at one edge the bit stays set, and a write that clears several bits is judged bit by bit. A frame that is abandoned after E + 4 has still raised the event.
+
+Run near the end of a header
+""""""""""""""""""""""""""""
+
+Run is cleared in the core at the edge at which the sequencer stops, which is the last edge at which ``dec_ready`` can be high. For frame g + 1, with that edge called A:
+
+- A at E + 1 or earlier: the frame does not start, and no event is raised.
+- A at E + 2: the frame is not stopped (known limit below).
+- A at E + 3: the frame does not start. ``DEC_COUNT`` shows its count, and no event is raised.
+- A at E + 4 or later: iteration 1 has started, and a bypassed frame with a tail set raises the event before it is stopped.
+
+At the ports, a ``RUN`` = 0 write whose ``reg_ack`` rises at or after E + 4 leaves the event raised. One whose ``reg_ack`` rises earlier than E + 2 by more than the write latency (Crossing latency) stops the frame before it starts, and no event is raised. Between these two points either outcome is allowed.
+
+Known limit of the base, kept by both revisions: when run is cleared in the core at A = E + 2, the sequencer still starts the frame at E + 4 and processes it to the end with run clear, and its response is delivered. Such a frame raises the ``STARVED`` event when it is bypassed and has a tail set. When run is set again so soon that the next header ends before that frame does, the header sets ``LATE``.
+
+Resets and STARVED
+""""""""""""""""""
+
+- ``rst_reg_n`` clears ``STARVED``. An event raised while ``rst_reg_n`` is low, or at the first or second rising edge of ``clk_core`` after it rises, is lost, because the core side of the status crossing is still held in reset. An event raised at a later edge is delivered and sets ``STARVED``, although the reset image will clear run. An event raised before the assertion is lost in the crossing or cleared by the reset. After ``rst_reg_n``, the bit therefore reads 1 only for an event from the third ``clk_core`` edge after the release on.
+- ``rst_core_n`` keeps ``STARVED``, as it keeps the rest of ``STATUS``. An event that has not reached the register side when it is asserted is lost, as an overrun or late event is. The first frame after the core reset has no tail set and raises no event.
 
 .. list-table::
    :header-rows: 1
@@ -434,11 +479,19 @@ Each reset alone:
 
    * - Case
      - Outcome
-   * - A write of 1 to ``STARVED`` in the ``clk_reg`` cycle in which a status transfer with a new ``STARVED`` event is loaded
-     - The bit stays set
-   * - The last beat of a group accepted at E + 2
+   * - A write of 1 to ``STARVED`` with its ``reg_ack`` before E + 4
+     - The write cannot clear that frame's event, and the bit reads 1
+   * - A write of 1 to ``STARVED`` with its ``reg_ack`` from E + 4 to the end of the status event latency after it
+     - The bit reads 0 or 1, the order is free
+   * - A write of 1 to ``STARVED`` with its ``reg_ack`` later than that
+     - The bit is cleared
+   * - The last beat of group g accepted at E + 2, frame g + 1 with a tail set
      - Not counted, ``DEC_COUNT`` is 838, the frame is bypassed and sets ``STARVED``
-   * - All 420 beats accepted by E + 1
+   * - All 420 beats of group g accepted by E + 1, frame g + 1 with a tail set
      - ``DEC_COUNT`` is 840, no bypass
+   * - Frame g + 1 without a tail set
+     - ``DEC_COUNT`` is 0, the frame is bypassed and does not set ``STARVED``
+   * - Group g complete by E + 1, and beat 0 of group g + 1 presented right after it
+     - ``dec_ready`` is low at E + 2, and the beat is accepted at E + 3
    * - A bypassed frame followed by a frame with ``DEC_COUNT`` of 840
      - The second frame subtracts the taps that the bypassed frame kept
