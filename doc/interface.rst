@@ -451,7 +451,7 @@ Let E be the rising edge of ``clk_core`` at which the last header sample (sample
    * - E + 4
      - Iteration 1 starts, and a bypassed frame with a tail set raises the ``STARVED`` event
 
-The event reaches ``STATUS`` through the status crossing, as bit 2 of its event word, within the latency that the base gives for status events (Registers). Writing 1 to bit 3 clears ``STARVED``, and writing 0 leaves it. A ``STATUS`` write takes effect at the rising edge of ``clk_reg`` at which its ``reg_ack`` rises, as every register write does. When a clear and a new event meet at one edge the bit stays set, and a write that clears several bits is judged bit by bit. A frame that is abandoned after E + 4 has still raised the event.
+The event reaches ``STATUS`` through the status crossing, as bit 2 of its event word. It sets ``STARVED`` more than 3 ``clk_reg`` cycles after E + 4, because it waits for the next snapshot and passes a two-stage synchronizer, and within the latency that the base gives for status events (Registers). Writing 1 to bit 3 clears ``STARVED``, and writing 0 leaves it. A ``STATUS`` write takes effect at the rising edge of ``clk_reg`` at which its ``reg_ack`` rises, as every register write does. When a clear and a new event meet at one edge the bit stays set, and a write that clears several bits is judged bit by bit. A frame that is abandoned after E + 4 has still raised the event.
 
 Run near the end of a header
 """"""""""""""""""""""""""""
@@ -479,9 +479,9 @@ Resets and STARVED
 
    * - Case
      - Outcome
-   * - A write of 1 to ``STARVED`` with its ``reg_ack`` before E + 4
+   * - A write of 1 to ``STARVED`` with its ``reg_ack`` no later than 3 ``clk_reg`` cycles after E + 4
      - The write cannot clear that frame's event, and the bit reads 1
-   * - A write of 1 to ``STARVED`` with its ``reg_ack`` from E + 4 to the end of the status event latency after it
+   * - A write of 1 to ``STARVED`` with its ``reg_ack`` after that, up to the end of the status event latency after E + 4
      - The bit reads 0 or 1, the order is free
    * - A write of 1 to ``STARVED`` with its ``reg_ack`` later than that
      - The bit is cleared
