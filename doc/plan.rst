@@ -316,7 +316,7 @@ The only paths between the clocks are the two held-data handshakes and the reset
 
 Every register bank that can stop sits behind a ``ce_clock_gate``, whose test enable is ``scan_en``. Macro clock pins are clocked about 0.5 ns early from their own branch of the tree, to widen the read path. The address and data pins have negative setup at the macro, while ``A_MEN`` and ``A_WEN`` need up to 0.52 ns, so their paths are still about 6.5 ns long and absorb this.
 
-Clock trees: every register's clock arrives within 4.0 ns of the clock port at the slow corner, under half the ``clk_core`` period, and the register arrivals of each clock spread over at most 1.0 ns; the timing of every register pair carries its own skew. The tree keeps the kit's fanout limit of 8 and a clock pin slew of at most 150 ps at the typical corner. The project's measurement script reads these figures from the routed database.
+Clock trees: every register's clock arrives within 4.0 ns of the clock port at the slow corner, under half the ``clk_core`` period. Every register's clock arrives within 0.5 ns of its clock's mean arrival, so the arrivals of each clock spread over at most 1.0 ns. The window follows from the port budgets, which count from the mean arrival: the specification's clock rule holds the registers on port paths within 500 ps of the mean in a design with macros, and after an ECO any register can come to face a port. The same window bounds the skew that a one-cycle path pays from its setup budget to 1.0 ns, 12% of the period, next to the 0.25 ns of uncertainty. The timing of every register pair carries its own skew. The tree keeps the kit's fanout limit of 8 and a clock pin slew of at most 150 ps at the typical corner. The project's measurement script reads these figures from the routed database.
 
 Resets are described in the interface note, with their minimum length. Scan chains are stitched by location after global placement: eight on ``clk_core`` and one on ``clk_reg``, each within one clock domain, and none ending on a synchronizer's first stage.
 

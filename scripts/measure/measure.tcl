@@ -26,13 +26,15 @@ proc cannot {message} {
 # TARGETS
 # The bus passes through at most four registers (interface, Soft-bit bus). The trees' targets
 # are the plan's (Clock trees): register clock arrivals at the slow corner within 4.0 ns, under
-# half the clk_core period, and spread over at most 1.0 ns on each clock.
+# half the clk_core period, and every register within 0.5 ns of its clock's mean arrival.
 set softbit_max_cycles 4
 set softbit_min_cycles 1
 set insertion_max(clk_core) 4.0
 set insertion_max(clk_reg) 4.0
 set skew_max(clk_core) 1.0
 set skew_max(clk_reg) 1.0
+set offset_max(clk_core) 0.5
+set offset_max(clk_reg) 0.5
 set utilization_max 60.0
 set limits_file [env_or MEASURE_LIMITS ""]
 if {$limits_file ne ""} {
@@ -190,6 +192,10 @@ foreach clock {clk_core clk_reg} {
              $clock $mean $low $high [llength $arrivals] $insertion_max($clock)]
     verdict [expr {$high - $low <= $skew_max($clock)}] \
         [format "%s register clock spread at slow %.3f ns, at most %.2f" $clock [expr {$high - $low}] $skew_max($clock)]
+    set offset [expr {max($high - $mean, $mean - $low)}]
+    verdict [expr {$offset <= $offset_max($clock)}] \
+        [format "%s register clock arrivals at slow from %.3f before to %.3f after the mean, at most %.2f" \
+             $clock [expr {$mean - $low}] [expr {$high - $mean}] $offset_max($clock)]
 }
 
 file mkdir [file dirname $report_file]

@@ -1,3 +1,4 @@
-# Targets that no clock tree meets: the measurement must fail its skew and insertion lines.
+# Targets that no clock tree meets: the measurement must fail its skew, offset and insertion lines.
 set skew_max(clk_core) 0.01
+set offset_max(clk_core) 0.01
 set insertion_max(clk_core) 0.1
