@@ -249,6 +249,28 @@ eco1-synth: eco1-src
 eco2-synth: eco2-src
 	$(MAKE) -C build/eco2/src synth
 
+# NETLIST PATCHES
+# The edit file of a revision comes from the netlist of the database it starts from and the
+# revision's own synthesis. It is committed, so that the stage below can run from it, and made
+# again whenever either netlist changes. The check builds two small netlists with the kit and
+# proves an applied edit equivalent, and a wrong one not.
+ECO_PATCH := scripts/eco/patch.py scripts/eco/netlist.py scripts/eco/liberty.py scripts/eco/smt.py
+
+.PHONY: eco1-patch eco2-patch eco-patch-check
+
+eco1-patch: eco1-synth
+	python3 scripts/eco/patch.py --revision eco1 --database $(FLOW)/final.v \
+	    --patched build/eco1/src/build/flow/synth.v --edits eco/eco1/edits.tcl \
+	    --summary build/eco1/patch/summary.txt --work build/eco1/patch
+
+eco2-patch: eco2-synth build/eco1/flow/final.odb
+	python3 scripts/eco/patch.py --revision eco2 --database build/eco1/flow/final.v \
+	    --patched build/eco2/src/build/flow/synth.v --edits eco/eco2/edits.tcl \
+	    --summary build/eco2/patch/summary.txt --work build/eco2/patch
+
+eco-patch-check:
+	scripts/eco/check_patch.sh build/eco_patch_check
+
 # PHYSICAL ECO STAGE
 # The edit file of each revision's netlist patch is applied to the routed database of the
 # revision before it, ECO 1 to the base and ECO 2 to ECO 1. The stage writes the database, GDS
@@ -286,4 +308,4 @@ eco-survey:
 # CONTINUOUS INTEGRATION
 # The model, the bench with coverage and mutants, the flow through placement with its own
 # checks, and the early sign-off on the stitched global placement.
-ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan check-scan-cases
+ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan check-scan-cases eco-patch-check

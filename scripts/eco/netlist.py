@@ -71,16 +71,20 @@ class Netlist:
         return {name: net for net, name in self.names.items()}
 
 
-def yosys_json(verilog, json_path, liberty_paths):
-    """Writes the netlist as Yosys JSON unless an up-to-date copy exists."""
-    if os.path.exists(json_path) and os.path.getmtime(json_path) > os.path.getmtime(verilog):
+def yosys_json(verilog, folder, liberty_paths):
+    """Writes the netlist as Yosys JSON, named by a digest of its text so that a stale copy is never read."""
+    with open(verilog, 'rb') as handle:
+        digest = hashlib.sha1(handle.read()).hexdigest()[:16]
+    json_path = os.path.join(folder, f'{os.path.basename(verilog)}.{digest}.json')
+    if os.path.exists(json_path):
         return json_path
     script = [f'read_liberty -lib {path}' for path in liberty_paths]
-    script += [f'read_verilog {verilog}', f'write_json {json_path}']
-    os.makedirs(os.path.dirname(json_path) or '.', exist_ok=True)
+    script += [f'read_verilog {verilog}', f'write_json {json_path}.part']
+    os.makedirs(folder, exist_ok=True)
     result = subprocess.run(['yosys', '-q', '-p', '; '.join(script)], capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError(f'yosys could not read {verilog}:\n{result.stdout}\n{result.stderr}')
+    os.replace(f'{json_path}.part', json_path)
     return json_path
 
 
