@@ -55,6 +55,10 @@ PROBE = [(0, tap(1.0, -20)), (30, tap(0.0452844, 60)), (60, tap(0.043, 130)), (2
          (450, tap(0.08, -40))]
 DEEP_FADE = [(lag, value * 0.05) for lag, value in TIE]
 
+# ECO 1: frame 0 keeps no tap under a floor of 0xFFFF, and frame 1 fades, so that its iteration 1 keeps
+# 3 taps under frame 0's strongest and 32 under S = 0
+WEAK_TIE = [(lag, value * 0.3) for lag, value in TIE]
+
 # ECO 2: long echoes, so that a frame without subtraction reads differently
 LONG = [(0, tap(1.0, 0)), (90, tap(0.35, -80)), (300, tap(0.45, 40)), (610, tap(0.5, 120))]
 
@@ -75,6 +79,8 @@ ECO1_CASES = {
                      on_time=[420, 0, 0, 420], settings=Settings(tap_floor=0x60)),
     "late_restart": Case(seed=3, frames=3, channels=[TIE] * 3, gain=47.6, on_time=[410, 420, 420],
                          settings=Settings(tap_floor=0x60), late=(1, 12)),
+    "none_kept": Case(seed=4, frames=2, channels=[TIE, WEAK_TIE], gain=47.6, on_time=[410, 420],
+                      settings=Settings(tap_floor=0xFFFF), write=(0, 2000, 0x04, 0x060)),
 }
 
 ECO2_CASES = {

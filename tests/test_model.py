@@ -424,6 +424,18 @@ def test_restart_clears_previous_strongest(monkeypatch):
     assert recorder.calls[3][0] == recorder.calls[2][1]
 
 
+@pytest.mark.parametrize("revision", ["eco1", "eco2"])
+def test_previous_strongest_after_no_kept_taps(revision, monkeypatch):
+    # Frame 0 of none_kept keeps nothing, yet frame 1 has a tail set: its iteration 1 takes S from
+    # frame 0's iteration 2, and in ECO 2 its bypass sets STARVED.
+    recorder = Recorder(monkeypatch)
+    _, _, _, results = gen_cases.build(gen_cases.ECO1_CASES["none_kept"], revision)
+    assert [step.kept for step in results[0].iterations] == [0, 0]
+    assert recorder.calls[2][0] == results[0].iterations[1].strongest > 0
+    assert results[1].iterations[0].kept == 3
+    assert results[1].starved == (revision == "eco2")
+
+
 def test_base_revision_ignores_previous(monkeypatch):
     recorder = Recorder(monkeypatch)
     gen_cases.build(gen_cases.CASES["workload"], "base")
@@ -651,6 +663,28 @@ def test_late_case_fails_stale_strongest(monkeypatch):
     stale = case_outputs("late_restart", "eco1")
     # Only iteration 1 of the frame after the abandoned one differs, and the bench reads it mid-frame.
     assert stale[2][2][0] != true[2][2][0]
+
+
+ce_model_frame = ce_model.Estimator.frame
+
+
+def restart_after_no_kept_taps(self, header, group, settings, add_back=True):
+    # A tail set of no entries taken as no tail set
+    if not self.tail_set:
+        self.strongest = 0
+        self.first = True
+    return ce_model_frame(self, header, group, settings, add_back)
+
+
+@pytest.mark.parametrize("revision", ["eco1", "eco2"])
+def test_none_kept_case_fails_restart_after_no_kept_taps(revision, monkeypatch):
+    true = true_outputs("none_kept", revision)
+    monkeypatch.setattr(ce_model.Estimator, "frame", restart_after_no_kept_taps)
+    wrong = case_outputs("none_kept", revision)
+    # Iteration 1 of frame 1 keeps 32 taps under S = 0, which the bench reads between the iterations,
+    # and in ECO 2 the frame no longer sets STARVED.
+    assert wrong[1][2][0] != true[1][2][0]
+    assert wrong[1][4] != true[1][4] or revision == "eco1"
 
 
 def bypass_variant(kind):
