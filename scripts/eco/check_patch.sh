@@ -33,6 +33,14 @@ python3 scripts/eco/patch.py --database $out/base.v --patched $out/patched.v --r
     --edits $out/edits.tcl --summary $out/summary.txt --work $out/work --ignore-ports > $out/patch.log 2>&1 \
     || { tail -5 $out/patch.log; fail "the patch engine failed"; }
 
+# The engine's own guard: with 64 patterns and no refinement the solver must refuse the targets.
+if python3 scripts/eco/patch.py --database $out/base.v --patched $out/patched.v --revision eco1 \
+    --edits $out/edits_unproved.tcl --summary $out/summary_unproved.txt --work $out/work --ignore-ports \
+    --words 1 --refinements 1 > $out/patch_unproved.log 2>&1; then
+    fail "the engine passed a patch from 64 patterns without refinement"
+fi
+echo "netlist patch check: the engine refuses targets that its proof contradicts"
+
 # A wrong edit: the last rewired database pin keeps its old net.
 last=$(grep -n '^eco_connect {[^e]' $out/edits.tcl | tail -1 | cut -d: -f1)
 [ -n "$last" ] || fail "the edit rewires no database pin"
