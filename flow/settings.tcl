@@ -202,6 +202,7 @@ set eco_clock_group_span 120.0             ;# um, width plus height of the pins 
 set eco_sram_input_slew 0.45                ;# ns at slow, against the macros' 0.595
 set eco_sram_input_distance 150.0           ;# um from the driver
 set eco_sram_input_buffer sg13g2_buf_4
+set eco_sram_output_buffer sg13g2_buf_4
 set eco_slow_driver_slew 0.8                ;# ns at slow, on paths short of the setup margin
 set eco_slow_driver_buffer sg13g2_buf_8
 

@@ -135,11 +135,9 @@ proc repair_macro_input_slew {limit max_distance buffer_cell} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_cell]
     if {$master eq "NULL"} { fail "no cell $buffer_cell" }
-    set halo [dbu [expr {$::macro_halo + 1.0}]]
     set inserted 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             set net [$iterm getNet]
@@ -158,26 +156,68 @@ proc repair_macro_input_slew {limit max_distance buffer_cell} {
             lassign [[$driver getInst] getLocation] dx dy
             set distance [microns [expr {abs($x - $dx) + abs($y - $dy)}]]
             if {[get_property $pin slew_max] <= $limit && $distance <= $max_distance} continue
-            set west [expr {$x - [$box xMin]}]
-            set east [expr {[$box xMax] - $x}]
-            set south [expr {$y - [$box yMin]}]
-            set north [expr {[$box yMax] - $y}]
-            set nearest [tcl::mathfunc::min $west $east $south $north]
-            if {$nearest == $south} {
-                set y [expr {[$box yMin] - $halo - [$master getHeight]}]
-            } elseif {$nearest == $north} {
-                set y [expr {[$box yMax] + $halo}]
-            } elseif {$nearest == $west} {
-                set x [expr {[$box xMin] - $halo - [$master getWidth]}]
-            } else {
-                set x [expr {[$box xMax] + $halo}]
-            }
-            insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [list [microns $x] [microns $y]] \
+            insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [beside_macro_pin $iterm $master] \
                 -buffer_name sram_input -net_name sram_input
             incr inserted
         }
     }
     puts "SRAM input buffers: $inserted"
+    return $inserted
+}
+
+# Location in microns for a cell of the given master beside a macro pin, just outside the halo
+# on the macro's nearest edge.
+proc beside_macro_pin {iterm master} {
+    set box [[$iterm getInst] getBBox]
+    set halo [dbu [expr {$::macro_halo + 1.0}]]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set west [expr {$x - [$box xMin]}]
+    set east [expr {[$box xMax] - $x}]
+    set south [expr {$y - [$box yMin]}]
+    set north [expr {[$box yMax] - $y}]
+    set nearest [tcl::mathfunc::min $west $east $south $north]
+    if {$nearest == $south} {
+        set y [expr {[$box yMin] - $halo - [$master getHeight]}]
+    } elseif {$nearest == $north} {
+        set y [expr {[$box yMax] + $halo}]
+    } elseif {$nearest == $west} {
+        set x [expr {[$box xMin] - $halo - [$master getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + $halo}]
+    }
+    return [list [microns $x] [microns $y]]
+}
+
+# SRAM output load. repair_design leaves a net that a macro output drives as it is, and after
+# the rebuilt tree a capture register 190 um from its SRAM pin loaded A_DOUT[1] with 67 fF at
+# the slow corner against the macro's 64. Each macro output over its limit gets a buffer beside
+# the pin, which then drives the wire.
+proc repair_macro_output_load {buffer_cell} {
+    set master [[ord::get_db] findMaster $buffer_cell]
+    if {$master eq "NULL"} { fail "no cell $buffer_cell" }
+    set report [sta::redirect_string_begin]
+    report_check_types -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set inserted 0
+    foreach line [split $report "\n"] {
+        if {![string match "*VIOLATED*" $line]} continue
+        if {![regexp {^\s*(\S+)} $line -> name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm} { lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+        }
+        puts "SRAM output $name: [llength $loads] loads behind a buffer"
+        insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $loads] \
+            -location [beside_macro_pin $iterm $master] -buffer_name sram_output -net_name sram_output
+        incr inserted
+    }
+    puts "SRAM output buffers: $inserted"
     return $inserted
 }
 
