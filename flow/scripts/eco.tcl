@@ -81,7 +81,6 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_clock_slew $eco_clock_slew $eco_clock_buffer
 repair_macro_input_slew $eco_sram_input_slew $eco_sram_input_distance $eco_sram_input_buffer
-repair_macro_output_load $eco_sram_output_buffer
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
 set chain [rebuffer_chain_names $rebuffer_chain_length]
@@ -90,6 +89,7 @@ if {[llength $chain]} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering
 }
 repair_slow_drivers $eco_setup_margin $eco_slow_driver_slew $eco_slow_driver_buffer
+repair_macro_output_load $eco_sram_output_buffer
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning
 repair_scan_hold $eco_hold_margin
 

@@ -193,7 +193,8 @@ proc beside_macro_pin {iterm master} {
 # SRAM output load. repair_design leaves a net that a macro output drives as it is, and after
 # the rebuilt tree a capture register 190 um from its SRAM pin loaded A_DOUT[1] with 67 fF at
 # the slow corner against the macro's 64. Each macro output over its limit gets a buffer beside
-# the pin, which then drives the wire.
+# the pin, which then drives the wire. It runs after setup repair, which took the first such
+# buffer out again, and the buffer is kept from later repair.
 proc repair_macro_output_load {buffer_cell} {
     set master [[ord::get_db] findMaster $buffer_cell]
     if {$master eq "NULL"} { fail "no cell $buffer_cell" }
@@ -215,6 +216,9 @@ proc repair_macro_output_load {buffer_cell} {
         puts "SRAM output $name: [llength $loads] loads behind a buffer"
         insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $loads] \
             -location [beside_macro_pin $iterm $master] -buffer_name sram_output -net_name sram_output
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm} { set_dont_touch [get_cells [[$load getInst] getName]] }
+        }
         incr inserted
     }
     puts "SRAM output buffers: $inserted"
