@@ -211,14 +211,25 @@ proc repair_macro_output_load {buffer_cell} {
         if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
         set loads {}
         foreach load [[$iterm getNet] getITerms] {
-            if {$load ne $iterm} { lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+            if {$load ne $iterm} { lappend loads $load }
         }
-        puts "SRAM output $name: [llength $loads] loads behind a buffer"
-        insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $loads] \
-            -location [beside_macro_pin $iterm $master] -buffer_name sram_output -net_name sram_output
-        foreach load [[$iterm getNet] getITerms] {
-            if {$load ne $iterm} { set_dont_touch [get_cells [[$load getInst] getName]] }
+        # insert_buffer refuses a net that a macro drives (RSZ-3017), so the buffer is made here.
+        set block [ord::get_db_block]
+        set buffer_name sram_output_$inserted
+        while {[$block findInst $buffer_name] ne "NULL"} { append buffer_name _ }
+        set buffer [odb::dbInst_create $block $master $buffer_name]
+        set out [odb::dbNet_create $block ${buffer_name}_net]
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm X] connect $out
+        foreach load $loads {
+            $load disconnect
+            $load connect $out
         }
+        lassign [beside_macro_pin $iterm $master] x y
+        $buffer setLocation [dbu $x] [dbu $y]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        puts "SRAM output $name: [llength $loads] loads behind [$buffer getName]"
         incr inserted
     }
     puts "SRAM output buffers: $inserted"
