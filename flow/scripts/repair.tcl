@@ -194,7 +194,7 @@ proc beside_macro_pin {iterm master} {
 # the rebuilt tree a capture register 190 um from its SRAM pin loaded A_DOUT[1] with 67 fF at
 # the slow corner against the macro's 64. Each macro output over its limit gets a buffer beside
 # the pin, which then drives the wire. It runs after setup repair, which took the first such
-# buffer out again, and the buffer is kept from later repair.
+# buffer out again; only hold repair follows, which adds cells and takes none out.
 proc repair_macro_output_load {buffer_cell} {
     set master [[ord::get_db] findMaster $buffer_cell]
     if {$master eq "NULL"} { fail "no cell $buffer_cell" }
@@ -228,7 +228,6 @@ proc repair_macro_output_load {buffer_cell} {
         lassign [beside_macro_pin $iterm $master] x y
         $buffer setLocation [dbu $x] [dbu $y]
         $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
         puts "SRAM output $name: [llength $loads] loads behind [$buffer getName]"
         incr inserted
     }
