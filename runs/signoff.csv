@@ -1,15 +1,15 @@
 name,figure,value
 rovereto_ce,bench_frame_cycles,54286
-rovereto_ce,cell_area_um2,1.15286e+06
+rovereto_ce,cell_area_um2,1.14056e+06
 rovereto_ce,core_area_um2,3.89338e+06
 rovereto_ce,die_area_um2,3.98119e+06
 rovereto_ce,excepted_endpoints,1484
 rovereto_ce,exceptions,16
-rovereto_ce,hold_slack_ns,0.049495
+rovereto_ce,hold_slack_ns,0.026398
 rovereto_ce,max_delays_ns,8.2672
 rovereto_ce,period_ns,8.2672
-rovereto_ce,power_mw,74.8631
-rovereto_ce,setup_slack_ns,0.086347
+rovereto_ce,power_mw,74.2937
+rovereto_ce,setup_slack_ns,0.098912
 rovereto_ce,synth_cells,55757
 rovereto_ce,timed_endpoints,33397
-rovereto_ce,wire_length_um,4.20082e+06
+rovereto_ce,wire_length_um,4.18507e+06
