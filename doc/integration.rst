@@ -27,7 +27,7 @@ Three revisions of the block exist. ECO 1 was taken on the routed base and ECO 2
      - A tap is kept only when 16 m > S as well as m > ``TAP_FLOOR`` (interface note, Revisions)
      - Open: not yet signed off
    * - ECO 2
-     - ECO 1, and a frame with ``DEC_COUNT`` below 840 skips tail subtraction and sets ``STATUS.STARVED`` (bit 3)
+     - ECO 1, and a frame with ``DEC_COUNT`` below 840 skips tail subtraction and add-back. It also sets ``STATUS.STARVED`` (bit 3) unless it is a frame without a tail set, the first after a core reset, after run is set or after ``LATE`` (interface note, Revisions)
      - Open: not yet signed off
 
 The chip must use ECO 2. Its figures are filled in here when its sign-off lands. Until then the base is the only signed-off revision, and its views serve for floorplanning and early timing only, since ECO 2 changes the register map (``STATUS`` bit 3) and the netlist.
