@@ -91,27 +91,27 @@ The implementation plan was reviewed before design work by reviewers who saw onl
      - Frame f - 1 runs with ``TAP_FLOOR`` = 0xFFFF, so both iterations keep no tap, and its iteration 2 has a strongest magnitude of 2,000. Frame f runs with 0x0010. Read as "a frame that starts with an empty tail set", the plan gives frame f S = 0 and keeps a lag of m = 100, while the hardware and the interface give S = 2,000 and drop it. The plan's STARVED exception and its event rule disagree in the same way, and a third reading makes every bypassed frame one without a tail set.
      - high
      - A frame without a tail set is defined once in the interface note (the first frame after a core reset, after ``RUN`` changes from 0 to 1 in the core, or after ``LATE``) and both revisions use that term. A tail set of no entries and one that the bypass keeps from being subtracted are tail sets, so S is the previous strongest magnitude and ``STARVED`` is raised. The hardware already worked this way.
-     - Model tests ``test_restart_clears_previous_strongest`` and ``test_first_frame_bypassed_without_starved``; ``tap_restart`` in the ECO 1 and ECO 2 benches (S = 0 and no ``STARVED`` after run, each reset and ``LATE``); ECO 2 ``tap_rule``, whose frame 3 has C = 0 and a tail set, sets ``STARVED`` and keeps no tap in iteration 1 under the previous S, where S = 0 would keep one; ECO 2 ``no_decisions`` (frame 1 with C = 0 sets ``STARVED``). Open: a case whose previous frame kept no tap, in both revision benches
+     - Model tests ``test_restart_clears_previous_strongest`` and ``test_first_frame_bypassed_without_starved``; ``tap_restart`` in the ECO 1 and ECO 2 benches (S = 0 and no ``STARVED`` after run, each reset and ``LATE``); ECO 2 ``tap_rule``, whose frame 3 has C = 0 and a tail set, sets ``STARVED`` and keeps no tap in iteration 1 under the previous S, where S = 0 would keep one; ECO 2 ``no_decisions`` (frame 1 with C = 0 sets ``STARVED``). ``none_kept`` in both revision benches (frame 0 keeps no tap, and frame 1's iteration 1 keeps 3 taps under frame 0's S where S = 0 would keep 32; in ECO 2 frame 1 is bypassed and sets ``STARVED``); model tests ``test_previous_strongest_after_no_kept_taps`` and ``test_none_kept_case_fails_restart_after_no_kept_taps``
    * - E2
      - A frame with C = 838. The interface puts the end of the header at E + 2 and the ``STARVED`` event at E + 4. The plan starts iteration 1 at the end of each header and raises the event when iteration 1 starts, which reads as E + 2.
      - medium
      - The interface note gives the edges once, in a table counted from E: the header ends at E + 2, the count is fixed at E + 3, and iteration 1 (``tail_start``) starts and raises the event at E + 4. The plan gives the chain ``header_end``, ``launch``, ``tail_start`` and refers to that table.
-     - ECO 2 ``bypass`` (beat 419 of group 0 taken exactly at E + 1 gives 840 and no ``STARVED``, that of group 1 at E + 2 gives 838 and ``STARVED`` within the status latency after E + 4). The event edge itself is seen at the ports only through the cases of E3 to E5
+     - ECO 2 ``bypass`` (beat 419 of group 0 taken exactly at E + 1 gives 840 and no ``STARVED``, that of group 1 at E + 2 gives 838 and ``STARVED`` within the status latency after E + 4). The event edge itself is pinned by ECO 2 ``stop_sweep`` (no event for a stop at E + 3, an event for one at E + 4) and by the ``rst_reg_n`` releases around E + 2 in ``starved``
    * - E3
      - Frame g + 1 has C = 838, and ``RUN`` = 0 takes effect in the core at E + 2 or E + 3, when ``DEC_COUNT`` already shows 838. The interface covers only a stop in the cycle in which the frame would start, so a testbench whose ``RUN`` = 0 write is acknowledged within 12 ``clk_reg`` cycles before E + 4 cannot tell whether ``STARVED`` must be set.
      - medium
      - The interface note gives the outcome for each edge at which the sequencer stops (no frame and no event up to E + 1 and at E + 3, the event from E + 4 on, E + 2 as in E11). At the ports, a ``RUN`` = 0 write acknowledged at or after E + 4 leaves the event, one acknowledged earlier than E + 2 by more than the write latency suppresses it, and either outcome is allowed in between. The hardware is unchanged, because the requirements do not ask for a frame stopped after it has started to hide its event.
-     - Open: an ECO 2 bench test that moves the ``RUN`` = 0 write across E + 4 and checks the outcome at both ends of the window
+     - ECO 2 ``stop_sweep``: a ``RUN`` = 0 write acknowledged some 18 ``clk_reg`` cycles before E (no event) and one acknowledged after E + 4 (event), and, inside the window, stops at E + 1 (no event), E + 3 (no event, ``DEC_COUNT`` 800) and E + 4 (event), each judged by the stop edge that ``dec_ready`` shows. The stop at E + 2 is covered as E11
    * - E4
      - A frame raises the ``STARVED`` event at E + 4, and the host writes ``STATUS`` = 0x0008 with its ``reg_ack`` within the next 24 ``clk_reg`` cycles. The edge at which a write takes effect is not stated, the only row names an internal cycle, and the final value can be 0 or 1. The same holds for a write that clears several bits while a transfer brings an event for only some of them.
      - medium
      - A ``STATUS`` write takes effect at the ``clk_reg`` edge at which its ``reg_ack`` rises. The event sets the bit more than 3 ``clk_reg`` cycles after E + 4, so the rows give a write acknowledged up to 3 cycles after E + 4 (the bit reads 1), one acknowledged from then to the status event latency after E + 4 (either value) and a later one (cleared). A write to several bits is judged bit by bit.
-     - ECO 2 ``starved`` (a write of 1 acknowledged less than 2 ``clk_reg`` cycles after E + 4 must leave the bit set, one after the latency clears it) and ``bypass`` (writes of 0 and of 0x0007 leave ``STARVED``). Open: a write acknowledged before E + 4, and one that clears several bits while an event arrives for some of them
+     - ECO 2 ``starved`` (a write of 1 acknowledged within one ``clk_reg`` cycle before E + 4 leaves the bit set; a write of ``STARVED`` and ``CORE_RESET`` acknowledged within 3 ``clk_reg`` cycles after E + 4 leaves ``STARVED`` set and clears ``CORE_RESET``; a write after the latency clears the bit) and ``bypass`` (writes of 0 and of 0x0007 leave ``STARVED``)
    * - E5
      - The core runs with ``RUN`` = 1 and the frame has C = 838. ``rst_reg_n`` is held low for two ``clk_reg`` cycles and released three ``clk_reg`` cycles before E + 4, so the core keeps run until the reset image arrives and the frame raises the event. The interface covers only events raised before the assertion.
      - medium
      - An event raised while ``rst_reg_n`` is low, or at the first or second ``clk_core`` edge after it rises, is lost, because the core side of the status crossing is still in reset. An event from the third edge on is delivered, so the failing case reads ``STARVED`` = 1.
-     - ECO 2 ``starved`` (a core reset asserted two cycles after the event loses it, ``rst_core_n`` alone keeps ``STARVED`` and ``rst_reg_n`` alone clears it). Open: ``rst_reg_n`` released between E + 1 and E + 2 (delivered) and between E + 2 and E + 3 (lost)
+     - ECO 2 ``starved`` (a core reset asserted two cycles after the event loses it, ``rst_core_n`` alone keeps ``STARVED`` and ``rst_reg_n`` alone clears it), and ``rst_reg_n`` released 2 ns before E + 2 delivers the event while a release 2 ns after E + 2 loses it
    * - E6
      - With at least 16 cycles between samples a frame lasts 67,200 cycles, processing ends within the frame figure (55,760 at L = 15) and nothing stalls it, so no legal stimulus reaches ``LATE`` and the rules for the frame after it cannot be checked at the ports. For that frame the interface defines ``DEC_COUNT`` as the decisions written, the plan as zero.
      - medium
@@ -121,12 +121,12 @@ The implementation plan was reviewed before design work by reviewers who saw onl
      - All 420 beats of group g are accepted by E + 1, and the equalizer holds ``dec_valid`` high with beat 0 of group g + 1 from then on. The specification does not say whether ``dec_ready`` is high at E + 2, so the first edge at which that beat is taken is open.
      - medium
      - The edge table gives it. ``dec_ready`` is low at E + 2, and E + 3 is the first edge at which a beat of group g + 1 can be accepted.
-     - Open: a bench check of ``dec_ready`` at E + 2 and of the acceptance at E + 3. The cases' beat queue presents group g + 1 only from frame g + 1's sample 420
+     - Every case run of both revision benches presents beat 0 of group g + 1 from E + 2 when group g is complete, and checks ``dec_ready`` low at E + 2 and the acceptance at exactly E + 3 (``workload``, ``odd_taps``, ``midwrite``, ``few_taps``, ``power_match``); ECO 2 ``bypass`` does the same after group 0's last beat at E + 1
    * - E8
      - The block is running and the host writes ``CTRL`` = 0x0001 again. Both revisions change the frame "after run is set", and it is not said whether this write sets run, which would restart frame 0 with S = 0 and C = 0.
      - medium
      - Run is set only when ``RUN`` changes from 0 to 1 in the core. A write of 1 while run is in effect sends the same image again, as every configuration write does, and has no effect.
-     - ``workload`` in the base and both revision benches (the background traffic rewrites the frame settings in every frame, each write sends the image with ``RUN`` = 1 again, and every response and status is compared). Open: a direct ``CTRL`` = 0x0001 write while running, which the traffic does not make
+     - ``workload`` in the base and both revision benches (the background traffic rewrites the frame settings in every frame, each write sends the image with ``RUN`` = 1 again, and every response and status is compared). Every case run of both revision benches also writes ``CTRL`` = 0x0001 directly at frame 0's sample 3,000, and ``tap_rule`` and ``none_kept`` would show frame 1 started without a tail set
    * - E9
      - The interface's ECO 2 text says that a frame with ``DEC_COUNT`` below 840 sets ``STARVED``, its row for a last beat at E + 2 says the same, and it gives "no decisions are due" as the reason for the exceptions. None of this holds for the frame after ``LATE``, for which decisions were due and dropped.
      - low
@@ -141,4 +141,4 @@ The implementation plan was reviewed before design work by reviewers who saw onl
      - Run is cleared in the core so that the sequencer stops at E + 2, the edge that takes ``header_end``. ``launch`` is still taken, the stop holds the state machine for that one edge only, and the frame starts at E + 4, runs to the end with run clear and delivers its response. If run is set again at once, the next header ends during that processing and sets ``LATE``, with samples 16 cycles apart.
      - medium
      - None in the revisions. It is a limit of the frozen base, and a fix would be a change of its own, not part of either ECO. The interface note states the outcome, and the port rules of E3 allow it.
-     - Open: a directed bench test that clears run so that the sequencer stops at E + 2
+     - ``stop_limit`` in both revision benches: sample 419 of frame 1 is held until the ``RUN`` = 0 write is acknowledged and then taken so that ``dec_ready`` shows the stop at E + 2. Frame 1 is delivered as the model gives it, with ``DEC_COUNT`` 800 and, in ECO 2, ``STARVED``. When run is set again at once, the next header sets ``LATE``
