@@ -319,3 +319,8 @@ Open at that point, and settled since:
 - Hold is repaired after the clock tree and again in the ECO stage, and the port budgets are read against the measured mean clock arrival after the tree.
 - The 64x64 Liberty in the platform folder gives ``A_DOUT`` a max_capacitance of 6.4e-14 pF. The flow reads the kit's copy, whose value is 0.064 pF; sign-off's electrical check read the SRAM outputs against 64 fF.
 - The outline is fixed at RTL freeze (Die size above).
+
+ECO start
+---------
+
+Both ECOs start from the routed base database that ``make`` builds at commit ``577dfa0``: the RTL of ``0becc39`` with the clock tree rebuilt at ``96268a8`` and the SRAM output repair of the ECO stage. The base's RTL and flow scripts stay as they are from then on, so that ``make`` rebuilds that database, and ECO work goes into new files. The run record ECO start gives the free sites, clock leaves and scan chains around the changed logic.
