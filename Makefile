@@ -268,6 +268,12 @@ eco2-patch: eco2-synth build/eco1/flow/final.odb
 	    --patched build/eco2/src/build/flow/synth.v --edits eco/eco2/edits.tcl \
 	    --summary build/eco2/patch/summary.txt --work build/eco2/patch
 
+# The lock, design and bench checks of both revisions, on their patched copies.
+.PHONY: eco-bench
+eco-bench: eco2-src
+	signoff run signoff/rovereto_ce_eco1.toml --only lock,design,bench -j 8 --out build/signoff/eco1_bench
+	signoff run signoff/rovereto_ce_eco2.toml --only lock,design,bench -j 8 --out build/signoff/eco2_bench
+
 eco-patch-check:
 	scripts/eco/check_patch.sh build/eco_patch_check
 
@@ -308,4 +314,4 @@ eco-survey:
 # CONTINUOUS INTEGRATION
 # The model, the bench with coverage and mutants, the flow through placement with its own
 # checks, and the early sign-off on the stitched global placement.
-ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan check-scan-cases eco-patch-check
+ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan check-scan-cases eco-patch-check eco-bench

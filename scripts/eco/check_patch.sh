@@ -1,5 +1,4 @@
 #!/bin/bash
-# Usage: scripts/eco/check_patch.sh [folder]
 set -u
 out=${1:-build/eco_patch_check}
 cases=tests/cases/eco_patch
