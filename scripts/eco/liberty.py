@@ -186,34 +186,6 @@ def smt_text(node, names):
     return f'({kind} {smt_text(node[1], names)} {smt_text(node[2], names)})'
 
 
-def substitute(node, values):
-    """Replaces variables by constants where given and folds the result."""
-    kind = node[0]
-    if kind == 'var':
-        return ('const', values[node[1]]) if node[1] in values else node
-    if kind == 'const':
-        return node
-    if kind == 'not':
-        child = substitute(node[1], values)
-        return ('const', 1 - child[1]) if child[0] == 'const' else ('not', child)
-    left = substitute(node[1], values)
-    right = substitute(node[2], values)
-    constants = [child[1] for child in (left, right) if child[0] == 'const']
-    others = [child for child in (left, right) if child[0] != 'const']
-    if kind == 'and' and 0 in constants:
-        return ('const', 0)
-    if kind == 'or' and 1 in constants:
-        return ('const', 1)
-    if not others:
-        a, b = constants
-        return ('const', {'and': a & b, 'or': a | b, 'xor': a ^ b}[kind])
-    if len(others) == 1:
-        if kind == 'xor' and constants[0] == 1:
-            return ('not', others[0])
-        return others[0]
-    return (kind, left, right)
-
-
 # CELLS
 
 class Cell:
@@ -221,7 +193,7 @@ class Cell:
         self.name = name
         self.inputs = []
         self.outputs = {}          # pin to expression
-        self.kind = 'none'         # comb, flop, latch, clock_gate, none
+        self.kind = 'none'         # comb, tristate, flop, latch, clock_gate, none
         self.next_state = None
         self.clocked_on = None
         self.clear = None
@@ -231,8 +203,6 @@ class Cell:
         self.gate_clock = None
         self.gate_output = None
         self.three_state = False
-        self.dont_use = False
-        self.area = 0.0
 
 
 def read_cells(paths):
@@ -249,8 +219,6 @@ def read_cells(paths):
 
 def read_cell(group):
     cell = Cell(group.args[0])
-    cell.dont_use = group.attributes.get('dont_use') == 'true'
-    cell.area = float(group.attributes.get('area', 0) or 0)
     pins = []
     for pin in group.children('pin'):
         for name in pin.args:
@@ -298,5 +266,5 @@ def read_cell(group):
                 continue
             cell.outputs[name] = parse_function(function)
     if cell.kind == 'none' and cell.outputs:
-        cell.kind = 'comb'
+        cell.kind = 'tristate' if cell.three_state else 'comb'
     return cell

@@ -221,7 +221,6 @@ class Model:
         self.macros = []
         self.gates = []
         self.signature = {}
-        self.unknown = []
         self.build()
 
     def cell(self, instance):
@@ -279,7 +278,7 @@ class Model:
             elif cell.kind == 'clock_gate':
                 self.gates.append(instance)
             elif cell.kind == 'latch':
-                self.unknown.append(instance.name)
+                raise RuntimeError(f'latch {display_name(instance.name)} is not modelled')
         self.order = self.topological_order()
         for register in self.registers.values():
             self.trace_clock(register, register.instance, register.cell.clocked_on)
