@@ -286,7 +286,7 @@ ECO2_EDITS ?= eco/eco2/edits.tcl
 ECO_STAGE := scripts/eco/run.sh scripts/eco/eco_lib.tcl scripts/eco/eco_edit.tcl scripts/eco/eco_timing.tcl \
 	scripts/eco/eco_finish.tcl flow/scripts/extract.tcl flow/scripts/views.tcl flow/scripts/gds.py $(STAGE_SCRIPTS)
 
-.PHONY: eco1 eco2 eco1-scan eco2-scan eco-survey
+.PHONY: eco1 eco2 eco1-scan eco2-scan eco-survey eco-cases
 
 eco1: build/eco1/flow/final.odb
 eco2: build/eco2/flow/final.odb
@@ -303,6 +303,23 @@ eco1-scan: build/eco1/flow/final.odb
 
 eco2-scan: build/eco2/flow/final.odb
 	scripts/scan/run.sh --odb $< --report build/eco2/flow/reports/scan_chains.rpt --name eco2
+
+# Each case must stop the stage with its own message: a new name without the prefix, a flop whose
+# reference is a gate, and the trial edit against a budget of 3 cells, which fails only at the
+# final comparison. Any other failure, a crash for one, fails the target.
+define eco_case
+	@rm -rf build/eco_cases/$(1)
+	@ECO_MAX_CELLS=$(3) scripts/eco/run.sh eco1 $(FLOW) $(2) build/eco_cases/$(1) > build/eco_cases/$(1).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '$(4)' build/eco_cases/$(1)/logs/*.log; then echo "$(1): failed as it must"; \
+	else echo "$(1): exit $$status, not the failure expected ($(4))"; tail -5 build/eco_cases/$(1).log; exit 1; fi
+endef
+
+eco-cases:
+	@mkdir -p build/eco_cases
+	$(call eco_case,eco_bad_prefix,tests/cases/eco_bad_prefix/edits.tcl,250,^FLOW-ERROR: edit: new name trial_inv does not start with eco1_)
+	$(call eco_case,eco_bad_reference,tests/cases/eco_bad_reference/edits.tcl,250,^FLOW-ERROR: edit: eco1_case_flop: _80305_ is not a register)
+	$(call eco_case,eco_cell_budget,tests/cases/eco_trial/edits.tcl,3,^ERROR [0-9]* cells added or moved. over 3$$)
 
 # Free sites, clock leaves with room and scan chains near the ECO sites. The database is read as
 # it stands and is no prerequisite, so that no stage is rebuilt; the script fails without it.

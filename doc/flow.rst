@@ -278,6 +278,42 @@ Before global routing a diode is placed beside each SRAM input that logic drives
 
 The ECO stage starts from the routed database. It is extracted in a session of its own, because OpenRCX rewrites the routed wires of the database that it reads, and the router then rejects them (DRT-1010). The SPEF's capacitances are scaled to the sign-off corners, by 1.12 for the slow corner's maximum RC and 0.88 for the fast corner's minimum RC, as sign-off takes them (``flow/scripts/scale_spef.py``). On that timing the stage puts far clock pins and far or slow SRAM inputs behind buffers of their own, runs ``repair_design`` and setup repair, puts a buffer beside each weak driver (over 0.8 ns of slew) of a long net on a path short of the setup margin, runs hold repair, locks every cell it did not change while the new ones are legalized, removes the wires of each net whose pins changed or moved, and routes those again incrementally, with one more antenna round if the router reports any. Nets that share a name with a cell, which ``insert_buffer`` can create, are renamed before the database is written. A second round on the first round's extraction was tried once and is not part of the flow (run record, Second pass to GDS).
 
+Functional ECOs on the routed database
+--------------------------------------
+
+A functional ECO is applied to the routed database of the revision before it: ECO 1 to the base's ``final.odb`` and ECO 2 to ECO 1's. The netlist patch of a revision comes as an edit file, which is Tcl that calls only the procedures below. ``make eco1`` and ``make eco2`` (``scripts/eco/run.sh``) apply it and write the database, DEF, netlist, SPEF, GDS and views into ``build/ecoN/flow``. The base's scripts are sourced or run as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Procedure
+     - Effect
+   * - ``eco_new_net NAME``
+     - a new net
+   * - ``eco_new_cell NAME MASTER``
+     - a new combinational cell, placed by the stage
+   * - ``eco_new_register NAME MASTER REFREG``
+     - a new flop, clocked like the existing register ``REFREG`` (same clock, same gate)
+   * - ``eco_connect INST PIN NET``
+     - connects the pin, after disconnecting it
+   * - ``eco_disconnect INST PIN``
+     - disconnects the pin
+   * - ``eco_remove_cell NAME``
+     - removes the cell
+
+New names begin with the revision's name (``eco1_``, ``eco2_``). The stage then does the following, and stops on the first failure:
+
+- Each new flop is created as its scan twin. Its scan enable comes from its reference register's net, and a reset pin that the edit leaves open gets a tie cell of its own, as synthesis ties every flop without reset.
+- The fillers are removed. Each new cell is put at the centre of the cells and ports on its nets and legalized with every other cell locked, so no start cell moves. The padding beside the readout, the decision port and the status crossing is not set here, because that room was kept for these cells.
+- A new pin on a buffered net at the fanout limit moves to the nearest leaf of the same tree with room (a scan enable leaf, for instance). On a net without such a tree a buffer takes the new loads.
+- Each new flop hangs on the nearest clock leaf of its reference register's tree that has fewer than 8 loads, so it shares the clock, the gate and the arrival of its neighbours. It joins the scan chain of its clock domain that passes nearest, just ahead of that chain's nearest flop. A register that the edit removes leaves its chain closed, because whatever its output fed on the chain takes its scan input instead. The new chain lengths go to ``reports/scan_chains.rpt``, and ``make eco1-scan`` shifts every chain against them.
+- The nets whose pins changed lose their wires and are routed again incrementally on the flow's layers, with one antenna repair round if the router's check finds any.
+- The database is extracted in a session of its own and timed at both corners, with the capacitance scaled as in the base's ECO stage. Paths through a touched net, or from and to a register of a touched clock leaf, are held to the ECO margins (0.10 ns setup, 0.05 ns hold). Setup repair runs with every other cell and net held, so that it can only resize new cells and buffer touched nets. Hold repair over the whole design stops on held nets (RSZ-3009), so a touched endpoint short of the hold margin gets a delay cell right before it instead, as the flow does for scan inputs. Two rounds may repair and a third only reports.
+- After the fill the final database is compared with the start. Every start cell must keep its master, place and orientation, the ports, pin shapes and outline must stay, no new cell may sit on a clock net except as a flop's clock pin, and at most 250 cells may be added or moved.
+- ``flow/scripts/views.tcl`` writes the views in a folder of its own in which ``build/flow`` is the revision's folder.
+
+``make eco-survey`` reports, on a routed database, the free sites within 100 um of the four ECO sites (the floor compare of the threshold stage, the decision counter, the tail-subtraction select and the status crossing), the clock leaves of both clocks near them with fewer than 8 loads, and the scan chains that pass within 100 um. ``make eco-cases`` runs three bad inputs that must stop the stage, each with its own message: a new name without the prefix, a flop whose reference is a gate, and the trial edit against a budget of 3 cells. The trial of the stage is in the run record ECO stage trial.
+
 Results at placement
 --------------------
 

@@ -48,6 +48,8 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [net_signature $net]
 }
 
+set start_flops [tcl::mathop::+ {*}[lmap chain [trace_scan_chains] { llength [lindex $chain 0] }]]
+
 # Fillers come out, so that the new cells find free sites. The finish stage fills again, and
 # the filler placement puts the same cells back into every gap that no new cell takes.
 remove_fillers
@@ -126,9 +128,36 @@ proc eco_disconnect {inst_name pin} {
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
 }
 
+# A register that goes leaves its scan chain closed: what its output fed on the chain (the next
+# scan input, a hold delay cell or scan_out) takes the register's own scan input instead.
+set removed_registers 0
 proc eco_remove_cell {name} {
     set inst [find_named cell $name]
     if {[[$inst getMaster] isBlock]} { fail "edit: $name is a macro" }
+    if {[is_register $inst] && ![dict exists $::new_cells [$inst getName]]} {
+        set scan_in [[$inst findITerm SCD] getNet]
+        set output [[$inst findITerm Q] getNet]
+        if {$scan_in ne "NULL" && $output ne "NULL"} {
+            foreach iterm [net_loads $output] {
+                set load [$iterm getInst]
+                set on_chain [expr {[[$iterm getMTerm] getName] eq "SCD" && [is_register $load]}]
+                if {!$on_chain && [regexp {^sg13g2_(buf|dlygate4sd[0-9])_[0-9]+$} [[$load getMaster] getName]]} {
+                    set on_chain [llength [scan_successors [[$load findITerm X] getNet]]]
+                }
+                if {$on_chain} {
+                    $iterm disconnect
+                    $iterm connect $scan_in
+                }
+            }
+            foreach bterm [$output getBTerms] {
+                if {[string match "$::scan_out_port\\\[*" [$bterm getName]]} {
+                    $bterm disconnect
+                    $bterm connect $scan_in
+                }
+            }
+        }
+        incr ::removed_registers
+    }
     dict unset ::new_cells [$inst getName]
     odb::dbInst_destroy $inst
 }
@@ -251,6 +280,8 @@ proc fix_fanout {net} {
         set buffer_name ${::eco_name}_fanout_[llength [dict keys $::new_cells]]
         insert_buffer -buffer_cell $::port_buffer -load_pins $pins -buffer_name $buffer_name \
             -net_name ${buffer_name}_net -location [list [microns [lindex $point 0]] [microns [lindex $point 1]]]
+        # insert_buffer adds a number to the name, so the buffer is found as the loads' new driver.
+        set buffer_name [[[[[lindex $moved 0] getNet] getFirstOutput] getInst] getName]
         dict set ::new_cells $buffer_name buffer
         dict set ::target $buffer_name $point
         puts "fanout: [llength $moved] loads of [$net getName] behind $buffer_name"
@@ -350,10 +381,10 @@ foreach chain $chains before $lengths_before {
     if {[llength $flops] != $before} { puts "scan chain $index: $before flops, now [llength $flops]" }
     incr index
 }
-set total_before [tcl::mathop::+ {*}$lengths_before]
 set total [tcl::mathop::+ {*}[lmap chain $chains { llength [lindex $chain 0] }]]
-if {$total != $total_before + [dict size $new_registers]} {
-    fail "scan chains hold $total flops, $total_before plus [dict size $new_registers] expected"
+set expected [expr {$start_flops - $removed_registers + [dict size $new_registers]}]
+if {$total != $expected} {
+    fail "scan chains hold $total flops, $expected expected ($start_flops at the start, $removed_registers removed, [dict size $new_registers] added)"
 }
 write_chain_report $chains $report_dir/scan_chains.rpt
 

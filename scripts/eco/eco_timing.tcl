@@ -11,6 +11,7 @@ proc estimate_parasitics_for_stage {} {}
 set odb_file $::env(ECO_TIMING_ODB)
 set spef_file $::env(ECO_TIMING_SPEF)
 set tag $::env(ECO_TIMING_TAG)
+set eco_name [env_or ECO_NAME eco]
 set eco_dir $::env(ECO_DIR)
 set touched_file [env_or ECO_TOUCHED ""]
 set report_dir $eco_dir/reports
@@ -94,6 +95,9 @@ report_touched $report_dir/${tag}_touched.rpt
 puts [exec head -2 $report_dir/${tag}_touched.rpt]
 if {![env_or ECO_REPAIR 1]} { exit 0 }
 
+# The margins can be raised for a trial of the repair itself.
+set eco_setup_margin [env_or ECO_SETUP_MARGIN $eco_setup_margin]
+set eco_hold_margin [env_or ECO_HOLD_MARGIN $eco_hold_margin]
 set setup [worst_touched max]
 set hold [worst_touched min]
 set need_setup [expr {$setup ne "" && [lindex $setup 0] < $eco_setup_margin}]
@@ -130,13 +134,44 @@ foreach name $eco_touched_nets {
     if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} { unset_dont_touch [sta::find_net $name] }
 }
 if {$need_setup} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
-}
-if {$need_hold} {
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal
 }
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
+
+# Hold repair on the whole design stops with RSZ-3009 where it meets held nets, so each touched
+# endpoint short of the margin gets a delay cell right before it instead, as the flow does for
+# scan inputs, unless its setup slack cannot pay for the cell (taken as 0.5 ns for the short
+# delay cell and 1.0 ns for the long one at the slow corner).
+if {$need_hold} {
+    for {set round 0} {$round < 4} {incr round} {
+        set short_pins {}
+        foreach path_end [find_timing_paths -through [touched_pins] -path_delay min -group_path_count 100000 \
+                              -endpoint_path_count 1 -slack_max $eco_hold_margin -sort_by_slack] {
+            lappend short_pins [list [$path_end pin] [expr {($eco_hold_margin - [$path_end slack]) * 1e9}]]
+        }
+        # Path ends go stale once a cell is inserted, so every pin is judged before the first.
+        set repairs {}
+        foreach item $short_pins {
+            lassign $item pin short
+            set cell [expr {$short > 0.15 ? $scan_hold_cells(long) : $scan_hold_cells(short)}]
+            set cost [expr {$cell eq $scan_hold_cells(long) ? 1.0 : 0.5}]
+            set setup_path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+            if {$setup_path ne "" && [$setup_path slack] * 1e9 < $eco_setup_margin + $cost} {
+                puts "hold: [get_full_name $pin] is $short ns short, and its setup slack cannot pay for a delay cell"
+                continue
+            }
+            lappend repairs [list $pin $cell]
+        }
+        foreach item $repairs {
+            lassign $item pin cell
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name ${eco_name}_hold -net_name ${eco_name}_hold
+        }
+        puts "hold round $round: [llength $repairs] delay cells"
+        if {![llength $repairs]} break
+    }
+}
 
 set added {}
 set changed {}
