@@ -87,14 +87,14 @@ Results
      - 32
      - 1,674
      - 105
-   * - ECO 2 on the base with ECO 1's edit (trial)
+   * - ECO 2 on ECO 1's routed database
      - 4 and 4 new registers
      - 44
      - 19
      - 4
      - 46
      - 20
-     - 157
+     - 201
 
 ECO 1 corrects a single net of the threshold input, which reaches all 32 slot clock gates and the count. Patching its targets directly would have cost 137 cells. The run records give the details (Netlist patches of ECO 1 and ECO 2).
 

@@ -1,7 +1,7 @@
 Netlist patches of ECO 1 and ECO 2
 ==================================
 
-We ran the netlist patch engine (``scripts/eco/patch.py``) on a trial patch while the revision patches were written, then on ECO 1 against the base's ``final.v`` and on ECO 2 against the base with ECO 1's edit applied through the plain edit procedures. All runs used 16,384 patterns and seed 1. The base is the final database with the rebuilt clock tree.
+We ran the netlist patch engine (``scripts/eco/patch.py``) on a trial patch while the revision patches were written, then on ECO 1 against the base's ``final.v``, on ECO 2 against the base with ECO 1's edit applied through the plain edit procedures, and on ECO 2 against ECO 1's routed database once the physical stage had written it. All runs used 16,384 patterns and seed 1. The base is the final database with the rebuilt clock tree.
 
 Trial patch
 -----------
@@ -50,7 +50,7 @@ Results
      - 0
      - 1,674 points, unsat
      - 105
-   * - ECO 2 (trial base)
+   * - ECO 2 (base with ECO 1's edit)
      - 4, and 4 new registers
      -
      - 51
@@ -58,14 +58,28 @@ Results
      - 19
      - 20 points, unsat
      - 157
+   * - ECO 2 (ECO 1's routed database)
+     - 4, and 4 new registers
+     -
+     - 51
+     - 44
+     - 19
+     - 20 points, unsat
+     - 201
 
 ECO 1 corrects the same net as the trial, with the relative bound and the first-frame exception behind an inverted OR input. It rewires 2 pins and reuses 32 database nets, two of which (``_00144_``, ``_36091_``) end above the fanout limit of 8 and are left to the physical stage. Two registers are paired by function because synthesis kept another name (``tail_empty`` for ``u_sequencer.empty`` and ``u_threshold.lag_1[9]`` for ``readback_addr[8]``). The edit file is ``eco/eco1/edits.tcl``. Applied to ``final.odb`` with the plain edit procedures and written out by OpenROAD, the netlist gives no target against ECO 1's synthesis.
 
-ECO 2 adds the sticky bit and its crossing as four new flops, each on the clock and gate of a register beside it (``u_regs.write_q``, ``status_events[1]``, ``u_cdc_status.hold_events[1]``, ``u_cdc_status.pending[1]``). Three single-point corrections cover ``tail_table_en``, ``u_tail_conv.tag_live[0]`` and ``reg_rdata[3]``, and ``readout_table_en`` is patched directly, which frees 19 cells. The final proof found a counterexample twice, after which the search ran again and the third proof held.
+ECO 2 adds the sticky bit and its crossing as four new flops, each on the clock and gate of a register beside it (``u_regs.write_q``, ``status_events[1]``, ``u_cdc_status.hold_events[1]``, ``u_cdc_status.pending[1]``). Three single-point corrections cover ``tail_table_en``, ``u_tail_conv.tag_live[0]`` and ``reg_rdata[3]``, and ``readout_table_en`` is patched directly, which frees 19 cells. The final proof found a counterexample twice, after which the search ran again and the third proof held::
+
+    every point that the edit reaches: 20, sat, 2, 0.0
+    every point that the edit reaches: 20, sat, 1, 0.3
+    every point that the edit reaches: 20, unsat, 0, 0.2
+
+On ECO 1's routed database the patch is the same, and the two reused nets over the fanout limit are ``_04164_`` and ``dec_count[8]``. That database also gives no target against ECO 1's synthesis, so the physical stage applied the ECO 1 edit as written (a check by simulation of all 25,064 compare points, with no proof, since nothing differed). The edit file is ``eco/eco2/edits.tcl``.
 
 Not run
 -------
 
-- ECO 2 has not been patched against ECO 1's routed database, which did not exist yet. Its figures above come from the base with ECO 1's edit applied, and ``make eco2-patch`` must run on the routed ECO 1.
+- ECO 2's edit file was written by the command of ``make eco2-patch`` run by hand, because make would have rebuilt ECO 1's database first. It must be made again whenever ECO 1's routed database changes.
 - The sign-off equivalence check has not run on either revision.
 - The small-design check (``make eco-patch-check``) proves an applied edit with Yosys, but it has no clock gates. The gated registers of the revisions rest on the engine's own proof.
