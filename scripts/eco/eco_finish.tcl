@@ -30,8 +30,8 @@ write_def $eco_dir/final.def
 write_verilog $eco_dir/final.v
 
 # AGAINST THE START
-# Every cell of the start keeps its master, place and orientation; ports and outline stay; no
-# new cell enters a clock net except as a register's clock pin.
+# Every cell of the start keeps its place and orientation, and only logic cells may change size;
+# ports and outline stay; no new cell enters a clock net except as a register's clock pin.
 proc cell_states {block} {
     set cells [dict create]
     set fillers [dict create]
@@ -97,7 +97,14 @@ dict for {name state} $final_fillers {
 set errors {}
 if {[port_shapes $start_block] ne [port_shapes $block]} { lappend errors "ports or pin shapes changed" }
 if {[outline $start_block] ne [outline $block]} { lappend errors "die or core area changed" }
-if {[llength $resized]} { lappend errors "[llength $resized] start cells resized: [lrange $resized 0 9]" }
+foreach name $resized {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isSequential]} { lappend errors "register $name resized" }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend errors "clock cell $name resized" }
+    }
+}
 if {[llength $moved]} { lappend errors "[llength $moved] start cells moved: [lrange $moved 0 9]" }
 set clock_sinks {}
 foreach name $added {
@@ -129,6 +136,7 @@ puts $report "fillers_removed $fillers_gone"
 puts $report "fillers_placed $fillers_new"
 dict for {master count} $kinds { puts $report [format "  %-22s %d" $master $count] }
 foreach line $clock_sinks { puts $report "clock sink $line" }
+foreach name $resized { puts $report "resized $name [lindex [dict get $start_cells $name] 0] -> [lindex [dict get $final_cells $name] 0]" }
 foreach name $removed { puts $report "removed $name" }
 foreach error $errors { puts $report "ERROR $error" }
 close $report

@@ -140,6 +140,117 @@ if {$need_setup} {
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 
+# IN-PLACE SIZING OF START CELLS
+# The kit has one size of many complex gates, so a touched path can stay short after setup
+# repair. A start cell on it is then sized up where the larger cell fits into free sites at its
+# own origin, one cell at a time. The size that gains most at the endpoint is kept, as long as
+# the design's worst setup slack does not lose. The cell keeps its place, so it is neither
+# added nor moved, and its nets are routed again with the others.
+proc worst_setup {args} {
+    set path [lindex [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} { return "" }
+    return [$path slack]
+}
+
+proc larger_masters {master} {
+    if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family size]} { return {} }
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            if {![regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" [$other getName] -> other_size]} continue
+            if {$other_size <= $size || [$other getHeight] != [$master getHeight]} continue
+            set skip 0
+            foreach pattern $::repair_dont_use_cells {
+                if {[string match $pattern [$other getName]]} { set skip 1 }
+            }
+            if {!$skip} { lappend found [list $other_size $other] }
+        }
+    }
+    return [lmap item [lsort -integer -index 0 $found] { lindex $item 1 }]
+}
+
+# The cell grows to the right of its origin, so the sites it gains must be free and in its row.
+proc fits_in_place {inst master} {
+    set box [$inst getBBox]
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMin] + [$master getWidth]}]
+    if {$x1 <= $x0} { return 1 }
+    set inside 0
+    foreach row [[ord::get_db_block] getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] <= [$box yMin] && [$row_box yMax] >= [$box yMax] &&
+            [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= $x1} { set inside 1 }
+    }
+    if {!$inside} { return 0 }
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0 &&
+            [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} { return 0 }
+    }
+    return 1
+}
+
+proc sizable_start_cell {inst} {
+    if {![dict exists $::cells_before [$inst getName]] || [$inst getName] in $::eco_new_cells} { return 0 }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+    }
+    return 1
+}
+
+set sized {}
+set worst [worst_touched max]
+if {$need_setup && $worst ne "" && [lindex $worst 0] < $eco_setup_margin} {
+    set tried [dict create]
+    for {set step 0} {$step < 50} {incr step} {
+        set path_end [lindex [find_timing_paths -through [touched_pins] -path_delay max -group_path_count 1 \
+                                  -sort_by_slack] 0]
+        if {$path_end eq "" || [$path_end slack] * 1e9 >= $eco_setup_margin} break
+        # A path end is freed by the next search, so its pins are taken first.
+        set endpoint [$path_end pin]
+        set start_slack [$path_end slack]
+        set path_pins [[$path_end path] pins]
+        set design_slack [worst_setup]
+        set gained 0
+        foreach pin $path_pins {
+            if {![$pin is_driver] || [$pin instance] eq "NULL"} continue
+            set inst [$block findInst [get_full_name [$pin instance]]]
+            if {$inst eq "NULL" || [dict exists $tried [$inst getName]] || ![sizable_start_cell $inst]} continue
+            dict set tried [$inst getName] 1
+            set sta_inst [$pin instance]
+            set old_master [$inst getMaster]
+            set origin [[$inst getBBox] xMin]
+            set best ""
+            foreach master [larger_masters $old_master] {
+                if {![fits_in_place $inst $master] || ![replace_cell $sta_inst [$master getName]]} break
+                if {[[$inst getBBox] xMin] != $origin} break
+                set slack [worst_setup -to $endpoint]
+                if {$slack > $start_slack + 1e-12 && [worst_setup] >= min($design_slack, $start_slack) &&
+                    ($best eq "" || $slack > [lindex $best 1])} {
+                    set best [list $master $slack]
+                }
+            }
+            if {$best eq ""} {
+                replace_cell $sta_inst [$old_master getName]
+                continue
+            }
+            lassign $best master slack
+            replace_cell $sta_inst [$master getName]
+            lappend sized [list [$inst getName] [$old_master getName] [$master getName]]
+            puts [format "sized %s from %s to %s in place: %s %.3f -> %.3f ns" [$inst getName] [$old_master getName] \
+                [$master getName] [get_full_name $endpoint] [expr {$start_slack * 1e9}] [expr {$slack * 1e9}]]
+            set gained 1
+            break
+        }
+        if {!$gained} break
+    }
+    puts "in-place sizing: [llength $sized] start cells"
+}
+
 # Hold repair on the whole design stops with RSZ-3009 where it meets held nets, so each touched
 # endpoint short of the margin gets a delay cell right before it instead, as the flow does for
 # scan inputs, unless its setup slack cannot pay for the cell (taken as 0.5 ns for the short
