@@ -275,8 +275,22 @@ proc fix_fanout {net} {
                 [[$iterm getMTerm] getName] [[lindex $leaf 0] getName] {*}[lrange $leaf 1 2]]
         }
     } else {
-        set pins [lmap iterm $moved { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+        # The buffer's own input stays on the net, so when the new loads alone are too few to
+        # bring it back to the limit, the existing loads nearest to them join the buffer too.
         set point [centroid [lmap iterm $moved { inst_center [$iterm getInst] }]]
+        set needed [expr {[llength $loads] - $::max_fanout + 1}]
+        if {[llength $moved] < $needed} {
+            set others {}
+            foreach iterm $loads {
+                if {$iterm in $moved || [[$iterm getMTerm] getName] eq "SCD"} continue
+                lappend others [list $iterm [distance_um $point [inst_center [$iterm getInst]]]]
+            }
+            foreach item [lrange [lsort -real -index 1 $others] 0 [expr {$needed - [llength $moved] - 1}]] {
+                lappend moved [lindex $item 0]
+            }
+            if {[llength $moved] < $needed} { fail "[$net getName]: too few loads can move behind a buffer" }
+        }
+        set pins [lmap iterm $moved { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
         set buffer_name ${::eco_name}_fanout_[llength [dict keys $::new_cells]]
         insert_buffer -buffer_cell $::port_buffer -load_pins $pins -buffer_name $buffer_name \
             -net_name ${buffer_name}_net -location [list [microns [lindex $point 0]] [microns [lindex $point 1]]]
@@ -389,9 +403,10 @@ if {$total != $expected} {
 write_chain_report $chains $report_dir/scan_chains.rpt
 
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[llength [net_loads $net]] > $max_fanout && ![dict exists $nets_before [$net getName]]} {
-        fail "new net [$net getName] has [llength [net_loads $net]] loads"
+    if {[$net isSpecial] || [llength [net_loads $net]] <= $max_fanout} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+        fail "changed net $name has [llength [net_loads $net]] loads, over the limit of $max_fanout"
     }
 }
 
