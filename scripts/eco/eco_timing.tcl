@@ -102,8 +102,27 @@ set setup [worst_touched max]
 set hold [worst_touched min]
 set need_setup [expr {$setup ne "" && [lindex $setup 0] < $eco_setup_margin}]
 set need_hold [expr {$hold ne "" && [lindex $hold 0] < $eco_hold_margin}]
+
+# Slew, capacitance and fanout violations on the touched nets.
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${tag}_electrical.rpt
+set touched_names [dict create]
+foreach name $eco_touched_nets { dict set touched_names $name 1 }
+set electrical 0
+set report [open $report_dir/${tag}_electrical.rpt]
+while {[gets $report line] >= 0} {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL" &&
+        [dict exists $touched_names [[$iterm getNet] getName]]} { incr electrical }
+}
+close $report
+puts "electrical violations on touched nets: $electrical"
+set need_design [expr {$electrical > 0}]
+
 set result [open $report_dir/${tag}_repair.rpt w]
-if {!$need_setup && !$need_hold} {
+if {!$need_setup && !$need_hold && !$need_design} {
     puts $result "repaired 0"
     close $result
     puts "touched paths meet the ECO margins ($eco_setup_margin ns setup, $eco_hold_margin ns hold)"
@@ -126,12 +145,46 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# SLOW DRIVERS OF TOUCHED NETS
+# A new gate placed between far ends of the change can drive a long wire alone. Each touched
+# net whose driver's slew exceeds the flow's slow-driver limit gets a strong buffer beside the
+# driver, as the flow's own ECO stage does, since repair_design on extracted parasitics sees
+# only a part of them (EST-0027).
+set slow_drivers {}
+foreach name $eco_touched_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || ![llength [net_loads $net]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set pin [sta_pin $driver]
+    if {$pin eq "" || [get_property $pin slew_max] <= $eco_slow_driver_slew} continue
+    lappend slow_drivers [list $name [inst_center [$driver getInst]] [get_property $pin slew_max]]
+}
+foreach item $slow_drivers {
+    lassign $item name point slew
+    puts [format "slow driver on %s: %.2f ns" $name $slew]
+    insert_buffer -net $name -buffer_cell $eco_slow_driver_buffer \
+        -location [list [microns [lindex $point 0]] [microns [lindex $point 1]]] \
+        -buffer_name ${eco_name}_slow -net_name ${eco_name}_slow
+}
+# The extracted parasitics of a buffered net still load its driver with the whole wire, so the
+# rest of this round is timed on placement estimates. The next round's extraction judges it.
+if {[llength $slow_drivers]} {
+    estimate_parasitics -placement
+    set need_setup 1
+}
+
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells $eco_new_cells]
 set_dont_touch [get_nets *]
 foreach name $eco_touched_nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} { unset_dont_touch [sta::find_net $name] }
+}
+# Long new nets between far ends of the change get buffers here, as in the flow's own stages.
+if {$need_design || $need_setup} {
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 }
 if {$need_setup} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
@@ -334,6 +387,12 @@ foreach net [$block getNets] {
 global_route -end_incremental -congestion_report_file $report_dir/${tag}_congestion.rpt
 detailed_route -output_drc $report_dir/${tag}_drc.rpt -droute_end_iter $detail_end_iteration -verbose 1
 set antennas [count_antenna_violations $report_dir/${tag}_antenna.rpt]
+if {$antennas > 0} {
+    puts "antenna violations after the repair route: $antennas"
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+    detailed_route -output_drc $report_dir/${tag}_drc.rpt -droute_end_iter $detail_end_iteration -verbose 1
+    set antennas [count_antenna_violations $report_dir/${tag}_antenna.rpt]
+}
 set violations [count_router_violations $report_dir/${tag}_drc.rpt]
 if {$violations || $antennas} { fail "the repair route left $violations router and $antennas antenna violations" }
 rename_nets_apart_from_cells
