@@ -116,7 +116,7 @@ eco_connect {eco2_resynthesized_4} B {eco2_resynthesized_net_2}
 eco_connect {eco2_resynthesized_4} C {eco2_resynthesized_net_3}
 eco_connect {eco2_resynthesized_4} Y {eco2_resynthesized_net_4}
 eco_connect {eco2_resynthesized_5} A {_04251_}
-eco_connect {eco2_resynthesized_5} B {eco1_fanout_47_net19737}
+eco_connect {eco2_resynthesized_5} B {eco1_slow19739}
 eco_connect {eco2_resynthesized_5} C {eco2_resynthesized_net_4}
 eco_connect {eco2_resynthesized_5} Y {eco2_resynthesized_net_5}
 eco_connect {eco2_resynthesized_6} A {_04511_}
@@ -151,11 +151,11 @@ eco_connect {eco2_resynthesized_13} A {_04254_}
 eco_connect {eco2_resynthesized_13} B {_37731_}
 eco_connect {eco2_resynthesized_13} X {eco2_resynthesized_net_13}
 eco_connect {eco2_resynthesized_14} A {_04262_}
-eco_connect {eco2_resynthesized_14} B {eco1_fanout_47_net19737}
+eco_connect {eco2_resynthesized_14} B {eco1_slow19739}
 eco_connect {eco2_resynthesized_14} C {eco2_resynthesized_net_4}
 eco_connect {eco2_resynthesized_14} Y {eco2_resynthesized_net_14}
 eco_connect {eco2_resynthesized_15} A {_04254_}
-eco_connect {eco2_resynthesized_15} B {eco1_fanout_47_net19737}
+eco_connect {eco2_resynthesized_15} B {eco1_slow19739}
 eco_connect {eco2_resynthesized_15} C {eco2_resynthesized_net_4}
 eco_connect {eco2_resynthesized_15} Y {eco2_resynthesized_net_15}
 eco_connect {eco2_resynthesized_16} A {u_readout.pointer\[5\]}
@@ -166,7 +166,7 @@ eco_connect {eco2_resynthesized_17} A {_35805_}
 eco_connect {eco2_resynthesized_17} B {eco2_resynthesized_net_5}
 eco_connect {eco2_resynthesized_17} Y {eco2_resynthesized_net_17}
 eco_connect {eco2_resynthesized_18} A {u_readout.pointer\[4\]}
-eco_connect {eco2_resynthesized_18} B {eco1_fanout_47_net19737}
+eco_connect {eco2_resynthesized_18} B {eco1_slow19739}
 eco_connect {eco2_resynthesized_18} C {eco2_resynthesized_net_4}
 eco_connect {eco2_resynthesized_18} D {eco2_resynthesized_net_12}
 eco_connect {eco2_resynthesized_18} Y {eco2_resynthesized_net_18}
@@ -229,7 +229,7 @@ eco_connect {eco2_resynthesized_32} B {eco2_u_cdc_status_pending_2}
 eco_connect {eco2_resynthesized_32} Y {eco2_resynthesized_net_31}
 eco_connect {eco2_resynthesized_33} A {net15288}
 eco_connect {eco2_resynthesized_33} B {_35027_}
-eco_connect {eco2_resynthesized_33} C {eco1_fanout_47_net19737}
+eco_connect {eco2_resynthesized_33} C {eco1_slow19739}
 eco_connect {eco2_resynthesized_33} Y {eco2_resynthesized_net_32}
 eco_connect {eco2_resynthesized_34} A1 {eco2_resynthesized_net_4}
 eco_connect {eco2_resynthesized_34} A2 {eco2_resynthesized_net_32}
