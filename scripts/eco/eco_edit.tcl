@@ -425,13 +425,7 @@ puts "ECO: [dict size $new_cells] cells added, [llength $touched] nets to route"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $detail_end_iteration -verbose 1
 
-set antennas [count_antenna_violations $report_dir/eco_antenna.rpt]
-if {$antennas > 0} {
-    puts "antenna violations after the ECO route: $antennas"
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $detail_end_iteration -verbose 1
-    set antennas [count_antenna_violations $report_dir/eco_antenna.rpt]
-}
+set antennas [repair_route_antennas $report_dir/eco_drc.rpt $report_dir/eco_antenna.rpt]
 
 rename_nets_apart_from_cells
 write_db $eco_dir/eco_route.odb

@@ -15,6 +15,19 @@ proc count_antenna_violations {file} {
     return $count
 }
 
+# Rerouted long nets can break the antenna rules again after a repair, so up to three rounds
+# of diodes and detailed routing run. Returns the antenna violations left.
+proc repair_route_antennas {drc_file antenna_file} {
+    set antennas [count_antenna_violations $antenna_file]
+    for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+        puts "antenna round $round: $antennas violations"
+        repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_ratio_margin
+        detailed_route -output_drc $drc_file -droute_end_iter $::detail_end_iteration -verbose 1
+        set antennas [count_antenna_violations $antenna_file]
+    }
+    return $antennas
+}
+
 proc count_router_violations {file} {
     set count 0
     set report [open $file]

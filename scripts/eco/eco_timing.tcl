@@ -386,13 +386,7 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental -congestion_report_file $report_dir/${tag}_congestion.rpt
 detailed_route -output_drc $report_dir/${tag}_drc.rpt -droute_end_iter $detail_end_iteration -verbose 1
-set antennas [count_antenna_violations $report_dir/${tag}_antenna.rpt]
-if {$antennas > 0} {
-    puts "antenna violations after the repair route: $antennas"
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-    detailed_route -output_drc $report_dir/${tag}_drc.rpt -droute_end_iter $detail_end_iteration -verbose 1
-    set antennas [count_antenna_violations $report_dir/${tag}_antenna.rpt]
-}
+set antennas [repair_route_antennas $report_dir/${tag}_drc.rpt $report_dir/${tag}_antenna.rpt]
 set violations [count_router_violations $report_dir/${tag}_drc.rpt]
 if {$violations || $antennas} { fail "the repair route left $violations router and $antennas antenna violations" }
 rename_nets_apart_from_cells
