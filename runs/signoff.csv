@@ -13,3 +13,18 @@ rovereto_ce,setup_slack_ns,0.098912
 rovereto_ce,synth_cells,55757
 rovereto_ce,timed_endpoints,33397
 rovereto_ce,wire_length_um,4.18507e+06
+rovereto_ce_eco1,bench_frame_cycles,54286
+rovereto_ce_eco1,cell_area_um2,1.14113e+06
+rovereto_ce_eco1,core_area_um2,3.89338e+06
+rovereto_ce_eco1,die_area_um2,3.98119e+06
+rovereto_ce_eco1,eco_cells,52
+rovereto_ce_eco1,excepted_endpoints,1484
+rovereto_ce_eco1,exceptions,16
+rovereto_ce_eco1,hold_slack_ns,0.026424
+rovereto_ce_eco1,max_delays_ns,8.2672
+rovereto_ce_eco1,period_ns,8.2672
+rovereto_ce_eco1,power_mw,74.3089
+rovereto_ce_eco1,setup_slack_ns,0.098895
+rovereto_ce_eco1,synth_cells,55637
+rovereto_ce_eco1,timed_endpoints,33397
+rovereto_ce_eco1,wire_length_um,4.19135e+06
