@@ -79,7 +79,7 @@ Extracted parasitics, capacitance scaled by 1.12 at the slow corner and 0.88 at 
 Sign-off
 --------
 
-``signoff run signoff/rovereto_ce_eco1.toml -j 4 --record`` on this database ended in SIGNOFF PASS in both modes: 30 checks passed, and rebuilt, levels and faults were not applicable. The record had no row for ECO 1, so this run wrote it (``runs/signoff.csv``). It took 72 minutes, most of it in the gate-level simulation and DRC.
+``signoff run signoff/rovereto_ce_eco1.toml -j 4 --record`` on this database ended in SIGNOFF PASS in both modes: 30 checks passed, and rebuilt, levels and faults were not applicable. The record had no row for ECO 1, so this run wrote it (``runs/signoff.csv``). It took 75 minutes, most of it in the gate-level simulation and DRC.
 
 .. code-block:: text
 
