@@ -157,10 +157,16 @@ pins:
 	PINS_ODB=$(PINS_ODB) PINS_REPORT=$(PINS_REPORT) $(OPENROAD) -threads 2 scripts/handoff/pins.tcl
 
 # SIGN-OFF
-SIGNOFF_FLAGS ?=                            # --record renews runs/signoff.csv
-# Every stage is rebuilt as needed, then the sign-off command and the project's own checks run.
-# All of them run even when one fails, and the target fails if any did.
-signoff: views
+SIGNOFF_FLAGS ?=                            # --release for the release run; --record renews runs/signoff.csv
+# The base and both revisions, each rebuilt as needed, then judged by the sign-off command and the
+# project's own checks. Within a level all of them run even when one fails, and the level's target
+# fails if any did. 'make -k -j3 signoff' judges a level as soon as its database is built, while
+# the next revision's stage runs: at most 8 sign-off threads for the base and 4 for a revision,
+# beside the stage's 4.
+.PHONY: signoff signoff-base signoff-eco1 signoff-eco2
+signoff: signoff-base signoff-eco1 signoff-eco2
+
+signoff-base: views
 	@status=0; \
 	signoff run signoff/rovereto_ce.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
@@ -169,6 +175,26 @@ signoff: views
 	$(MAKE) check-scan SCAN_ODB=$(FLOW)/final.odb || status=1; \
 	$(MAKE) measure || status=1; \
 	exit $$status
+
+# A revision's own checks: scan shift through every chain of its netlist, the four-state run on
+# its patched RTL (ECO 2 on top of ECO 1), and the measurement on its database.
+define signoff_revision
+	@status=0; \
+	signoff run signoff/rovereto_ce_$(1).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) $(1)-scan || status=1; \
+	scripts/xcheck/run.sh $(2) --name $(1) || status=1; \
+	mkdir -p build/$(1)/measure; \
+	MEASURE_ODB=build/$(1)/flow/final.odb MEASURE_SPEF=build/$(1)/flow/final.spef \
+	    MEASURE_REPORT=build/$(1)/measure/measure.rpt \
+	    $(OPENROAD) -log build/$(1)/measure/measure.log scripts/measure/measure.tcl || status=1; \
+	exit $$status
+endef
+
+signoff-eco1: build/eco1/flow/final.odb eco1-synth
+	$(call signoff_revision,eco1,--patch eco/eco1/rtl.patch)
+
+signoff-eco2: build/eco2/flow/final.odb eco2-synth
+	$(call signoff_revision,eco2,--patch eco/eco1/rtl.patch --patch eco/eco2/rtl.patch)
 
 # OWN CHECKS
 # A failing case must end in a check failure (exit 1), not in a setup error (exit 2).

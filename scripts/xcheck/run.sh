@@ -2,18 +2,18 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-patch_file=""
+patch_files=()
 netlist=""
 name=""
 run_args=""
 suffix=""
 while [ $# -gt 0 ]; do
     case "$1" in
-        --patch) patch_file=$2; shift 2 ;;
+        --patch) patch_files+=("$2"); shift 2 ;;
         --netlist) netlist=$2; shift 2 ;;
         --name) name=$2; shift 2 ;;
         --frame) run_args=+frame; suffix=_frame; shift ;;
-        *) echo "usage: $0 [--patch FILE | --netlist FILE] [--frame] [--name NAME]"; exit 2 ;;
+        *) echo "usage: $0 [--patch FILE ... | --netlist FILE] [--frame] [--name NAME]"; exit 2 ;;
     esac
 done
 
@@ -30,7 +30,7 @@ done
 
 if [ -z "$name" ]; then
     if [ -n "$netlist" ]; then name=$(basename "$netlist" .v)
-    elif [ -n "$patch_file" ]; then name=$(basename "$patch_file" .patch)
+    elif [ ${#patch_files[@]} -gt 0 ]; then name=$(basename "${patch_files[-1]}" .patch)
     else name=rtl
     fi
 fi
@@ -47,11 +47,14 @@ sram_files="$sram_files $sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 if [ -z "$netlist" ]; then
     # RTL COPY
     rtl_root=.
-    if [ -n "$patch_file" ]; then
+    # Patches apply in the order given, as a revision's do on the one before it.
+    if [ ${#patch_files[@]} -gt 0 ]; then
         rtl_root=$work/tree
         mkdir -p "$rtl_root"
         cp -r rtl "$rtl_root/"
-        patch -s -p1 -d "$rtl_root" < "$patch_file" || { echo "XCHECK FAIL: $patch_file does not apply"; exit 2; }
+        for patch_file in "${patch_files[@]}"; do
+            patch -s -p1 -d "$rtl_root" < "$patch_file" || { echo "XCHECK FAIL: $patch_file does not apply"; exit 2; }
+        done
     fi
     sources=""
     while read -r line; do
