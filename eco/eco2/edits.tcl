@@ -8,6 +8,7 @@ eco_new_net {eco2_status_events_2}
 eco_new_net {eco2_u_cdc_status_hold_events_2}
 eco_new_net {eco2_u_cdc_status_pending_2}
 eco_new_net {eco2_net__02085}
+eco_new_net {eco2_net_tie_1}
 eco_new_net {eco2_net__03447}
 eco_new_net {eco2_resynthesized_net}
 eco_new_net {eco2_resynthesized_net_2}
@@ -47,6 +48,7 @@ eco_new_register {eco2_u_regs_starved_reg} sg13g2_dfrbpq_1 {u_regs.write_q$_DFF_
 eco_new_register {eco2_status_events_2__reg} sg13g2_dfrbpq_1 {status_events\[1\]$_DFF_PN0_}
 eco_new_register {eco2_u_cdc_status_hold_events_2__reg} sg13g2_dfrbpq_1 {u_cdc_status.hold_events\[1\]$_DFF_P_}
 eco_new_register {eco2_u_cdc_status_pending_2__reg} sg13g2_dfrbpq_1 {u_cdc_status.pending\[1\]$_DFF_PN0_}
+eco_new_cell {eco2_tie_1} sg13g2_tiehi
 eco_new_cell {eco2_resynthesized} sg13g2_nand3b_1
 eco_new_cell {eco2_resynthesized_2} sg13g2_nand2_1
 eco_new_cell {eco2_resynthesized_3} sg13g2_nand4_1
@@ -91,7 +93,8 @@ eco_connect {eco2_u_cdc_status_pending_2__reg} D {eco2_net__02085}
 eco_connect {eco2_u_cdc_status_pending_2__reg} RESET_B {crossing_core_rst_n}
 eco_connect {eco2_u_cdc_status_pending_2__reg} Q {eco2_u_cdc_status_pending_2}
 eco_connect {eco2_u_cdc_status_hold_events_2__reg} D {eco2_u_cdc_status_pending_2}
-eco_connect {eco2_u_cdc_status_hold_events_2__reg} RESET_B {_08288_}
+eco_connect {eco2_tie_1} L_HI {eco2_net_tie_1}
+eco_connect {eco2_u_cdc_status_hold_events_2__reg} RESET_B {eco2_net_tie_1}
 eco_connect {eco2_u_cdc_status_hold_events_2__reg} Q {eco2_u_cdc_status_hold_events_2}
 eco_connect {eco2_status_events_2__reg} D {eco2_u_cdc_status_hold_events_2}
 eco_connect {eco2_status_events_2__reg} RESET_B {u_rst_hs_reg.stage2}
