@@ -63,7 +63,7 @@ Random patterns can make a rare difference look like a match. We guard against i
 Running
 -------
 
-``make eco1-patch`` writes ``eco/eco1/edits.tcl``, which is committed as generated, and ``build/eco1/patch/summary.txt`` (targets, corrections, cells added and removed by master, new registers with their references, reused nets and those over the fanout limit of 8, proofs and runtime). ``make eco2-patch`` does the same from ECO 1's database. The check ``make eco-patch-check`` runs in CI. It synthesizes two small designs with the kit, applies the engine's edit to the first in OpenROAD through plain edit procedures (``scripts/eco/edit_stub.tcl``), and proves the result equivalent to the second with Yosys' equivalence flow. It must also see the proof fail on a wrong edit and the engine refuse to patch from 64 patterns without refinement.
+``make eco1-patch`` writes ``eco/eco1/edits.tcl``, which is committed as generated, and ``build/eco1/patch/summary.txt`` (targets, corrections, cells added and removed by master, new registers with their references, reused nets and those over the fanout limit of 8, proofs and runtime). ``make eco2-patch`` does the same from ECO 1's database. The check ``make eco-patch-check`` runs in CI. It synthesizes two small designs with the kit, applies the engine's edit to the first in OpenROAD through plain edit procedures (``scripts/eco/edit_stub.tcl``), and proves the result equivalent to the second with Yosys' equivalence flow. It must also see the proof fail on a wrong edit and the engine refuse to patch from 64 patterns without refinement. The base design also holds a logic net that is always 1, which the proof cannot tell from a tie, so the check requires the reset pin of every new register without reset to be on a tie cell. It must see that rule fail when the reset is moved to the logic net.
 
 Results
 -------

@@ -7,7 +7,8 @@ module eco_small (
   input  logic [7:0] floor_level,
   output logic [7:0] held,
   output logic [3:0] count,
-  output logic       status
+  output logic       status,
+  output logic       always_high
 );
 
   logic take;
@@ -35,5 +36,11 @@ module eco_small (
       status <= count[3];
     end
   end
+
+  // A logic net that is always 1, as synthesis sometimes leaves in a large design. Its
+  // cells are instantiated, so that synthesis keeps it in this small one too.
+  logic valid_n;
+  sg13g2_inv_1   u_valid_n (.A(valid), .Y(valid_n));
+  sg13g2_nand2_1 u_always_high (.A(valid), .B(valid_n), .Y(always_high));
 
 endmodule

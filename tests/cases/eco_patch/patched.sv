@@ -7,11 +7,13 @@ module eco_small (
   input  logic [7:0] floor_level,
   output logic [7:0] held,
   output logic [3:0] count,
-  output logic       status
+  output logic       status,
+  output logic       always_high
 );
 
   logic take;
   logic seen;
+  logic valid_last;
 
   // Full scale is a rare input, so random patterns alone seldom see this change.
   assign take = valid & (level > floor_level) & (level != 8'hff);
@@ -30,10 +32,15 @@ module eco_small (
     end
   end
 
+  // Without a reset, synthesis ties this register's reset pin high.
+  always_ff @(posedge clk) begin
+    valid_last <= valid;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen <= 1'b0;
-    end else if (take & level[7]) begin
+    end else if (take & level[7] & valid_last) begin
       seen <= 1'b1;
     end
   end
@@ -45,5 +52,11 @@ module eco_small (
       status <= count[3] | seen;
     end
   end
+
+  // A logic net that is always 1, as synthesis sometimes leaves in a large design. Its
+  // cells are instantiated, so that synthesis keeps it in this small one too.
+  logic valid_n;
+  sg13g2_inv_1   u_valid_n (.A(valid), .Y(valid_n));
+  sg13g2_nand2_1 u_always_high (.A(valid), .B(valid_n), .Y(always_high));
 
 endmodule
