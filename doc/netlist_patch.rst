@@ -58,7 +58,7 @@ Each new flop names as its reference an existing register of the same clock and 
 Guard against false matches
 ---------------------------
 
-Random patterns can make a rare difference look like a match. We guard against it with biased patterns, with the proof of every point that the changed logic reaches, and with the final proof of every point that the edit reaches. An edit file is written only when the final proof is unsatisfiable, so a time-out or an unknown result there fails the run. A time-out in the search for targets makes every point that the changed logic reaches a target, which costs cells but stays correct. Reused nets need no proof of their own, because the final proof covers every cone that contains them.
+Random patterns can make a rare difference look like a match. We guard against it with biased patterns, with the proof of every point that the changed logic reaches, and with the final proof of every point that the edit reaches. An edit file is written only when the final proof is unsatisfiable, so a time-out or an unknown result there fails the run. A time-out in the search for targets makes every point that the changed logic reaches a target, which costs cells but stays correct. Reused nets need no proof of their own, because the final proof covers every cone that contains them. A constant is the exception. A logic net that is constant in function passes every proof, yet a reset pin on it is logic that can glitch and that recovery timing sees, so a constant of the patched netlist always gets a tie cell, and a net that no pattern moves is only replaced by a database net that a tie cell drives. ECO 2's first edit file had put the new ``hold_events[2]`` register's reset on ``_08288_``, a NAND output that is constant 1 in function but built from logic.
 
 Running
 -------
@@ -105,3 +105,4 @@ Limits
 - A changed output port, a register behind nested clock gates and a register that changes its clock stop the engine with a message, since neither revision needs them.
 - A reused net may end above the fanout limit of 8. The summary lists those nets, and the physical stage moves the new pin to a leaf with room or adds a buffer.
 - Net and cell choices do not look at placement.
+- The inputs held at 0 while patching (``scan_en`` and ``test_mode``) count as constants, so new logic that read them directly would get a tie-low cell in their place. Neither revision reads them.
