@@ -161,8 +161,8 @@ SIGNOFF_FLAGS ?=                            # --release for the release run; --r
 # The base and both revisions, each rebuilt as needed, then judged by the sign-off command and the
 # project's own checks. Within a level all of them run even when one fails, and the level's target
 # fails if any did. 'make -k -j3 signoff' judges a level as soon as its database is built, while
-# the next revision's stage runs: at most 8 sign-off threads for the base and 4 for a revision,
-# beside the stage's 4.
+# the next revision's stage runs: 8 sign-off threads for the base and 6 for a revision, beside
+# the stage's 4.
 .PHONY: signoff signoff-base signoff-eco1 signoff-eco2
 signoff: signoff-base signoff-eco1 signoff-eco2
 
@@ -180,7 +180,7 @@ signoff-base: views
 # its patched RTL (ECO 2 on top of ECO 1), and the measurement on its database.
 define signoff_revision
 	@status=0; \
-	signoff run signoff/rovereto_ce_$(1).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rovereto_ce_$(1).toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) $(1)-scan || status=1; \
 	scripts/xcheck/run.sh $(2) --name $(1) || status=1; \
 	mkdir -p build/$(1)/measure; \
