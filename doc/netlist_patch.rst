@@ -89,12 +89,12 @@ Results
      - 105
    * - ECO 2 on ECO 1's routed database
      - 4 and 4 new registers
-     - 44
+     - 45
      - 19
      - 4
-     - 46
+     - 45
      - 20
-     - 201
+     - 162
 
 ECO 1 corrects a single net of the threshold input, which reaches all 32 slot clock gates and the count. Patching its targets directly would have cost 137 cells. The run records give the details (Netlist patches of ECO 1 and ECO 2).
 

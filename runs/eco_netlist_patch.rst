@@ -66,6 +66,14 @@ Results
      - 19
      - 20 points, unsat
      - 201
+   * - ECO 2 (the same, engine with the tie rule)
+     - 4, and 4 new registers
+     -
+     - 51
+     - 45
+     - 19
+     - 20 points, unsat
+     - 162
 
 ECO 1 corrects the same net as the trial, with the relative bound and the first-frame exception behind an inverted OR input. It rewires 2 pins and reuses 32 database nets, two of which (``_00144_``, ``_36091_``) end above the fanout limit of 8 and are left to the physical stage. Two registers are paired by function because synthesis kept another name (``tail_empty`` for ``u_sequencer.empty`` and ``u_threshold.lag_1[9]`` for ``readback_addr[8]``). The edit file is ``eco/eco1/edits.tcl``. Applied to ``final.odb`` with the plain edit procedures and written out by OpenROAD, the netlist gives no target against ECO 1's synthesis.
 
@@ -77,9 +85,11 @@ ECO 2 adds the sticky bit and its crossing as four new flops, each on the clock 
 
 On ECO 1's routed database the patch is the same, and the two reused nets over the fanout limit are ``_04164_`` and ``dec_count[8]``. That database also gives no target against ECO 1's synthesis, so the physical stage applied the ECO 1 edit as written (a check by simulation of all 25,064 compare points, with no proof, since nothing differed). The edit file is ``eco/eco2/edits.tcl``.
 
+That edit put the reset pin of the new ``u_cdc_status.hold_events[2]`` register on ``_08288_``, the output of a NAND3 inside the tail logic, where synthesis had tied it high. No pattern had driven that net low, and it is in fact constant 1 in function (Z3 finds no input that sets it to 0), so every proof passed it. A reset pin on logic can still glitch, and the first ECO 2 stage run timed it as a recovery path from ``u_readout.step_q``. The engine now gives every constant of the patched netlist a tie cell and replaces a net that no pattern moves only by a database net that a tie cell drives. The new edit has one more cell (``eco2_tie_1``, an ``sg13g2_tiehi``), and ECO 1's edit file came out unchanged under the same rule.
+
 Not run
 -------
 
-- ECO 2's edit file was written by the command of ``make eco2-patch`` run by hand, because make would have rebuilt ECO 1's database first. It must be made again whenever ECO 1's routed database changes.
-- The sign-off equivalence check has not run on either revision.
+- ECO 2's edit file must be made again whenever ECO 1's routed database changes.
+- The sign-off equivalence check of each revision is in its run record.
 - The small-design check (``make eco-patch-check``) proves an applied edit with Yosys, but it has no clock gates. The gated registers of the revisions rest on the engine's own proof.
