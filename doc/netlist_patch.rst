@@ -105,4 +105,4 @@ Limits
 - A changed output port, a register behind nested clock gates and a register that changes its clock stop the engine with a message, since neither revision needs them.
 - A reused net may end above the fanout limit of 8. The summary lists those nets, and the physical stage moves the new pin to a leaf with room or adds a buffer.
 - Net and cell choices do not look at placement.
-- The inputs held at 0 while patching (``scan_en`` and ``test_mode``) count as constants, so new logic that read them directly would get a tie-low cell in their place. Neither revision reads them.
+- ``scan_en`` is held at 0 while patching, because the database's scan muxes are not in the patched synthesis, and it counts as a constant. New logic that read it directly would get a tie-low cell in its place. Neither revision reads it. ``test_mode`` stays free. With it held as well, ECO 2's first edit put two new registers' resets on the second stage of their reset synchronizers instead of the bypassed reset (``crossing_reg_rst_n`` and ``reg_rst_n``), equal only while ``test_mode`` is 0, and the scan shift check failed on chain 8, whose shifted data then reset them.

@@ -108,14 +108,15 @@ reason = "asynchronous resets, asserted at once and released through the two-sta
 # FROZEN ECO 1 DATABASE
 # The change is the bypass in the sequencer and the starved event through the status crossing,
 # placed in free sites beside their logic and routed on Metal1 to Metal5. The grid layers above
-# carry no signal. Its four registers are new sinks of existing clock leaves, so they are the
-# clock tree's only exceptions.
+# carry no signal. The four new registers join existing clock leaves, and the 19 removed cells
+# are the old next-state logic of readout_table_en; both are named from the edit file.
 [frozen]
 start = "build/eco1/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_cdc_status.pending[2]*", "u_cdc_status.hold_events[2]*", "status_events[2]*", "u_regs.starved*"]
-reason = "the starved event's core-side pending bit, held bit and loaded bit in the status crossing and the sticky STATUS.STARVED bit each join the clock leaf of their neighbours in the same word, as the specification's ECO rule asks"
+except = ["eco2_u_cdc_status_pending_2__reg", "eco2_u_cdc_status_hold_events_2__reg", "eco2_status_events_2__reg",
+    "eco2_u_regs_starved_reg", "_79973_", "_85906_", "_85907_", "_85908_", "_85909_", "_85910_", "_85911_", "_85912_", "_85913_", "_85914_", "_85916_", "_85917_", "_85918_", "_85919_", "_85920_", "_85921_", "_85922_", "_85923_", "_85924_"]
+reason = "the starved event's core-side pending bit, held bit and loaded bit in the status crossing and the sticky STATUS.STARVED bit each join the clock leaf of their neighbours in the same word, as the specification's ECO rule asks, and the 19 removed cells are the next-state logic of readout_table_en that the patch replaces"
 
 # GOALS OF THE REVISION
 [[goal]]

@@ -97,10 +97,10 @@ eco_connect {eco2_tie_1} L_HI {eco2_net_tie_1}
 eco_connect {eco2_u_cdc_status_hold_events_2__reg} RESET_B {eco2_net_tie_1}
 eco_connect {eco2_u_cdc_status_hold_events_2__reg} Q {eco2_u_cdc_status_hold_events_2}
 eco_connect {eco2_status_events_2__reg} D {eco2_u_cdc_status_hold_events_2}
-eco_connect {eco2_status_events_2__reg} RESET_B {u_rst_hs_reg.stage2}
+eco_connect {eco2_status_events_2__reg} RESET_B {crossing_reg_rst_n}
 eco_connect {eco2_status_events_2__reg} Q {eco2_status_events_2}
 eco_connect {eco2_u_regs_starved_reg} D {eco2_net__02035}
-eco_connect {eco2_u_regs_starved_reg} RESET_B {u_rst_reg.stage2}
+eco_connect {eco2_u_regs_starved_reg} RESET_B {net13751}
 eco_connect {eco2_u_regs_starved_reg} Q {eco2_u_regs_starved}
 eco_connect {eco2_resynthesized} A_N {_34242_}
 eco_connect {eco2_resynthesized} B {_04164_}
