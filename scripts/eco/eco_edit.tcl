@@ -432,10 +432,17 @@ write_db $eco_dir/eco_route.odb
 
 set violations [count_router_violations $report_dir/eco_drc.rpt]
 
-# Touched nets and new cells, for the timing check.
+# Touched nets and new cells, for the timing check. The antenna repair's diodes count as new
+# cells, since repair on a later round must be free to buffer the nets that they sit on.
+set added_cells [dict keys $new_cells]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_filler $inst]} continue
+    if {![dict exists $cells_before $name] && ![dict exists $new_cells $name]} { lappend added_cells $name }
+}
 set touch [open $eco_dir/eco_touched.tcl w]
 puts $touch [list set eco_touched_nets [lmap net $touched { $net getName }]]
-puts $touch [list set eco_new_cells [dict keys $new_cells]]
+puts $touch [list set eco_new_cells $added_cells]
 close $touch
 
 set summary [open $report_dir/eco_route.rpt w]

@@ -392,7 +392,13 @@ if {$violations || $antennas} { fail "the repair route left $violations router a
 rename_nets_apart_from_cells
 write_db $odb_file
 
+# The antenna repair's diodes count as new cells too, or the next round's repair_design stops
+# on them (RSZ-3006): insert_buffer cannot move a load that is do-not-touch.
+set round_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} { lappend round_cells [$inst getName] }
+}
 set touch [open $touched_file w]
 puts $touch [list set eco_touched_nets [lsort -unique [concat $eco_touched_nets [lmap net $touched { $net getName }]]]]
-puts $touch [list set eco_new_cells [concat $eco_new_cells $added]]
+puts $touch [list set eco_new_cells [lsort -unique [concat $eco_new_cells $round_cells]]]
 close $touch
