@@ -308,7 +308,7 @@ New names begin with the revision's name (``eco1_``, ``eco2_``). The stage then 
 - A new pin on a buffered net at the fanout limit moves to the nearest leaf of the same tree with room (a scan enable leaf, for instance). On a net without such a tree a buffer takes the new loads, and the nearest existing loads as well when the buffer's own input would otherwise leave the net over the limit. Every net that the edit changed must end at 8 loads or fewer.
 - Each new flop hangs on the nearest clock leaf of its reference register's tree that has fewer than 8 loads, so it shares the clock, the gate and the arrival of its neighbours. It joins the scan chain of its clock domain that passes nearest, just ahead of that chain's nearest flop. A register that the edit removes leaves its chain closed, because whatever its output fed on the chain takes its scan input instead. The new chain lengths go to ``reports/scan_chains.rpt``, and ``make eco1-scan`` shifts every chain against them.
 - The nets whose pins changed lose their wires and are routed again incrementally on the flow's layers, with up to three antenna repair rounds if the router's check finds any.
-- The database is extracted in a session of its own and timed at both corners, with the capacitance scaled as in the base's ECO stage. Paths through a touched net, or from and to a register of a touched clock leaf, are held to the ECO margins (0.10 ns setup, 0.05 ns hold). A touched net whose driver's slew exceeds 0.8 ns at the slow corner (a new gate between far ends of the change, for instance) first gets a strong buffer beside the driver, as in the base's ECO stage, and the rest of that round is then timed on placement estimates, since the extracted parasitics of the buffered net still load the driver with the whole wire. ``repair_design`` and setup repair run with every other cell and net held, so that it can only resize new cells and buffer touched nets. The kit has a single size of many complex gates, so a touched path can stay short after that. A logic cell of the start on such a path is then sized up in place, where the larger cell fits into free sites at its own origin, and the size is kept if the endpoint gains and the design's worst setup slack does not lose. Hold repair over the whole design stops on held nets (RSZ-3009), so a touched endpoint short of the hold margin gets a delay cell right before it instead, as the flow does for scan inputs. A repair route with antenna violations gets up to three antenna repair rounds, as the first route does. Two rounds may repair and a third only reports.
+- The database is extracted in a session of its own and timed at both corners, with the capacitance scaled as in the base's ECO stage. Paths through a touched net, or from and to a register of a touched clock leaf, are held to the ECO margins (0.10 ns setup, 0.05 ns hold). A touched net whose driver's slew exceeds 0.8 ns at the slow corner (a new gate between far ends of the change, for instance) first gets a strong buffer beside the driver, as in the base's ECO stage, and the rest of that round is then timed on placement estimates, since the extracted parasitics of the buffered net still load the driver with the whole wire. ``repair_design`` and setup repair run with every other cell and net held, so that it can only resize new cells and buffer touched nets. The kit has a single size of many complex gates, so a touched path can stay short after that. A logic cell of the start on such a path is then sized up in place, where the larger cell fits into free sites at its own origin, and the size is kept if the endpoint gains and the design's worst setup slack does not lose. Hold repair over the whole design stops on held nets (RSZ-3009), so a touched endpoint short of the hold margin gets a delay cell right before it instead, as the flow does for scan inputs. A repair route with antenna violations gets up to three antenna repair rounds, as the first route does, and the diodes count among the new cells of the next round, so that its repair can still buffer their nets. Two rounds may repair and a third only reports.
 - After the fill the final database is compared with the start. Every start cell must keep its place and orientation, only logic cells may change size, the ports, pin shapes and outline must stay, no new cell may sit on a clock net except as a flop's clock pin, and at most 250 cells may be added or moved.
 - ``flow/scripts/views.tcl`` writes the views in a folder of its own in which ``build/flow`` is the revision's folder.
 
