@@ -28,3 +28,18 @@ rovereto_ce_eco1,setup_slack_ns,0.098895
 rovereto_ce_eco1,synth_cells,55637
 rovereto_ce_eco1,timed_endpoints,33397
 rovereto_ce_eco1,wire_length_um,4.19135e+06
+rovereto_ce_eco2,bench_frame_cycles,54286
+rovereto_ce_eco2,cell_area_um2,1.14199e+06
+rovereto_ce_eco2,core_area_um2,3.89338e+06
+rovereto_ce_eco2,die_area_um2,3.98119e+06
+rovereto_ce_eco2,eco_cells,60
+rovereto_ce_eco2,excepted_endpoints,1494
+rovereto_ce_eco2,exceptions,16
+rovereto_ce_eco2,hold_slack_ns,0.026565
+rovereto_ce_eco2,max_delays_ns,8.2672
+rovereto_ce_eco2,period_ns,8.2672
+rovereto_ce_eco2,power_mw,74.3235
+rovereto_ce_eco2,setup_slack_ns,0.077441
+rovereto_ce_eco2,synth_cells,55696
+rovereto_ce_eco2,timed_endpoints,33419
+rovereto_ce_eco2,wire_length_um,4.20473e+06
