@@ -129,9 +129,11 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/scripts/gds.py
 	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" > $(LOGS)/gds.log 2>&1 || (tail $(LOGS)/gds.log; exit 1)
 
-# The picture of the routed layout that the records show.
-layout-image: $(FLOW)/final.gds flow/scripts/layout_image.py
-	$(KLAYOUT) -r flow/scripts/layout_image.py -rd gds=$< -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=runs/layout.png
+# The picture of the routed layout that the records show, of the base unless LAYOUT_GDS names a
+# revision's GDS.
+LAYOUT_GDS ?= $(FLOW)/final.gds
+layout-image: $(LAYOUT_GDS) flow/scripts/layout_image.py
+	$(KLAYOUT) -r flow/scripts/layout_image.py -rd gds=$(LAYOUT_GDS) -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=runs/layout.png
 
 # HAND-OFF VIEWS
 $(VIEWS)/rovereto_ce.gds: $(FLOW)/final.gds
