@@ -5,37 +5,75 @@ Rovereto-CE is the DTMB long-echo channel estimator of the demodulator, delivere
 
 Every figure below names the run that produced it. Two runs are cited throughout:
 
-- The recorded sign-off run is the whole ``signoff`` run in both modes at commit ``140c67d`` on the final database of RTL ``0becc39`` (run record, Second whole sign-off run). It ended in SIGNOFF PASS. Its IR and clock figures are taken from the ``ir`` and ``clocks`` items of that run's report.
-- The pin list is ``make pins`` at commit ``1b162ae`` on the same database (``build/flow/final.odb``, SHA-256 ``fb07b00b...0690e5f``, as the sign-off report lists it). ``make pins`` writes every pin with its side, layer and offset into ``build/handoff/pins.rpt``.
+- The release run at ``02cca0a`` is ``make -k -j3 signoff SIGNOFF_FLAGS=--release`` in a clean clone, in which every stage and check read the files of commit ``02cca0a``. It built the base from RTL ``0becc39`` and both revisions with the ECO stage, and judged each level with its own sign-off run (``signoff run ... --release``) and then with the project's scan shift check, four-state run and measurement. Its figures are taken from each level's sign-off report and from the level's measurement and scan chain reports.
+- The pin list is ``make pins`` at commit ``1b162ae`` on an earlier base database (SHA-256 ``fb07b00b...0690e5f``). ``make pins`` writes every pin with its side, layer and offset into ``build/handoff/pins.rpt``. We compared it with the LEF view of each level from the release run, and every signal pin has the same side, layer and offset there.
 
 Revisions
 ---------
 
-Three revisions of the block exist. ECO 1 was taken on the routed base and ECO 2 on ECO 1, so ECO 2 carries both changes. Neither ECO adds a port, a macro or a clock gate, and both keep the pins, the outline, the clock tree and the placement of the base, which each revision's sign-off configuration holds in its frozen table.
+Three revisions of the block exist. ECO 1 was taken on the routed base and ECO 2 on ECO 1, so ECO 2 carries both changes. Neither ECO adds a port, a macro or a clock gate, and both keep the pins, the outline, the clock tree and the placement of the level below, which each revision's sign-off holds in its frozen check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 10 44 14 32
 
    * - Revision
      - Change
-     - State
+     - Cells added plus moved
+     - State in the release run at ``02cca0a``
    * - Base
      - RTL ``0becc39``, tap floor only
-     - SIGNOFF PASS, recorded sign-off run
+     -
+     - SIGNOFF PASS, 30 checks passed
    * - ECO 1
      - A tap is kept only when 16 m > S as well as m > ``TAP_FLOOR`` (interface note, Revisions)
-     - Open: not yet signed off
+     - 52
+     - SIGNOFF PASS, 31 checks passed
    * - ECO 2
      - ECO 1, and a frame with ``DEC_COUNT`` below 840 skips tail subtraction and add-back. It also sets ``STATUS.STARVED`` (bit 3) unless it is a frame without a tail set, the first after a core reset, after run is set or after ``LATE`` (interface note, Revisions)
-     - Open: not yet signed off
+     - not yet available
+     - Sign-off running in the release run, not yet available
 
-The chip must use ECO 2. Its figures are filled in here when its sign-off lands. Until then the base is the only signed-off revision, and its views serve for floorplanning and early timing only, since ECO 2 changes the register map (``STATUS`` bit 3) and the netlist.
+The cells added plus moved are the sign-off goal ``eco_cells``, at most 250 for each revision. Every level's sign-off was run with the release bars, so nothing was left open, and rebuilt, levels and faults had nothing to judge. The base has no frozen check. The base and ECO 1 also passed the scan shift check, the four-state run and the measurement.
+
+The chip must use ECO 2. Its views are in ``build/eco2/flow/views``, which ``make signoff`` (or ``make eco2``) builds. Its figures below are those of the base and ECO 1 until its own sign-off in the release run lands, and the base and ECO 1 do not have ECO 2's register map (``STATUS`` bit 3) or netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, release run at ``02cca0a``
+     - Base
+     - ECO 1
+     - ECO 2
+   * - Setup slack, worst (ns)
+     - +0.0989
+     - +0.0989
+     - not yet available
+   * - Hold slack, worst (ns)
+     - +0.0264
+     - +0.0264
+     - not yet available
+   * - Power, typical corner (mW)
+     - 74.29
+     - 74.31
+     - not yet available
+   * - Static IR drop, VDD and VSS (mV)
+     - 2.01, 2.46
+     - 2.01, 2.46
+     - not yet available
+   * - Cell area (um2)
+     - 1,140,561
+     - 1,141,132
+     - not yet available
+   * - Frame (cycles, at most 54,286 for a revision)
+     - 54,286
+     - 54,286
+     - not yet available
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the base into ``build/flow/views``. Each timing model and constraint file is written in an OpenROAD session of its own, with one corner or mode loaded. The ECO stage writes the same set for each revision into ``build/eco1/flow/views`` and ``build/eco2/flow/views``.
+``make views`` writes the views of the base into ``build/flow/views``, and the ECO stage writes the same set for each revision into ``build/eco1/flow/views`` and ``build/eco2/flow/views``. The chip takes ECO 2's. Each timing model and constraint file is written in an OpenROAD session of its own, with one corner or mode loaded. The folder also holds ``func_without_drivers.sdc``, a working file of the timing models that is not part of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +98,7 @@ Hand-off views
    * - ``rovereto_ce_func.sdc``, ``rovereto_ce_shift.sdc``
      - Constraints of each mode as read on the final database, with the port budgets tied to a reference register
 
-The timing models are written from the functional constraints and the nominal SPEF, one corner per session. Their port drivers are taken out of the constraints first, so each arc starts at the port and the chip adds its own driver. The arcs count from the clock ports and include the block's clock insertion delay, which the chip must not add again. For example ``rsp_valid`` leaves 4.02 ns after ``clk_core`` at the slow corner into 1 fF. Scan shift mode has no timing model.
+The timing models are written from the functional constraints and the nominal SPEF, one corner per session. Their port drivers are taken out of the constraints first, so each arc starts at the port and the chip adds its own driver. The arcs count from the clock ports and include the block's clock insertion delay, which the chip must not add again. Scan shift mode has no timing model.
 
 Pins
 ----
@@ -161,7 +199,7 @@ The chip's TopMetal2 grid must reach every one of these straps (61 on ``VDD``, 6
 Static IR drop
 ^^^^^^^^^^^^^^
 
-The limit is 3% per rail from the chip's supply to the cells, and the block's drop and the chip's drop add. The recorded sign-off run solved the block's grid with an ideal supply on every TopMetal1 pin shape, at 1.20 V with the power of the workload run (74.86 mW at the typical corner, about 62 mA).
+The limit is 3% per rail from the chip's supply to the cells, and the block's drop and the chip's drop add. ECO 2's figures are not yet available from the release run. The release run's ``ir`` check solved ECO 1's grid with an ideal supply on every TopMetal1 pin shape, at 1.20 V with the power of ECO 1's workload run (74.31 mW at the typical corner, about 62 mA).
 
 .. list-table::
    :header-rows: 1
@@ -172,21 +210,21 @@ The limit is 3% per rail from the chip's supply to the cells, and the block's dr
      - Left for the chip, of 3% (36 mV)
    * - VDD
      - 0.168% (2.01 mV)
-     - clock buffer of the soft-bit entry register, (1665.36, 1331.07)
+     - clock buffer of the soft-bit entry register, ``clkbuf_3_0_0_u_softbit.entry_clk`` at (1665.36, 1331.07)
      - 2.83% (33.99 mV)
    * - VSS
-     - 0.206% (2.47 mV)
-     - antenna diode at an SRAM input, (1926.00, 1334.34)
-     - 2.79% (33.53 mV)
+     - 0.205% (2.46 mV)
+     - antenna diode at an SRAM input, ``macro_diode_359`` at (1926.00, 1334.34)
+     - 2.79% (33.54 mV)
 
-The chip's drop is measured from its supply to the block's TopMetal1 straps. The power figure leaves out glitch power, because the activity comes from a simulation without cell delays.
+The chip's drop is measured from its supply to the block's TopMetal1 straps. The power figure leaves out glitch power, because the activity comes from a simulation without cell delays. The base's drops were the same to 0.01 mV, at the same two places.
 
 Clocks and port budgets
 -----------------------
 
 ``clk_core`` and ``clk_reg`` each enter on one pin and drive their own tree inside the block. The chip delivers them with no phase relation between them. In scan shift mode both run at 40 ns.
 
-The insertion delay is the clock's arrival at the register clock pins after the port, midway between its early and late arrival. The recorded sign-off run measured the mean over all registers at each corner with its own extraction (maximum RC at slow, minimum RC at fast), and the largest distance of a port register from that mean.
+The insertion delay is the clock's arrival at the register clock pins after the port, midway between its early and late arrival. The release run's ``clocks`` check on ECO 1 (ECO 2's not yet available) gave, at each corner with its own extraction (maximum RC at slow, minimum RC at fast), the mean arrival that the port budgets count from and the largest distance of a port register from that mean (374 port registers on ``clk_core``, 44 on ``clk_reg``).
 
 .. list-table::
    :header-rows: 1
@@ -197,22 +235,22 @@ The insertion delay is the clock's arrival at the register clock pins after the 
      - ``clk_reg`` mean (ns)
      - ``clk_reg`` port registers within (ns)
    * - Slow, 1.08 V, 125 C
-     - 2.799
-     - 0.412
-     - 1.009
-     - 0.059
+     - 2.376
+     - 0.179
+     - 0.936
+     - 0.271
    * - Typical, 1.20 V, 25 C
-     - 1.766
-     - 0.243
-     - 0.643
-     - 0.036
+     - 1.543
+     - 0.113
+     - 0.594
+     - 0.177
    * - Fast, 1.32 V, -40 C
-     - 1.185
-     - 0.155
-     - 0.430
-     - 0.025
+     - 1.071
+     - 0.083
+     - 0.393
+     - 0.121
 
-Over all registers at the slow corner, ``make measure`` on the same database read ``clk_core`` from 2.415 to 3.387 ns (7,502 registers) and ``clk_reg`` from 0.964 to 1.079 ns (207 registers), on the flow's nominal extraction. The spread over all registers at the typical and fast corners was not measured.
+Over all registers at the slow corner, the release run's measurement on ECO 1's database read ``clk_core`` from 2.116 to 2.903 ns with a mean of 2.442 ns (7,502 registers) and ``clk_reg`` from 0.681 to 1.100 ns with a mean of 0.963 ns (207 registers), on the flow's nominal extraction. The spread over all registers at the typical and fast corners was not measured.
 
 Port budgets count from the mean clock arrival at the port registers. The SDC views tie them to the register nearest that mean (``header_buffer_rdata[0]`` for ``clk_core``, ``status_events[0]`` for ``clk_reg``). The outside delay is the chip's share, and the block keeps the period less the outside delay and the setup uncertainty. A chip register at the other end of a path must be clocked at the block's mean insertion delay after the clock reaches the block's clock pin, or the difference comes out of the chip's share. Every input is assumed to be driven by the equivalent of ``sg13g2_buf_2`` and every output to drive 10 fF.
 
@@ -248,7 +286,7 @@ Port budgets count from the mean clock arrival at the port registers. The SDC vi
      - 10.0
      - 29.75 on ``clk_core``, 29.0 on ``clk_reg``
 
-In shift mode the functional ports keep their functional budgets. The recorded sign-off run met every budget in both modes at all three corners, with setup slack of +0.086 ns (functional mode, slow corner) and hold slack of +0.0495 ns (shift mode, fast corner) as the worst figures.
+In shift mode the functional ports keep their functional budgets. The release run met every budget of the base and ECO 1 in both modes at all three corners (ECO 2 not yet available). ECO 1's worst figures were setup slack of +0.0989 ns (functional mode, slow corner, a lane path in ``u_corr_array``) and hold slack of +0.0264 ns (both modes, fast corner, from ``smp_q[1]``).
 
 Resets
 ------
@@ -273,7 +311,7 @@ After a core reset the host must write ``RUN`` = 0 and then ``RUN`` = 1, at leas
 Scan
 ----
 
-The block has nine chains, stitched by location after placement, each within one clock domain. In shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate is open through its test enable, and both clocks run at 40 ns (25 MHz). ``scan_out`` is defined in shift mode only. The lengths are those of the final netlist, shifted end to end by the project's scan check (``make check-scan``) in the recorded sign-off run.
+The block has nine chains, stitched by location after placement, each within one clock domain. In shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate is open through its test enable, and both clocks run at 40 ns (25 MHz). ``scan_out`` is defined in shift mode only. The lengths are those of ECO 2's netlist as its stage wrote them (``build/eco2/flow/reports/scan_chains.rpt``). ECO 2's four new registers joined chain 0 and chain 8, and the other chains keep the base's lengths.
 
 .. list-table::
    :header-rows: 1
@@ -285,24 +323,26 @@ The block has nine chains, stitched by location after placement, each within one
    * - 0 to 7
      - ``scan_in[7:0]`` to ``scan_out[7:0]``
      - ``clk_core``
-     - 938, 938, 941, 934, 938, 938, 938, 937 (7,502)
+     - 940, 938, 941, 934, 938, 938, 938, 937 (7,504)
    * - 8
      - ``scan_in[8]`` to ``scan_out[8]``
      - ``clk_reg``
-     - 207
+     - 209
+
+The release run's scan check (``make check-scan`` for the base, ``make eco1-scan``) shifted every chain of the base's and ECO 1's final netlists end to end and passed (SCAN PASS, 9 chains, 0 open). ECO 2's scan check has not yet run in the release run.
 
 A full load takes 941 shift cycles, 37.6 us at 40 ns. Only shift was checked. No test patterns were generated, and capture (``scan_en`` at 0 with ``test_mode`` at 1) has no constraints, so capture timing is left to the chip's test flow.
 
 Density and fill
 ----------------
 
-The GDS carries filler cells (``sg13g2_fill_*``, no decap cells) but no metal or active fill. The recorded sign-off run's DRC used the kit's deck and passed, but it did not check density, and the SRAMs were black boxes in DRC and LVS.
+The GDS carries filler cells (``sg13g2_fill_*``, no decap cells) but no metal or active fill. The release run's DRC used the kit's deck on every level and passed, but it did not check density. The kit's extra rules were not run either, because the sign-off command leaves them out at a release of over 10,000 cells. The SRAMs were black boxes in DRC and LVS.
 
 The chip must therefore:
 
 - insert fill over the block on every layer that the kit's density rules cover, around the block's pins and straps,
-- run the density checks of the kit's deck on the chip with the block flattened in,
-- time the block again with the fill's parasitics, because the recorded sign-off run was made without fill and its setup slack at the slow corner is only +0.086 ns (a lane product path in ``u_corr_array``).
+- run the density checks and the extra rules of the kit's deck on the chip with the block flattened in,
+- time the block again with the fill's parasitics, because the release run timed the block without fill and ECO 1's setup slack at the slow corner is only +0.0989 ns (a lane path in ``u_corr_array``). ECO 2's figure is not yet available.
 
 Known limits
 ------------
@@ -310,45 +350,17 @@ Known limits
 - PN420 sidelobe (design review, C4). PN420 is cyclic, so a path at lag k also reads at lags k + 255 and k - 255, at about 0.39 of its value (0.40 to 0.48 in the model's cases). A sidelobe above ``TAP_FLOOR`` is kept and its tail subtracted, which lowers the real taps of the second iteration. The host must set ``TAP_FLOOR`` above the sidelobe of the strongest path. ECO 1's rule does not remove it, because the sidelobe lies well above one sixteenth of the strongest tap.
 - ``STRONGEST`` is not cleared by run or ``LATE``, so in ECO 1 and ECO 2 it does not always show the S in use (interface note, Revisions).
 - Soft-bit words accepted within 8 ``clk_core`` cycles of a core reset may be lost.
-- The ``clk_core`` register arrivals spread over 0.972 ns at the slow corner (``make measure``, nominal extraction), close to the plan's 1.0 ns.
-- The recorded sign-off run judged crossings by structure and left pulse widths and data stability to the testbench.
+- The ``clk_core`` register arrivals of ECO 1 spread over 0.787 ns at the slow corner (release run's measurement, nominal extraction), with every register within 0.5 ns of the mean (0.325 ns before to 0.462 ns after it). ECO 2's measurement is not yet available.
+- The release run judged crossings by structure and left pulse widths and data stability to the testbench.
 
 Open items
 ----------
 
-Every figure of ECO 1 and ECO 2 is open until the revision's own sign-off lands. None has been measured yet.
+These are not closed by the release run and stay with the chip:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - ECO 1
-     - ECO 2
-   * - Sign-off verdict, both modes
-     - open
-     - open
-   * - Cells added plus moved (at most 250)
-     - open
-     - open
-   * - Setup and hold slack, worst
-     - open
-     - open
-   * - Static IR drop, VDD and VSS
-     - open
-     - open
-   * - Clock insertion per corner
-     - open
-     - open
-   * - Scan chain lengths
-     - open
-     - open
-   * - Pins, outline and clock tree unchanged (frozen table)
-     - open
-     - open
-   * - Frame figure (at most the base's 54,286 cycles)
-     - open
-     - open
-   * - Hand-off views built
-     - open
-     - open
+- Density and the kit's extra rules were not checked (Density and fill).
+- The fill's parasitics were not timed. Every timing figure above is on the extraction of the block without fill. The kit's extraction rules are nominal only, so the slow and fast corners take their capacitance times 1.12 and 0.88.
+- The SRAMs were black boxes in DRC and LVS, so nothing inside them was checked.
+- Capture timing is not constrained and no test patterns exist (Scan). The equivalence checks compared the netlists with ``scan_en`` and ``test_mode`` at 0 and left ``scan_out`` out, so test mode rests on the scan shift check alone.
+- The IR drop is static, with an ideal supply at every pin shape. Dynamic drop was not analysed, and the power leaves out glitch power.
+- Crossings were judged by structure only (Known limits).
