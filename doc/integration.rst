@@ -31,12 +31,14 @@ Three revisions of the block exist. ECO 1 was taken on the routed base and ECO 2
      - SIGNOFF PASS, 31 checks passed
    * - ECO 2
      - ECO 1, and a frame with ``DEC_COUNT`` below 840 skips tail subtraction and add-back. It also sets ``STATUS.STARVED`` (bit 3) unless it is a frame without a tail set, the first after a core reset, after run is set or after ``LATE`` (interface note, Revisions)
-     - not yet available
-     - Sign-off running in the release run, not yet available
+     - 60
+     - SIGNOFF FAIL: 30 checks passed, crossings failed
 
-The cells added plus moved are the sign-off goal ``eco_cells``, at most 250 for each revision. Every level's sign-off was run with the release bars, so nothing was left open, and rebuilt, levels and faults had nothing to judge. The base has no frozen check. The base and ECO 1 also passed the scan shift check, the four-state run and the measurement.
+The cells added plus moved are the sign-off goal ``eco_cells``, at most 250 for each revision. Every level's sign-off was run with the release bars, so nothing could be left open, and rebuilt, levels and faults had nothing to judge. The base has no frozen check. Every level also passed the scan shift check, the four-state run and the measurement.
 
-The chip must use ECO 2. Its views are in ``build/eco2/flow/views``, which ``make signoff`` (or ``make eco2``) builds. Its figures below are those of the base and ECO 1 until its own sign-off in the release run lands, and the base and ECO 1 do not have ECO 2's register map (``STATUS`` bit 3) or netlist.
+ECO 2 is not signed off. Its ``crossings`` check found one crossing with no entry in ECO 2's sign-off configuration, from the new held event bit ``eco2_u_cdc_status_hold_events_2__reg`` (``clk_core``) to the new loaded event bit ``eco2_status_events_2__reg`` (``clk_reg``). The configuration's entry for the status crossing names its words ``u_cdc_status.hold_events`` and ``status_events``, while the database names of the two new registers begin with ``eco2_``. The check therefore did not judge the structure of this crossing. Every other check of ECO 2 passed, the frozen check and the goals among them.
+
+The chip must use ECO 2. Its views are in ``build/eco2/flow/views``, which ``make signoff`` (or ``make eco2``) builds. They stay the views of a revision that is not signed off until a sign-off run of ECO 2 passes with that crossing listed and judged. The base and ECO 1 are signed off, but neither has ECO 2's register map (``STATUS`` bit 3) or netlist, so neither can stand in for it.
 
 .. list-table::
    :header-rows: 1
@@ -48,27 +50,31 @@ The chip must use ECO 2. Its views are in ``build/eco2/flow/views``, which ``mak
    * - Setup slack, worst (ns)
      - +0.0989
      - +0.0989
-     - not yet available
+     - +0.0774
    * - Hold slack, worst (ns)
      - +0.0264
      - +0.0264
-     - not yet available
+     - +0.0266
    * - Power, typical corner (mW)
      - 74.29
      - 74.31
-     - not yet available
+     - 74.32
    * - Static IR drop, VDD and VSS (mV)
      - 2.01, 2.46
      - 2.01, 2.46
-     - not yet available
+     - 2.01, 2.46
    * - Cell area (um2)
      - 1,140,561
      - 1,141,132
-     - not yet available
+     - 1,141,992
    * - Frame (cycles, at most 54,286 for a revision)
      - 54,286
      - 54,286
-     - not yet available
+     - 54,286
+   * - Scan shift, four-state run, measurement
+     - PASS
+     - PASS
+     - PASS
 
 Hand-off views
 --------------
@@ -199,7 +205,7 @@ The chip's TopMetal2 grid must reach every one of these straps (61 on ``VDD``, 6
 Static IR drop
 ^^^^^^^^^^^^^^
 
-The limit is 3% per rail from the chip's supply to the cells, and the block's drop and the chip's drop add. ECO 2's figures are not yet available from the release run. The release run's ``ir`` check solved ECO 1's grid with an ideal supply on every TopMetal1 pin shape, at 1.20 V with the power of ECO 1's workload run (74.31 mW at the typical corner, about 62 mA).
+The limit is 3% per rail from the chip's supply to the cells, and the block's drop and the chip's drop add. The release run's ``ir`` check solved ECO 2's grid with an ideal supply on every TopMetal1 pin shape, at 1.20 V with the power of ECO 2's workload run (74.32 mW at the typical corner, about 62 mA).
 
 .. list-table::
    :header-rows: 1
@@ -217,14 +223,14 @@ The limit is 3% per rail from the chip's supply to the cells, and the block's dr
      - antenna diode at an SRAM input, ``macro_diode_359`` at (1926.00, 1334.34)
      - 2.79% (33.54 mV)
 
-The chip's drop is measured from its supply to the block's TopMetal1 straps. The power figure leaves out glitch power, because the activity comes from a simulation without cell delays. The base's drops were the same to 0.01 mV, at the same two places.
+The chip's drop is measured from its supply to the block's TopMetal1 straps. The power figure leaves out glitch power, because the activity comes from a simulation without cell delays. The same check gave the base and ECO 1 the same drops to 0.01 mV, at the same two places.
 
 Clocks and port budgets
 -----------------------
 
 ``clk_core`` and ``clk_reg`` each enter on one pin and drive their own tree inside the block. The chip delivers them with no phase relation between them. In scan shift mode both run at 40 ns.
 
-The insertion delay is the clock's arrival at the register clock pins after the port, midway between its early and late arrival. The release run's ``clocks`` check on ECO 1 (ECO 2's not yet available) gave, at each corner with its own extraction (maximum RC at slow, minimum RC at fast), the mean arrival that the port budgets count from and the largest distance of a port register from that mean (374 port registers on ``clk_core``, 44 on ``clk_reg``).
+The insertion delay is the clock's arrival at the register clock pins after the port, midway between its early and late arrival. The release run's ``clocks`` check on ECO 2 gave, at each corner with its own extraction (maximum RC at slow, minimum RC at fast), the mean arrival that the port budgets count from and the largest distance of a port register from that mean (374 port registers on ``clk_core``, 44 on ``clk_reg``).
 
 .. list-table::
    :header-rows: 1
@@ -235,22 +241,22 @@ The insertion delay is the clock's arrival at the register clock pins after the 
      - ``clk_reg`` mean (ns)
      - ``clk_reg`` port registers within (ns)
    * - Slow, 1.08 V, 125 C
-     - 2.376
-     - 0.179
-     - 0.936
-     - 0.271
+     - 2.377
+     - 0.180
+     - 0.935
+     - 0.270
    * - Typical, 1.20 V, 25 C
      - 1.543
      - 0.113
      - 0.594
-     - 0.177
+     - 0.176
    * - Fast, 1.32 V, -40 C
-     - 1.071
+     - 1.072
      - 0.083
-     - 0.393
-     - 0.121
+     - 0.392
+     - 0.120
 
-Over all registers at the slow corner, the release run's measurement on ECO 1's database read ``clk_core`` from 2.116 to 2.903 ns with a mean of 2.442 ns (7,502 registers) and ``clk_reg`` from 0.681 to 1.100 ns with a mean of 0.963 ns (207 registers), on the flow's nominal extraction. The spread over all registers at the typical and fast corners was not measured.
+The base's and ECO 1's figures from the same check differ from these by at most 0.001 ns. Over all registers at the slow corner, the release run's measurement on ECO 2's database read ``clk_core`` from 2.116 to 2.903 ns with a mean of 2.442 ns (7,504 registers) and ``clk_reg`` from 0.682 to 1.101 ns with a mean of 0.963 ns (209 registers), on the flow's nominal extraction. The spread over all registers at the typical and fast corners was not measured.
 
 Port budgets count from the mean clock arrival at the port registers. The SDC views tie them to the register nearest that mean (``header_buffer_rdata[0]`` for ``clk_core``, ``status_events[0]`` for ``clk_reg``). The outside delay is the chip's share, and the block keeps the period less the outside delay and the setup uncertainty. A chip register at the other end of a path must be clocked at the block's mean insertion delay after the clock reaches the block's clock pin, or the difference comes out of the chip's share. Every input is assumed to be driven by the equivalent of ``sg13g2_buf_2`` and every output to drive 10 fF.
 
@@ -286,7 +292,7 @@ Port budgets count from the mean clock arrival at the port registers. The SDC vi
      - 10.0
      - 29.75 on ``clk_core``, 29.0 on ``clk_reg``
 
-In shift mode the functional ports keep their functional budgets. The release run met every budget of the base and ECO 1 in both modes at all three corners (ECO 2 not yet available). ECO 1's worst figures were setup slack of +0.0989 ns (functional mode, slow corner, a lane path in ``u_corr_array``) and hold slack of +0.0264 ns (both modes, fast corner, from ``smp_q[1]``).
+In shift mode the functional ports keep their functional budgets. The release run met every budget of ECO 2 in both modes at all three corners. Its worst figures were setup slack of +0.0774 ns (functional mode, slow corner, from ``candidate_magnitude[2]`` to the enable of the slot clock gate ``u_threshold.g_slot[30].u_slot_gate.u_icg``) and hold slack of +0.0266 ns (both modes, fast corner, from ``smp_q[1]`` to its input register).
 
 Resets
 ------
@@ -329,7 +335,7 @@ The block has nine chains, stitched by location after placement, each within one
      - ``clk_reg``
      - 209
 
-The release run's scan check (``make check-scan`` for the base, ``make eco1-scan``) shifted every chain of the base's and ECO 1's final netlists end to end and passed (SCAN PASS, 9 chains, 0 open). ECO 2's scan check has not yet run in the release run.
+The release run's scan check (``make check-scan`` for the base, ``make eco1-scan`` and ``make eco2-scan``) shifted every chain of each level's final netlist end to end and passed on all three (SCAN PASS, 9 chains, 0 open). On ECO 2 every shift matched, 2,951 on chain 0 and 758 on chain 8.
 
 A full load takes 941 shift cycles, 37.6 us at 40 ns. Only shift was checked. No test patterns were generated, and capture (``scan_en`` at 0 with ``test_mode`` at 1) has no constraints, so capture timing is left to the chip's test flow.
 
@@ -342,7 +348,7 @@ The chip must therefore:
 
 - insert fill over the block on every layer that the kit's density rules cover, around the block's pins and straps,
 - run the density checks and the extra rules of the kit's deck on the chip with the block flattened in,
-- time the block again with the fill's parasitics, because the release run timed the block without fill and ECO 1's setup slack at the slow corner is only +0.0989 ns (a lane path in ``u_corr_array``). ECO 2's figure is not yet available.
+- time the block again with the fill's parasitics, because the release run timed ECO 2 without fill and its setup slack at the slow corner is only +0.0774 ns (into the enable of a slot clock gate in ``u_threshold``).
 
 Known limits
 ------------
@@ -350,14 +356,15 @@ Known limits
 - PN420 sidelobe (design review, C4). PN420 is cyclic, so a path at lag k also reads at lags k + 255 and k - 255, at about 0.39 of its value (0.40 to 0.48 in the model's cases). A sidelobe above ``TAP_FLOOR`` is kept and its tail subtracted, which lowers the real taps of the second iteration. The host must set ``TAP_FLOOR`` above the sidelobe of the strongest path. ECO 1's rule does not remove it, because the sidelobe lies well above one sixteenth of the strongest tap.
 - ``STRONGEST`` is not cleared by run or ``LATE``, so in ECO 1 and ECO 2 it does not always show the S in use (interface note, Revisions).
 - Soft-bit words accepted within 8 ``clk_core`` cycles of a core reset may be lost.
-- The ``clk_core`` register arrivals of ECO 1 spread over 0.787 ns at the slow corner (release run's measurement, nominal extraction), with every register within 0.5 ns of the mean (0.325 ns before to 0.462 ns after it). ECO 2's measurement is not yet available.
+- The ``clk_core`` register arrivals of ECO 2 spread over 0.787 ns at the slow corner (release run's measurement, nominal extraction), with every register within 0.5 ns of the mean (0.326 ns before to 0.461 ns after it).
 - The release run judged crossings by structure and left pulse widths and data stability to the testbench.
 
 Open items
 ----------
 
-These are not closed by the release run and stay with the chip:
+These are not closed by the release run. The first is the project's, and the others stay with the chip:
 
+- ECO 2 is not signed off, because its crossings check failed on the crossing of the new event bit (Revisions).
 - Density and the kit's extra rules were not checked (Density and fill).
 - The fill's parasitics were not timed. Every timing figure above is on the extraction of the block without fill. The kit's extraction rules are nominal only, so the slow and fast corners take their capacitance times 1.12 and 0.88.
 - The SRAMs were black boxes in DRC and LVS, so nothing inside them was checked.
