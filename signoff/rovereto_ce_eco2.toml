@@ -96,9 +96,9 @@ reason = "register image held on the register side, loaded through the core-side
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc_status.hold_status", "u_cdc_status.hold_events"]
-to = ["status_image", "status_events"]
-reason = "status words held on the core side, loaded through the register-side clock gate that the synchronized request enables"
+from = ["u_cdc_status.hold_status", "u_cdc_status.hold_events", "eco2_u_cdc_status_hold_events_2__reg"]
+to = ["status_image", "status_events", "eco2_status_events_2__reg"]
+reason = "status words held on the core side, loaded through the register-side clock gate that the synchronized request enables; the starved event's held and loaded bits are the ECO's registers of the same words, named as the database calls them"
 
 [[crossing]]
 scheme = "reset"
