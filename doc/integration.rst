@@ -5,7 +5,7 @@ Rovereto-CE is the DTMB long-echo channel estimator of the demodulator, delivere
 
 Every figure below names the run that produced it. Two runs are cited throughout:
 
-- The release run at ``02cca0a`` is ``make -k -j3 signoff SIGNOFF_FLAGS=--release`` in a clean clone, in which every stage and check read the files of commit ``02cca0a``. It built the base from RTL ``0becc39`` and both revisions with the ECO stage, and judged each level with its own sign-off run (``signoff run ... --release``) and then with the project's scan shift check, four-state run and measurement. Its figures are taken from each level's sign-off report and from the level's measurement and scan chain reports.
+- The release run is ``make -k -j3 signoff SIGNOFF_FLAGS=--release`` in a clean clone. Every stage read the files of release commit ``ab2b361``. It built the base from RTL ``0becc39`` and both revisions with the ECO stage, and judged each level with its own sign-off run (``signoff run ... --release``) and then with the project's scan shift check, four-state run and measurement. ECO 2's sign-off ran a second time on the same build, at ``ab2b361``, after its configuration gained the entry of its new crossing (run record, Release 1.0). Figures are taken from each level's sign-off report and from the level's measurement and scan chain reports.
 - The pin list is ``make pins`` at commit ``1b162ae`` on an earlier base database (SHA-256 ``fb07b00b...0690e5f``). ``make pins`` writes every pin with its side, layer and offset into ``build/handoff/pins.rpt``. We compared it with the LEF view of each level from the release run, and every signal pin has the same side, layer and offset there.
 
 Revisions
@@ -20,7 +20,7 @@ Three revisions of the block exist. ECO 1 was taken on the routed base and ECO 2
    * - Revision
      - Change
      - Cells added plus moved
-     - State in the release run at ``02cca0a``
+     - State in the release run
    * - Base
      - RTL ``0becc39``, tap floor only
      -
@@ -32,18 +32,18 @@ Three revisions of the block exist. ECO 1 was taken on the routed base and ECO 2
    * - ECO 2
      - ECO 1, and a frame with ``DEC_COUNT`` below 840 skips tail subtraction and add-back. It also sets ``STATUS.STARVED`` (bit 3) unless it is a frame without a tail set, the first after a core reset, after run is set or after ``LATE`` (interface note, Revisions)
      - 60
-     - SIGNOFF FAIL: 30 checks passed, crossings failed
+     - SIGNOFF PASS, 31 checks passed, in the second sign-off run
 
 The cells added plus moved are the sign-off goal ``eco_cells``, at most 250 for each revision. Every level's sign-off was run with the release bars, so nothing could be left open, and rebuilt, levels and faults had nothing to judge. The base has no frozen check. Every level also passed the scan shift check, the four-state run and the measurement.
 
-ECO 2 is not signed off. Its ``crossings`` check found one crossing with no entry in ECO 2's sign-off configuration, from the new held event bit ``eco2_u_cdc_status_hold_events_2__reg`` (``clk_core``) to the new loaded event bit ``eco2_status_events_2__reg`` (``clk_reg``). The configuration's entry for the status crossing names its words ``u_cdc_status.hold_events`` and ``status_events``, while the database names of the two new registers begin with ``eco2_``. The check therefore did not judge the structure of this crossing. Every other check of ECO 2 passed, the frozen check and the goals among them.
+ECO 2's first sign-off run failed in crossings only. The new event bit crosses from ``eco2_u_cdc_status_hold_events_2__reg`` (``clk_core``) to ``eco2_status_events_2__reg`` (``clk_reg``) beside the base's bits of the same word, and the configuration's entry for the status crossing named only the base's registers. With the two added to that entry, the second run judged the crossing as qualified like the rest of the word and passed.
 
-The chip must use ECO 2. Its views are in ``build/eco2/flow/views``, which ``make signoff`` (or ``make eco2``) builds. They stay the views of a revision that is not signed off until a sign-off run of ECO 2 passes with that crossing listed and judged. The base and ECO 1 are signed off, but neither has ECO 2's register map (``STATUS`` bit 3) or netlist, so neither can stand in for it.
+The chip must use ECO 2. Its views are in ``build/eco2/flow/views``, which ``make signoff`` (or ``make eco2``) builds. The base and ECO 1 are signed off too, but neither has ECO 2's register map (``STATUS`` bit 3) or netlist, so neither can stand in for it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, release run at ``02cca0a``
+   * - Figure, release run
      - Base
      - ECO 1
      - ECO 2
@@ -362,9 +362,8 @@ Known limits
 Open items
 ----------
 
-These are not closed by the release run. The first is the project's, and the others stay with the chip:
+These are not closed by the release run, and they stay with the chip:
 
-- ECO 2 is not signed off, because its crossings check failed on the crossing of the new event bit (Revisions).
 - Density and the kit's extra rules were not checked (Density and fill).
 - The fill's parasitics were not timed. Every timing figure above is on the extraction of the block without fill. The kit's extraction rules are nominal only, so the slow and fast corners take their capacitance times 1.12 and 0.88.
 - The SRAMs were black boxes in DRC and LVS, so nothing inside them was checked.

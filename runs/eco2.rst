@@ -103,3 +103,55 @@ Three stage runs before this one did not give a database that passes, and each c
 - The run on that edit file stopped in the second repair round (RSZ-3006): the first round's antenna repair had put a diode on ``eco2_resynthesized_net_6``, and the diode was held as an old cell, so ``repair_design`` could not buffer the net. The round's diodes now count among its new cells (``b782468``).
 
 The same run's partial sign-off also showed that the frozen table named the new registers by their RTL names. It now names them as the database does, with the 19 removed cells.
+
+Sign-off
+--------
+
+The recording run (``signoff run signoff/rovereto_ce_eco2.toml --record --only lock,design,bench,size,placement,routing,power,slack,constrained,exceptions,frozen,goals``) on this database passed its 12 checks and wrote ECO 2's row of ``runs/signoff.csv`` (``02cca0a``). The release run built the same database from a fresh clone (``final.v`` of equal hash), and its whole sign-off of ECO 2 with ``--release`` failed in crossings only: the new event bit crosses from ``eco2_u_cdc_status_hold_events_2__reg`` (``clk_core``) to ``eco2_status_events_2__reg`` (``clk_reg``), and the status crossing's entry named only the base's registers. With both added to that entry (``ab2b361``), the second run on the same build ended in SIGNOFF PASS in both modes (run record, Release 1.0):
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed
+   PASS  frozen       11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS rovereto_ce_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ECO 1
+     - ECO 2
+   * - Setup slack (ns)
+     - +0.0989
+     - +0.0774
+   * - Hold slack (ns)
+     - +0.0264
+     - +0.0266
+   * - Power (mW)
+     - 74.31
+     - 74.32
+   * - Cell area (um2)
+     - 1,141,132
+     - 1,141,992
+   * - Wire length (m)
+     - 4.191
+     - 4.205
+   * - Static IR drop
+     - 0.205%
+     - 0.205%
+   * - Cells added or moved (at most 250)
+     - 52
+     - 60
+   * - Frame (cycles, at most 54,286)
+     - 54,286
+     - 54,286
+
+The stage counts 70 cells added, its 10 antenna diodes among them, and the sign-off command counts 60. In the same run the scan shift passed through all nine chains (chain 0 with 940 flops, chain 8 with 209), the four-state check passed on the RTL with both patches, and the measurement passed every target (soft-bit latency 3 cycles, ``clk_core`` spread 0.787 ns, every register within 0.461 ns of the mean).
+
+Not checked
+-----------
+
+The sign-off run did not check metal density or the kit's extra DRC rules, as for the base. The equivalence checks compare with ``scan_en`` and ``test_mode`` at 0, so a fault that shows only in test mode is left to the scan shift check.
