@@ -126,6 +126,8 @@ Time
 
 With ``--release`` on a design of over 10,000 cells, DRC leaves out the kit's extra rules, so the base's sign-off took 22 minutes where the clean run at ``2aa8c9a`` had taken 61.
 
+Afterwards, a ``make -n signoff`` in the clone, meant to list what was up to date, started the base's sign-off without ``--release``, because make runs a recipe line that calls ``$(MAKE)`` even with ``-n``. It was stopped after 46 minutes, unfinished, but it had emptied the base's report folder of the release run first. The base's figures above are those that the release run printed to its log before then, and the README and integration notes took them from its report before it was emptied.
+
 Not checked
 -----------
 
