@@ -5,7 +5,8 @@ Rovereto-CE is the DTMB long-echo channel estimator of the demodulator, delivere
 
 Every figure below names the run that produced it. Two runs are cited throughout:
 
-- The release run is ``make -k -j3 signoff SIGNOFF_FLAGS=--release`` in a clean clone. Every stage read the files of release commit ``ab2b361``. It built the base from RTL ``0becc39`` and both revisions with the ECO stage, and judged each level with its own sign-off run (``signoff run ... --release``) and then with the project's scan shift check, four-state run and measurement. ECO 2's sign-off ran a second time on the same build, at ``ab2b361``, after its configuration gained the entry of its new crossing (run record, Release 1.0). Figures are taken from each level's sign-off report and from the level's measurement and scan chain reports.
+- The release run is ``make -k -j3 signoff SIGNOFF_FLAGS=--release`` in a clean clone at release commit ``a00324f``, run once from an empty build folder on 25 December 2026 in 166 minutes (run record, Release 1.0). It built the base from RTL ``0becc39`` and both revisions with the ECO stage, and judged each level with its own sign-off run (``signoff run ... --release``) and then with the project's scan shift check, four-state run and measurement. Every level passed. Figures are taken from each level's sign-off report and from the level's measurement and scan chain reports. An earlier release run at ``ab2b361`` gave the same figures, with ECO 2 signed off in a second run after its configuration gained its new crossing's entry (run record of the release, First release run, at ab2b361).
+- The kit deck runs are the kit's own DRC script on ECO 2's GDS, outside sign-off, for density and for the full rule set (Density and fill).
 - The pin list is ``make pins`` at commit ``1b162ae`` on an earlier base database (SHA-256 ``fb07b00b...0690e5f``). ``make pins`` writes every pin with its side, layer and offset into ``build/handoff/pins.rpt``. We compared it with the LEF view of each level from the release run, and every signal pin has the same side, layer and offset there.
 
 Revisions
@@ -32,11 +33,11 @@ Three revisions of the block exist. ECO 1 was taken on the routed base and ECO 2
    * - ECO 2
      - ECO 1, and a frame with ``DEC_COUNT`` below 840 skips tail subtraction and add-back. It also sets ``STATUS.STARVED`` (bit 3) unless it is a frame without a tail set, the first after a core reset, after run is set or after ``LATE`` (interface note, Revisions)
      - 60
-     - SIGNOFF PASS, 31 checks passed, in the second sign-off run
+     - SIGNOFF PASS, 31 checks passed
 
 The cells added plus moved are the sign-off goal ``eco_cells``, at most 250 for each revision. Every level's sign-off was run with the release bars, so nothing could be left open, and rebuilt, levels and faults had nothing to judge. The base has no frozen check. Every level also passed the scan shift check, the four-state run and the measurement.
 
-ECO 2's first sign-off run failed in crossings only. The new event bit crosses from ``eco2_u_cdc_status_hold_events_2__reg`` (``clk_core``) to ``eco2_status_events_2__reg`` (``clk_reg``) beside the base's bits of the same word, and the configuration's entry for the status crossing named only the base's registers. With the two added to that entry, the second run judged the crossing as qualified like the rest of the word and passed.
+ECO 2's new event bit crosses from ``eco2_u_cdc_status_hold_events_2__reg`` (``clk_core``) to ``eco2_status_events_2__reg`` (``clk_reg``) beside the base's bits of the same word, and the configuration's entry for the status crossing names these two registers with the base's, so the crossings check judges it as qualified like the rest of the word. The earlier release run at ``ab2b361`` had found it unlisted before that entry was added.
 
 The chip must use ECO 2. Its views are in ``build/eco2/flow/views``, which ``make signoff`` (or ``make eco2``) builds. The base and ECO 1 are signed off too, but neither has ECO 2's register map (``STATUS`` bit 3) or netlist, so neither can stand in for it.
 
@@ -342,12 +343,57 @@ A full load takes 941 shift cycles, 37.6 us at 40 ns. Only shift was checked. No
 Density and fill
 ----------------
 
-The GDS carries filler cells (``sg13g2_fill_*``, no decap cells) but no metal or active fill. The release run's DRC used the kit's deck on every level and passed, but it did not check density. The kit's extra rules were not run either, because the sign-off command leaves them out at a release of over 10,000 cells. The SRAMs were black boxes in DRC and LVS.
+The GDS carries filler cells (``sg13g2_fill_*``, no decap cells) but no metal or active fill. The release run's DRC used the kit's deck on every level and passed, but it did not check density, and it left out the kit's extra rules, as the sign-off command does at a release of over 10,000 cells. The SRAMs were black boxes in DRC and LVS.
+
+After the release run, the kit's own DRC script (``libs.tech/klayout/tech/drc/run_drc.py`` of the IHP SG13G2 kit) was run twice on ECO 2's GDS, outside sign-off. The GDS read was that of the working tree, which is equal to the release run's under KLayout's layout comparison. These runs are information for the chip, not a sign-off check::
+
+    run_drc.py --path=rovereto_ce.gds --topcell=rovereto_ce --density_only --density_thr=3
+    run_drc.py --path=rovereto_ce.gds --topcell=rovereto_ce --no_density --no_recommended --mp=3
+
+The density run (15 minutes) measured the block's layers over its whole outline, without fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit's range
+   * - Activ
+     - 32.88%
+     - 35% to 55%
+   * - GatPoly
+     - 24.93%
+     - at least 15%
+   * - Metal1
+     - 24.91%
+     - 35% to 60%
+   * - Metal2
+     - 13.01%
+     - 35% to 60%
+   * - Metal3
+     - 17.01%
+     - 35% to 60%
+   * - Metal4
+     - 12.22%
+     - 35% to 60%
+   * - Metal5
+     - 8.58%
+     - 35% to 60%
+   * - TopMetal1
+     - 9.63%
+     - 25% to 70%
+   * - TopMetal2
+     - 0.00%
+     - 25% to 70%
+
+Every layer but GatPoly is under its minimum, so the run failed the global density rules (AFil.g, M1.j to M5.j, TM1.c, TM2.c) and the minimum coverage of 25% in some 800 x 800 um window on Metal1 to Metal5 (M1Fil.h to M5Fil.h). No layer is over its maximum.
+
+The full rule set (two hours, with the kit's remaining rules, off-grid and angle checks, and not the recommended rules) found one rule broken, ``metal1_pin_Offgrid``, at 4,864 markers. All of them lie on the SRAMs' own Metal1 pin shapes: the same script run on the kit's SRAM layouts alone reports the rule there too (512 markers in each 512x32 macro, of which the block has seven, 256 in the 512x16 and 1,024 in the 64x64), and the block's run reported 512 inside each of its seven 512x32 macros and 256 and 1,024 once in the cells of the 512x16 and the 64x64. No marker lies outside an SRAM, so nothing of the block's own cells or wiring broke a rule.
 
 The chip must therefore:
 
-- insert fill over the block on every layer that the kit's density rules cover, around the block's pins and straps,
-- run the density checks and the extra rules of the kit's deck on the chip with the block flattened in,
+- insert fill over the block on every layer that the kit's density rules cover, around the block's pins and straps, and run the density checks on the chip with the block flattened in,
+- settle the SRAMs' off-grid pin shapes with the kit, since they come with its SRAM layouts,
 - time the block again with the fill's parasitics, because the release run timed ECO 2 without fill and its setup slack at the slow corner is only +0.0774 ns (into the enable of a slot clock gate in ``u_threshold``).
 
 Known limits
@@ -364,7 +410,7 @@ Open items
 
 These are not closed by the release run, and they stay with the chip:
 
-- Density and the kit's extra rules were not checked (Density and fill).
+- The block has no fill and is under the kit's density minimum on every layer but GatPoly; the kit's full rule set finds only the SRAMs' own off-grid pin shapes (Density and fill). Neither run is part of sign-off.
 - The fill's parasitics were not timed. Every timing figure above is on the extraction of the block without fill. The kit's extraction rules are nominal only, so the slow and fast corners take their capacitance times 1.12 and 0.88.
 - The SRAMs were black boxes in DRC and LVS, so nothing inside them was checked.
 - Capture timing is not constrained and no test patterns exist (Scan). The equivalence checks compared the netlists with ``scan_en`` and ``test_mode`` at 0 and left ``scan_out`` out, so test mode rests on the scan shift check alone.

@@ -136,6 +136,8 @@ Release run
 
 The release run at ``02cca0a`` (run record, Release 1.0) built ECO 1 again from a fresh clone, on a base that it had rebuilt from synthesis. Base and ECO 1 netlists came out the same as this database's (``final.v`` of equal hash), with the same 52 added and 7 sized cells. The stage took 35 minutes: the edit with its first route 10, two repair rounds of 9 each, and fill, GDS and views 6. ``signoff run signoff/rovereto_ce_eco1.toml -j 6 --release`` ended in SIGNOFF PASS in 32 minutes, with 31 checks passed (the record compared, 17 of 17 figures within 2%), and rebuilt, levels and faults not applicable. Its figures equal those above: setup +0.0989 ns, hold +0.0264 ns, 74.31 mW, IR drop 0.205%, 52 cells added or moved, frame 54,286 cycles. The scan shift through all nine chains, the four-state check on the patched RTL and the measurement passed in the same run.
 
+The clean release run at ``a00324f`` (run record, Release 1.0) built ECO 1 once more from a fresh clone: the same database (``final.v``, ``final.def`` and GDS equal) and figures, a stage of 35 minutes, and SIGNOFF PASS with ``--release``, 31 passed, record 17 of 17.
+
 Not checked
 -----------
 

@@ -114,7 +114,7 @@ The recording run (``signoff run signoff/rovereto_ce_eco2.toml --record --only l
    PASS  crossings    6 of 6 items passed
    PASS  frozen       11 of 11 items passed
    PASS  equiv        6 of 6 items passed
-   PASS  gatesim      22 of 22 items passed
+   PASS  gatesim      24 of 24 items passed
    PASS  record       17 of 17 items passed
    SIGNOFF PASS rovereto_ce_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
@@ -151,7 +151,9 @@ The recording run (``signoff run signoff/rovereto_ce_eco2.toml --record --only l
 
 The stage counts 70 cells added, its 10 antenna diodes among them, and the sign-off command counts 60. In the same run the scan shift passed through all nine chains (chain 0 with 940 flops, chain 8 with 209), the four-state check passed on the RTL with both patches, and the measurement passed every target (soft-bit latency 3 cycles, ``clk_core`` spread 0.787 ns, every register within 0.461 ns of the mean).
 
+The clean release run at ``a00324f`` (run record, Release 1.0) built ECO 2 once more from a fresh clone and signed it off in one run, with this configuration: SIGNOFF PASS, 31 passed, record 17 of 17, and the same database (``final.v``, ``final.def`` and GDS equal) and figures as above. Its stage took 50 minutes (edit with its first route 17, repair rounds of 17 and 9, fill, GDS and views 5) and its sign-off with the own checks 38.
+
 Not checked
 -----------
 
-The sign-off run did not check metal density or the kit's extra DRC rules, as for the base. The equivalence checks compare with ``scan_en`` and ``test_mode`` at 0, so a fault that shows only in test mode is left to the scan shift check.
+The sign-off run did not check metal density or the kit's extra DRC rules, as for the base. Both were run afterwards with the kit's own script, outside sign-off (integration notes, Density and fill). The equivalence checks compare with ``scan_en`` and ``test_mode`` at 0, so a fault that shows only in test mode is left to the scan shift check.

@@ -1,11 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 is the base, ECO 1 and ECO 2 rebuilt from a fresh clone in one run and signed off with the release bars, ECO 2's sign-off in a second run on the same build. We cloned the repository into an empty folder beside the locked limits, with an empty build folder, and ran::
+Release 1.0 is one clean run at commit ``a00324f``. We cloned the repository at that commit into an empty folder beside the specification's locked limits, so that the lock check compared them, linked its build folder to an empty folder, and ran::
 
     make -k -j3 signoff SIGNOFF_FLAGS=--release
 
-The clone was made at ``3b3e244`` at 21:11 UTC. While the base was being built, a fault of the ECO stage was found on the ECO 2 database of the working tree (a diode that a repair route had added blocked the next round's repair), and its fix (``b782468``) came in before the ECO 1 stage started. ECO 2's recorded figures (``02cca0a``) came in before ECO 2's stage had finished and before its sign-off. Both times the clone was brought forward with ``git pull --ff-only``, and once more to ``ab2b361`` for ECO 2's second sign-off run (below). No stage read a file that changed after it ran, so every database and view is what ``ab2b361`` builds, and that is the release commit. It is not a single clean run at one commit, and we say so wherever the release is named.
+It started at 01:34 UTC on 25 December 2026 and ended at 04:20 with exit code 0, after 166 minutes. No file of the clone was changed during the run, and nothing was run a second time. It rebuilt the base from synthesis to GDS and views, then ECO 1 and ECO 2 with the ECO stage, and judged each level with the sign-off command and the project's own scripts as soon as its database was built. The commits after ``a00324f`` change only the README, the run records and the integration notes.
 
 Results
 -------
@@ -37,15 +37,7 @@ Results
      - +0.0264
      - 74.31
      - 52
-   * - ECO 2, first run
-     - SIGNOFF FAIL
-     - 30, crossings failed
-     - 17 of 17
-     - +0.0774
-     - +0.0266
-     - 74.32
-     - 60
-   * - ECO 2, second run
+   * - ECO 2
      - SIGNOFF PASS
      - 31, with rebuilt, levels and faults not applicable
      - 17 of 17
@@ -54,12 +46,7 @@ Results
      - 74.32
      - 60
 
-ECO 2's first sign-off failed in the crossings check only::
-
-    unlisted/func: 1 crossings with no [[crossing]] entry: eco2_u_cdc_status_hold_events_2__reg (clk_core)
-    to eco2_status_events_2__reg (clk_reg)
-
-The new starved event crosses from the core side to the register side in the status crossing's event word, beside the bits of the base, through the same gated load. The qualified entry of that crossing named only the base's registers, and the ECO's registers carry their own names in the database. ``ab2b361`` adds them to the entry, and we ran ECO 2's sign-off again on the same build with ``make signoff-eco2 SIGNOFF_FLAGS="--release -j 12"`` (the second ``-j`` gives the command 12 threads, since nothing else was running). The partial recording run on the working tree had not included crossings, which is why this was first seen here.
+The base's lock check compared the specification's limits with the project's copy (2 of 2). Every level met its goals: the frame figure of 54,286 cycles at every level, the die of 3,981,194.6 um2, and 52 and 60 cells added or moved in ECO 1 and ECO 2 against the goal of at most 250.
 
 Each level's own checks ran after its sign-off in the same target:
 
@@ -71,7 +58,7 @@ Each level's own checks ran after its sign-off in the same target:
      - ECO 1
      - ECO 2
    * - Floorplan and constraints (``make check-floorplan``, ``make check-constraints``)
-     - all passed, both SDC files clean
+     - all passed (utilization 45.82% at global placement), both SDC files clean
      - base's
      - base's
    * - Four-state run (``scripts/xcheck/run.sh``)
@@ -83,11 +70,14 @@ Each level's own checks ran after its sign-off in the same target:
      - SCAN PASS, 9 chains, same lengths
      - SCAN PASS, 9 chains (chain 0 940, chain 8 209)
    * - Measurement on the database (``scripts/measure/measure.tcl``)
-     - MEASURE PASS: soft-bit latency 3 cycles, ``clk_core`` spread 0.787 ns, every register within 0.462 ns of the mean
+     - MEASURE PASS: soft-bit latency 3 cycles, ``clk_core`` spread 0.787 ns, every register from 0.325 ns before to 0.462 ns after the mean, ``clk_reg`` spread 0.419 ns
      - MEASURE PASS, the same figures
-     - MEASURE PASS, the same figures (every register within 0.461 ns of the mean)
+     - MEASURE PASS, the same figures but every register from 0.326 ns before to 0.461 ns after the mean
 
-Base and ECO 1 came out bit for bit as the databases of the working tree on which ECO 1's edit file and ECO 2's start were made (``final.v`` of equal hash), and so did ECO 2 as the database of its recorded figures. The flow repeats exactly at its pinned thread counts.
+Repeatability
+-------------
+
+The final netlist, DEF and GDS of every level are equal to those of the working tree from which ECO 1's edit file and ECO 2's start were made and on which the run records of both ECOs were written, and to those of the first release run (below): ``final.v`` and ``final.def`` of equal SHA-256 hash, the GDS equal under KLayout's layout comparison. Every figure of the ECO 1 and ECO 2 sign-off reports is equal to that of the first release run (below), except the simulation times. The flow repeats exactly at its pinned thread counts.
 
 Time
 ----
@@ -98,7 +88,7 @@ Time
    * - Step
      - Minutes
    * - Synthesis, floorplan, scan swap, grid and placement
-     - 7
+     - 6
    * - Clock tree
      - 6
    * - Global route
@@ -106,31 +96,157 @@ Time
    * - Detailed route
      - 15
    * - Extraction and the base's ECO round
-     - 11
+     - 12
    * - Fill, final database, GDS and views
-     - 5
+     - 3
    * - Base sign-off and own checks
-     - 24
+     - 23
    * - ECO 1 stage (beside the base's sign-off)
      - 35
    * - ECO 1 sign-off and own checks
-     - 34
+     - 33
    * - ECO 2 stage (beside ECO 1's sign-off)
-     - 51
+     - 50
    * - ECO 2 sign-off and own checks
-     - 39
-   * - Whole run, to the end of ECO 2's first sign-off
-     - 173
-   * - ECO 2's second sign-off and own checks, at 12 threads
-     - 22
+     - 38
+   * - Whole run
+     - 166
 
-With ``--release`` on a design of over 10,000 cells, DRC leaves out the kit's extra rules, so the base's sign-off took 22 minutes where the clean run at ``2aa8c9a`` had taken 61.
+With ``--release`` on a design of over 10,000 cells, DRC leaves out the kit's extra rules. They were run afterwards on ECO 2's GDS with the kit's own script (Kit deck on ECO 2's GDS, in the integration notes).
 
-Afterwards, a ``make -n signoff`` in the clone, meant to list what was up to date, started the base's sign-off without ``--release``, because make runs a recipe line that calls ``$(MAKE)`` even with ``-n``. It was stopped after 46 minutes, unfinished, but it had emptied the base's report folder of the release run first. The base's figures above are those that the release run printed to its log before then, and the README and integration notes took them from its report before it was emptied.
+Sign-off summaries
+------------------
+
+The summary lines of the three sign-off runs, taken from the run's log with ``grep -E '^(signoff 1|PASS|N/A|FAIL|SIGNOFF)'`` (notes and the lines of the stages that ran beside them left out, log folder removed)::
+
+    signoff 1.6d: rovereto_ce (block, ihp-sg13g2)
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  structure    6 of 6 items passed, 26 s
+    PASS  bench        16 of 16 items passed, 48 s
+    PASS  antenna      1 of 1 items passed, 88 s
+    PASS  crossings    6 of 6 items passed, 123 s
+    PASS  grid         7 of 7 items passed, 123 s
+    PASS  equiv        6 of 6 items passed, 127 s
+    PASS  placement    3 of 3 items passed, 128 s
+    PASS  coverage     3 of 3 items passed, 151 s
+    PASS  parasitics   3 of 3 items passed, 183 s
+    PASS  electrical   19 of 19 items passed, 185 s
+    PASS  slack        39 of 39 items passed, 189 s
+    PASS  corners      12 of 12 items passed, 194 s
+    PASS  macros       15 of 15 items passed, 436 s
+    PASS  constrained  19 of 19 items passed, 442 s
+    PASS  clocks       16 of 16 items passed, 443 s
+    PASS  exceptions   3 of 3 items passed, 443 s
+    PASS  sdc          21 of 21 items passed, 452 s
+    PASS  routing      6 of 6 items passed, 722 s
+    PASS  lvs          12 of 12 items passed, 844 s
+    PASS  drc          3 of 3 items passed, 895 s
+    PASS  power        4 of 4 items passed, 948 s
+    PASS  ir           2 of 2 items passed, 1074 s
+    PASS  rtl          6 of 6 items passed, 1211 s
+    PASS  mutants      2 of 2 items passed, 1232 s
+    PASS  gatesim      24 of 24 items passed, 1259 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rovereto_ce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff 1.6d: rovereto_ce_eco1 (block, ihp-sg13g2)
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  structure    6 of 6 items passed, 29 s
+    PASS  placement    3 of 3 items passed, 131 s
+    PASS  grid         7 of 7 items passed, 149 s
+    PASS  antenna      1 of 1 items passed, 170 s
+    PASS  bench        15 of 15 items passed, 202 s
+    PASS  parasitics   3 of 3 items passed, 209 s
+    PASS  electrical   19 of 19 items passed, 211 s
+    PASS  slack        39 of 39 items passed, 219 s
+    PASS  equiv        6 of 6 items passed, 224 s
+    PASS  corners      12 of 12 items passed, 224 s
+    PASS  crossings    6 of 6 items passed, 253 s
+    PASS  frozen       10 of 10 items passed, 327 s
+    PASS  coverage     3 of 3 items passed, 327 s
+    PASS  constrained  19 of 19 items passed, 373 s
+    PASS  clocks       16 of 16 items passed, 373 s
+    PASS  exceptions   3 of 3 items passed, 373 s
+    PASS  sdc          21 of 21 items passed, 390 s
+    PASS  power        4 of 4 items passed, 1039 s
+    PASS  macros       15 of 15 items passed, 1091 s
+    PASS  drc          3 of 3 items passed, 1113 s
+    PASS  routing      6 of 6 items passed, 1214 s
+    PASS  lvs          12 of 12 items passed, 1338 s
+    PASS  ir           2 of 2 items passed, 1340 s
+    PASS  gatesim      22 of 22 items passed, 1875 s
+    PASS  mutants      2 of 2 items passed, 1891 s
+    PASS  rtl          6 of 6 items passed, 1895 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rovereto_ce_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+    signoff 1.6d: rovereto_ce_eco2 (block, ihp-sg13g2)
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 13 s
+    PASS  structure    6 of 6 items passed, 38 s
+    PASS  crossings    6 of 6 items passed, 113 s
+    PASS  placement    3 of 3 items passed, 161 s
+    PASS  grid         7 of 7 items passed, 185 s
+    PASS  bench        16 of 16 items passed, 224 s
+    PASS  antenna      1 of 1 items passed, 270 s
+    PASS  equiv        6 of 6 items passed, 275 s
+    PASS  parasitics   3 of 3 items passed, 277 s
+    PASS  electrical   19 of 19 items passed, 278 s
+    PASS  slack        39 of 39 items passed, 280 s
+    PASS  corners      12 of 12 items passed, 281 s
+    PASS  frozen       11 of 11 items passed, 331 s
+    PASS  constrained  19 of 19 items passed, 501 s
+    PASS  clocks       16 of 16 items passed, 501 s
+    PASS  exceptions   3 of 3 items passed, 502 s
+    PASS  sdc          21 of 21 items passed, 507 s
+    PASS  routing      6 of 6 items passed, 655 s
+    PASS  coverage     3 of 3 items passed, 939 s
+    PASS  lvs          12 of 12 items passed, 982 s
+    PASS  power        4 of 4 items passed, 1204 s
+    PASS  drc          3 of 3 items passed, 1232 s
+    PASS  macros       15 of 15 items passed, 1238 s
+    PASS  ir           2 of 2 items passed, 1385 s
+    PASS  rtl          6 of 6 items passed, 2090 s
+    PASS  gatesim      24 of 24 items passed, 2127 s
+    PASS  mutants      2 of 2 items passed, 2174 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rovereto_ce_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+First release run, at ab2b361
+-----------------------------
+
+An earlier run of the same command was not a single clean run at one commit. Its clone was made at ``3b3e244`` and brought forward three times with ``git pull --ff-only``: to ``b782468`` before the ECO stages started (a fix of the ECO stage: a diode that a repair route had added blocked the next round's repair), to ``02cca0a`` before ECO 2's sign-off (ECO 2's recorded figures) and to ``ab2b361`` for a second sign-off run of ECO 2. No stage read a file that changed after it ran.
+
+In that run the base and ECO 1 ended in SIGNOFF PASS with the same figures as above. ECO 2's first sign-off failed in the crossings check only::
+
+    unlisted/func: 1 crossings with no [[crossing]] entry: eco2_u_cdc_status_hold_events_2__reg (clk_core)
+    to eco2_status_events_2__reg (clk_reg)
+
+The new starved event crosses from the core side to the register side in the status crossing's event word, beside the bits of the base, through the same gated load. The qualified entry of that crossing named only the base's registers, and the ECO's registers carry their own names in the database. ``ab2b361`` adds them to the entry, and ECO 2's second sign-off on the same build, ``make signoff-eco2 SIGNOFF_FLAGS="--release -j 12"``, ended in SIGNOFF PASS, 31 passed, record 17 of 17. The partial recording run on the working tree had not included crossings, which is why this was first seen there. The run took 173 minutes to the end of ECO 2's first sign-off and 22 more for the second.
+
+Afterwards, a ``make -n signoff`` in that clone, meant to list what was up to date, started the base's sign-off without ``--release``, because make runs a recipe line that calls ``$(MAKE)`` even with ``-n``. It was stopped unfinished after 46 minutes, but it had emptied the base's report folder first. The clean run above stands in for that run's base report.
 
 Not checked
 -----------
 
-- DRC did not check density or the kit's extra rules, and the SRAMs are black boxes in DRC and LVS.
+- The sign-off DRC did not check density and left out the kit's extra rules, and the SRAMs are black boxes in DRC and LVS. The kit's script was run on ECO 2's GDS afterwards, outside sign-off, for the integration notes: the GDS holds no metal or active fill and is under the density minimum on every layer, and the full rule set found only the SRAMs' own off-grid Metal1 pin shapes.
 - The equivalence checks hold ``scan_en`` and ``test_mode`` at 0. The scan shift check covers shift mode, and capture mode has no constraints.
 - Fill parasitics were not timed.
