@@ -7,7 +7,7 @@ Every figure below names the run that produced it. Two runs are cited throughout
 
 - The release run is ``make -k -j3 signoff SIGNOFF_FLAGS=--release`` in a clean clone at release commit ``a00324f``, run once from an empty build folder on 25 December 2026 in 166 minutes (run record, Release 1.0). It built the base from RTL ``0becc39`` and both revisions with the ECO stage, and judged each level with its own sign-off run (``signoff run ... --release``) and then with the project's scan shift check, four-state run and measurement. Every level passed. Figures are taken from each level's sign-off report and from the level's measurement and scan chain reports. An earlier release run at ``ab2b361`` gave the same figures, with ECO 2 signed off in a second run after its configuration gained its new crossing's entry (run record of the release, First release run, at ab2b361).
 - The kit deck runs are the kit's own DRC script on ECO 2's GDS, outside sign-off, for density and for the full rule set (Density and fill).
-- The pin list is ``make pins`` at commit ``1b162ae`` on an earlier base database (SHA-256 ``fb07b00b...0690e5f``). ``make pins`` writes every pin with its side, layer and offset into ``build/handoff/pins.rpt``. We compared it with the LEF view of each level from the release run, and every signal pin has the same side, layer and offset there.
+- The pin list is ``make pins`` in the release run's clone after the run, once on the base's database and once on ECO 2's (``make pins PINS_ODB=build/eco2/flow/final.odb``). ``make pins`` writes every pin with its side, layer and offset into a report under ``build/handoff``. Below their headers the two reports are the same line for line, and the same as the report written at commit ``1b162ae`` on an earlier base database, so ECO 2 kept every pin of the base.
 
 Revisions
 ---------
