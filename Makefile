@@ -356,7 +356,60 @@ SURVEY_REPORT ?= build/eco1/survey.rpt
 eco-survey:
 	SURVEY_ODB=$(SURVEY_ODB) SURVEY_REPORT=$(SURVEY_REPORT) $(OPENROAD) scripts/eco/survey.tcl
 
+# COMPACT DERIVATIVE
+# The released revision's RTL, ECO 2's patched copy, on a smaller outline: synthesized and
+# implemented from scratch by the copy's own Makefile, with the settings of
+# flow/variants/compact.tcl over the base's. Its flow folder is build/compact/src/build/flow.
+COMPACT := build/compact/src
+COMPACT_FLOW := $(COMPACT)/build/flow
+COMPACT_MAKE := FLOW_VARIANT=compact $(MAKE) -C $(COMPACT)
+
+.PHONY: compact-src compact-synth compact-place compact-grt compact signoff-compact compact-early compact-bench
+
+compact-src: eco2-src
+	@rm -rf build/compact/src.next
+	@mkdir -p build/compact/src.next
+	rsync -r --exclude=/build build/eco2/src/ build/compact/src.next/
+	rsync -rc --delete --exclude=/build build/compact/src.next/ build/compact/src/
+	@rm -rf build/compact/src.next
+	python3 eco/design_json.py build/compact/src build/compact/design.json
+
+compact-synth: compact-src
+	$(COMPACT_MAKE) synth
+
+compact-place: compact-src
+	$(COMPACT_MAKE) place
+
+# Clock tree and global route, where each outline attempt is judged.
+compact-grt: compact-src
+	$(COMPACT_MAKE) grt
+
+compact: compact-src
+	$(COMPACT_MAKE) views
+
+# Judged like the base: the sign-off command, then the floorplan and constraint checks at the
+# derivative's settings, the scan shift through every chain, the four-state run on its RTL and
+# the measurement, all run even when one fails.
+signoff-compact: compact
+	@status=0; \
+	signoff run signoff/rovereto_ce_compact.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(COMPACT_MAKE) check-floorplan || status=1; \
+	$(COMPACT_MAKE) check-constraints || status=1; \
+	$(COMPACT_MAKE) check-scan SCAN_ODB=build/flow/final.odb || status=1; \
+	scripts/xcheck/run.sh --patch eco/eco1/rtl.patch --patch eco/eco2/rtl.patch --name compact || status=1; \
+	$(COMPACT_MAKE) measure || status=1; \
+	exit $$status
+
+# For CI: the lock, design and bench checks of the derivative, and the early sign-off on its
+# synthesized netlist.
+compact-bench: compact-src
+	signoff run signoff/rovereto_ce_compact.toml --only lock,design,bench -j 8 --out build/signoff/compact_bench
+
+compact-early: compact-synth
+	signoff run signoff/rovereto_ce_compact.toml --early $(COMPACT_FLOW)/synth.v -j 8 --out build/signoff/compact_early
+
 # CONTINUOUS INTEGRATION
 # The model, the bench with coverage and mutants, the flow through placement with its own
-# checks, and the early sign-off on the stitched global placement.
-ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan check-scan-cases eco-patch-check eco-bench
+# checks, the early sign-off on the stitched global placement, and the derivative's lock, design
+# and bench checks with its early sign-off on the synthesized netlist.
+ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan check-scan-cases eco-patch-check eco-bench compact-bench compact-early

@@ -314,6 +314,38 @@ New names begin with the revision's name (``eco1_``, ``eco2_``). The stage then 
 
 ``make eco-survey`` reports, on a routed database, the free sites within 100 um of the four ECO sites (the floor compare of the threshold stage, the decision counter, the tail-subtraction select and the status crossing), the clock leaves of both clocks near them with fewer than 8 loads, and the scan chains that pass within 100 um. ``make eco-cases`` runs three bad inputs that must stop the stage, each with its own message: a new name without the prefix, a flop whose reference is a gate, and the trial edit against a budget of 3 cells. The trial of the stage is in the run record ECO stage trial.
 
+Compact derivative
+------------------
+
+The compact derivative, level ``rovereto_ce_compact``, runs this flow on the released revision's RTL with settings of its own (plan, Compact derivative). ``make compact-src`` copies ``build/eco2/src``, the frozen sources with both ECO patches applied, to ``build/compact/src`` and writes its design description to ``build/compact/design.json``. Only files whose content changed are replaced, so make's timestamps in the copy hold. Every other target runs the copy's own Makefile with ``FLOW_VARIANT=compact``, so synthesis starts from the patched RTL and every stage writes into ``build/compact/src/build/flow``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs in the copy
+   * - ``make compact-synth``
+     - synthesis
+   * - ``make compact-place``
+     - through placement
+   * - ``make compact-grt``
+     - through the clock tree and global route, where an outline is judged
+   * - ``make compact``
+     - through the views
+   * - ``make signoff-compact``
+     - the sign-off command with ``signoff/rovereto_ce_compact.toml``, the floorplan and constraint checks, the scan shift on ``final.odb``, the four-state run on the patched RTL and the measurement, each run even when one before it fails
+   * - ``make compact-bench``, ``make compact-early``
+     - the lock, design and bench checks, and the early sign-off on the synthesized netlist, both in CI
+
+With ``FLOW_VARIANT`` set, ``flow/settings.tcl`` sources ``flow/variants/compact.tcl`` after its own settings, and ``scripts/check_floorplan.tcl`` sources ``flow/variants/compact_targets.tcl`` after its targets. Without it nothing more is read, and every new step below waits for a setting that only the variant makes, so the base builds as before. The variant sets:
+
+- ``target_utilization`` 0.60 with ``fixed_die`` empty, so the floorplan sizes the die from the netlist as it did before RTL freeze (Die size),
+- ``tie_share_fanout`` 8, so that after global placement ``share_ties`` (``flow/scripts/common.tcl``) puts the loads of each tie kind behind one tie cell per group of at most 8, grouped by location,
+- ``spare_kinds`` and ``spare_groups``, so that ``place_spares`` then places the spare sets among each unit's cells and writes ``reports/spare_cells.rpt``,
+- ``place_density`` 0.65 and ``eco_room_sites`` 0.
+
+The floorplan counts the tie saving and the spare cells in its area estimate, and its report gives both on lines of their own. The floorplan check then holds the placed design to 60% within 2 points and checks that no tie cell drives more than 8 loads, that the planned number of spare cells is there, that each of their inputs is tied low or on its clock, and that every output is open.
+
 Results at placement
 --------------------
 

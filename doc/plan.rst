@@ -442,3 +442,389 @@ The event is bit 2 of the status crossing's event word, so the status image beco
      - 0 overrun, 1 late, 2 starved
 
 The change adds one register to the core side of the status crossing, one to each of its held and loaded event words, and the sticky bit in the register file: four registers in all, each on a clock that its neighbours already use.
+
+Compact derivative
+------------------
+
+The compact derivative, level ``rovereto_ce_compact``, is the released revision on a smaller outline. Its RTL is the frozen RTL with the ECO 1 and ECO 2 patches, which make applies to a copy, so it behaves as the ECO 2 revision does and the RTL freeze still holds. It is synthesized, placed and routed from scratch with the settings of ``flow/variants/compact.tcl`` over the base's, as the flow notes describe (Compact derivative). The macros and their orientations, the strips, the corridor, the pin sides, the grid and the clock plan are the base's. These change:
+
+- the floorplan sizes the die from the netlist for about 60% starting utilization, against the release's 46%,
+- tie cells are shared after global placement,
+- 32 sets of spare cells are placed,
+- placement density rises from 0.55 to 0.65, and the ECO padding is dropped.
+
+The goal is a 3:2 die of at most 3,050,000 um2, against the release's 2,443.68 x 1,629.18 um (3,981,194.6 um2). Synthesis, floorplan, scan swap and power grid of the derivative have been run, and their figures below come from ``reports/floorplan.rpt``, ``logs/floorplan.log`` and ``logs/pdn.log`` in its flow folder and from its ``floorplan.odb``. Placement, routing and sign-off have not been run yet, so routing, IR drop and the area effects after placement are estimated from the release's run. The first global route of the derivative judges these estimates.
+
+Outline
+^^^^^^^
+
+Starting utilization is measured as for the base: (standard cells + scan swap) x 1.07 + macros, over the core area. The netlist's 55,708 cells cover 827,972.4 um2. The floorplan takes off what tie sharing saves and adds the spare cells (``reports/floorplan.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Area (um2)
+   * - Standard cells as synthesized
+     - 827,972.4
+   * - Tie sharing, 8,455 tie cells down to 1,058
+     - -53,684.5
+   * - Spare cells, 32 sets with their tie cells
+     - +9,340.5
+   * - Standard cells
+     - 783,628.5
+   * - Scan swap, 7,713 flops to their scan twins
+     - 111,955.7
+   * - Growth in global placement, 7% of the two above
+     - 62,690.9
+   * - Macros
+     - 789,765.7
+   * - Sum at global placement
+     - 1,748,040.8
+
+At 60% the core needs 1,748,040.8 / 0.60 = 2,913,401.3 um2. With the base's margins of 10.08 um (21 sites) at the sides and 11.34 um (3 rows) at top and bottom, the die height h solves::
+
+    (1.5 h - 20.16) (h - 22.68) = 2,913,401.3
+
+which gives h = 1,411.72 um. The core height of 1,389.04 um is 367.47 rows of 3.78 um and rounds to 367 rows, 1,387.26 um, so the die is 1,409.94 um tall. One and a half times that, less the side margins, is 2,094.75 um, which rounds to 4,364 sites of 0.48 um, 2,094.72 um. The result:
+
+- die 2,114.88 x 1,409.94 um (2,981,853.9 um2), width over height 1.49998,
+- core 2,094.72 x 1,387.26 um (2,905,921.3 um2),
+- 60.15% expected at global placement.
+
+The die is 74.9% of the release's and 68,146 um2 (2.2%) below the goal. On the base the growth in global placement was measured between 4.8% and 9.0% (flow notes, Die size), which would put the starting utilization between 59.5% and 60.8%, inside the floorplan check's 2 points around 60%. The variant leaves ``fixed_die`` empty, so the die follows the netlist on every run, and the sign-off goal on die area catches a netlist that outgrows it.
+
+The report above was written while the spare flops' clock pins were still tied low, with 127 tie cells for the spare sets. With the clock pins on the unit's clock the sets need 118 tie cells and 9,275.2 um2, and the standard cells come to 783,563.2 um2. This changes neither the rows, the sites nor the 60.15%.
+
+Macros and channels
+^^^^^^^^^^^^^^^^^^^
+
+The macro rules are the base's, so every strip is laid out from the core's edges as before. Corners in um, from the floorplan reports of the derivative and of the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Derivative
+     - Release
+   * - Response banks, R0
+     - x 377.76 to 2,104.80, y 1,205.82 to 1,397.16
+     - x 706.56 to 2,433.60, y 1,425.06 to 1,616.40
+   * - Cleaned header, MX
+     - x 261.60 to 678.24, y 11.34 to 202.68
+     - the same
+   * - Decision banks, MX
+     - x 698.40 to 1,705.60, y 11.34 to 202.68
+     - the same
+   * - Header buffers, R90
+     - x 10.08 to 201.42, y 11.34 to 427.98 and 487.62 to 904.26
+     - the same
+   * - Sparse-tap table, R270
+     - x 2,040.00 to 2,104.36, y 268.38 to 1,052.86
+     - x 2,368.80 to 2,433.16, y 487.62 to 1,272.10
+
+- North strip. Four 416.64 um banks and three 20.16 um channels make 1,727.04 um, flush with the core's north-east corner. This leaves 367.68 um of the north edge west of the strip (696.48 um in the release) for the equalizer's pins and the response port.
+- South strip. The west channel of 60.48 um, snapped to sites, puts the cleaned-header buffer at x = 261.60, and the four 236.8 um decision banks follow with 20.16 um channels, 1,444.0 um in all, ending at x = 1,705.60 as in the release. Its east end lies 334.40 um west of the tap table (663.20 um in the release), 318.40 um between the two halos.
+- Strip to table. The table's bottom is 65.70 um above the south strip's top (284.94 um in the release), 49.70 um or 13 rows between the halos. The two do not overlap in x, so this gap only bounds the south-east corner below the table and east of the strip, 391.2 x 249.0 um, which holds the register port, clock, reset and test pins and their logic.
+- West column. The 60.48 um gap between the header buffers snaps to rows as 59.64 um, as in the release. The upper buffer's halo ends at y = 912.26. The corridor is the 75.6 um of rows under the north strip's 8 um halo, y 1,122.22 to 1,197.82, so the column clears it by 209.96 um (429.20 um in the release).
+- Tap table. It is 784.48 um tall when rotated and is placed 151.2 um below the north strip, snapped down to rows, so the soft-bit output window is 152.96 um (y 1,052.86 to 1,205.82). Its halo ends 61.36 um below the corridor.
+
+The floorplan's own stops (macros legal, no strip into another, the column clear of the corridor, rows left below the table) all pass.
+
+Lane band
+^^^^^^^^^
+
+The lane band is the region between the south strip's halo and the corridor, and between the halos of the west column and the tap table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extent
+     - Derivative
+     - Release
+     - Ratio
+   * - West to east (um)
+     - 209.42 to 2,032.00, 1,822.58
+     - 209.42 to 2,360.80, 2,151.38
+     - 0.847
+   * - South to north (um)
+     - 210.68 to 1,122.22, 911.54
+     - 210.68 to 1,341.46, 1,130.78
+     - 0.806
+   * - Area (um2)
+     - 1,661,355
+     - 2,432,737
+     - 0.683
+   * - Width over height
+     - 2.00
+     - 1.90
+     -
+
+The strips, the column, the table and the corridor keep their sizes, so the band and the two free corners take the whole reduction. The band loses 32% of its area while the core loses 25%, and its height shrinks more than its width. Each of the 15 lanes gets about 121.5 um of the band's width (143.4 um in the release), so the broadcast spine and the capture chain are 15% shorter, and the lane array is packed more tightly, against the release, than the block as a whole.
+
+Pins
+^^^^
+
+Pins are at least 0.84 um apart. On the north and south edges they use Metal2 and Metal4, whose tracks are 0.48 um apart, so the smallest step is two tracks, 0.96 um. On the west and east edges Metal3 and Metal5 have tracks 0.42 um apart, and the step is 0.84 um. Each span is the floorplan's region with 2 um taken off each end. The pin placer counts 15,500 slots on all edges and layers for 412 ports (``logs/floorplan.log``, 17,912 in the release).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Edge
+     - Span, release (um)
+     - Span, derivative (um)
+     - Slots per layer
+     - Pins placed (um)
+   * - ``smp_*``
+     - 25
+     - west
+     - 429.98 to 485.62
+     - the same, 55.64
+     - 66
+     - 465.36 to 485.52
+   * - ``sb_in_*``
+     - 129
+     - west
+     - 1,267.86 to 1,423.06
+     - 1,048.62 to 1,203.82, 155.20
+     - 184
+     - 1,049.16 to 1,156.68
+   * - ``sb_out_*``
+     - 129
+     - east
+     - 1,274.10 to 1,423.06
+     - 1,054.86 to 1,203.82, 148.96
+     - 177
+     - 1,055.04 to 1,162.56
+   * - ``dec_*``, ``rsp_*``
+     - 62
+     - north
+     - 12.08 to 704.56
+     - 12.08 to 375.76, 363.68
+     - 378
+     - 316.80 to 375.36
+   * - ``reg_*``, ``clk_*``, ``rst_*``, ``scan_*``, ``test_mode``
+     - 67
+     - south
+     - 1,707.60 to 2,431.60
+     - 1,707.60 to 2,102.80, 395.20
+     - 411
+     - 1,707.84 to 1,771.20
+
+Slots per layer are the span over the step, rounded down. The edges carry 154 ports on the west, 129 on the east, 62 on the north and 67 on the south. Every group fits on one layer alone, and the fullest is the bus output with 129 of 177 slots. The north and south spans lose about half their length but still hold six times their ports. In the derivative's floorplan database every pin is on the first layer of its edge (Metal3 west and east, Metal2 north and south), at exactly the smallest step.
+
+Power grid and IR drop
+^^^^^^^^^^^^^^^^^^^^^^
+
+The grid settings are the base's. Every set of straps is periodic from an edge of its own, so the grid fits any outline and only the number of straps changes:
+
+- The core's TopMetal1 straps (2.2 um at 75.6 um per net) run from the west column's east side to the tap table, 24 per net in the derivative and 28 in the release.
+- The fine TopMetal1 straps (1.8 um at 8 um) are laid over each rotated column where it lies, 24 per net across the header buffers and 8 across the tap table, as in the release.
+- The Metal5 straps across the upright macros (2.0 um at 20 um) belong to a macro grid and move with each macro.
+
+The last plain strap of each net lies at most 80.4 um from the first fine strap over the tap table. The derivative's power grid stage found every shape of VDD and VSS connected (``logs/pdn.log``).
+
+The release's static IR drop at sign-off was 0.205% on VSS (2.46 mV) and 0.168% on VDD (2.01 mV), against the specification's 3% per rail, at 74.29 mW on the workload at the typical corner (the release's sign-off report). Both worst points lie in the rows just below the corridor, under the response banks. The derivative runs the same logic on the same workload, so we take the power as about the same. The current per unit area then rises by the core area ratio, 1.34, and with the same strap pitch the path from a cell to the grid's feed shortens by the linear ratio, 0.864. We estimate the drop at 1.34 x 0.864 = 1.16 times the release's, about 0.24% on VSS and 0.19% on VDD. If the drop comes mainly from the rails between straps, which keep their length, it scales with the current density alone, to about 0.27% on VSS (3.3 mV). Either estimate is more than ten times below the specification's limit.
+
+Routing
+^^^^^^^
+
+We estimate the routing from the final congestion report of the release's global route (``logs/grt.log``), which used the same layer adjustments as the derivative (0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5). The resource after these adjustments is scaled with the core area, 2,905,921 / 3,893,385 = 0.746.
+
+Demand follows the wire length, 5,350,874 um in the release. Nets that cross the block (the broadcast spine, the capture chain, the macro buses, the soft-bit bus and the port nets) shorten with the die's half-perimeter, by 0.865. Local nets shorten with the distance between cells. Global placement spreads the release's cells (about 1,002,000 um2 at a density of 0.55) over about 1.82 mm2, and the derivative's (958,000 um2 at 0.65) over about 1.47 mm2, so the cells sit sqrt(1.47 / 1.82) = 0.90 times as far apart. We take the larger figure, 0.90, for all nets, allow about 2% more for the 1,058 shared tie nets, and so estimate the demand at 0.92 times the release's on every layer, about 4.9 m of wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Release resource
+     - Release demand
+     - Release usage
+     - Derivative resource
+     - Derivative demand
+     - Usage, estimate
+   * - Metal2
+     - 277,506
+     - 126,176
+     - 45.5%
+     - 207,123
+     - 116,082
+     - 56.0%
+   * - Metal3
+     - 494,747
+     - 235,583
+     - 47.6%
+     - 369,266
+     - 216,736
+     - 58.7%
+   * - Metal4
+     - 684,872
+     - 72,802
+     - 10.6%
+     - 511,171
+     - 66,978
+     - 13.1%
+   * - Metal5
+     - 832,751
+     - 138,765
+     - 16.7%
+     - 621,544
+     - 127,664
+     - 20.5%
+   * - All
+     - 2,289,876
+     - 573,326
+     - 25.0%
+     - 1,709,104
+     - 527,460
+     - 30.9%
+
+Usage rises by 0.92 / 0.746 = 1.23 on every layer. If the macros, whose area stays, cause most of the derating on Metal2 to Metal4, the resource there scales with the area outside the macros (0.682), and Metal2 and Metal3 reach about 61% and 64%.
+
+The release's global-route log gives totals by layer only. That route needed 5 extra router iterations to clear its overflow, and its global placement found 16% of its tiles over capacity at the first routability pass (``logs/place.log``), but neither log says where. We expect the hot spot in the lane band. It holds the densest logic (each lane's four multipliers and 30-bit accumulators), the window and broadcast spine send every sample to all 15 lanes, and the capture chain runs along its north side. The band also loses more area than the core (0.683 against 0.746), so its demand per unit area rises about 1.35 times, not 1.23. Metal2 and Metal3 carry most of this demand, as in the release, so overflow will show there first. The global route must still end without overflow.
+
+Area levers
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Release
+     - Derivative
+     - Area
+   * - Tie cells
+     - 8,454 in the base netlist, one per tied pin (61,356 um2)
+     - 1,058, at most 8 loads each
+     - -53,684.5 um2, in the outline
+   * - Hold delay cells
+     - 1,629 in the ECO 2 netlist (26,597 um2)
+     - fewer expected
+     - not counted
+   * - Placement density
+     - 0.55, cells fill 33% of the rows
+     - 0.65, cells fill about 47% of the rows
+     - no cell area
+   * - ECO padding
+     - 2 sites each side of 683 cells (4,957 um2 of rows)
+     - none
+     - 4,971 um2 of rows freed
+   * - Spare cells
+     - none
+     - 32 sets
+     - +9,275.2 um2, in the outline
+
+Tie cells. Synthesis gives every constant pin a tie cell of its own, so that no tie net spans the die. Of the 7,555 tie-high loads in the derivative's netlist, 7,186 are reset pins of flops without reset, which are mapped to the kit's resettable flop (Size). After global placement the loads of each tie kind are regrouped by location into groups of at most 8, the kit's fanout limit, each behind one new tie cell at its centre. This gives 945 tie-high and 113 tie-low cells where there were 8,455, and saves 7,397 cells of 1.92 x 3.78 um, 53,684.5 um2. It is the largest lever, and the outline counts it.
+
+Hold delay cells. The release's ECO 2 netlist holds 1,629 delay cells (``sg13g2_dlygate4sd3_1`` and two ``sg13g2_dlygate4sd1_1``), 26,597 um2. Hold repair put them on short paths, where the clock spread between launch and capture counts in full. The ``clk_core`` register arrivals spread over 0.787 ns at the slow corner (the release's measurement report), and 874 of the delay cells feed a scan input. The derivative's clock tree is shorter, so we expect less spread and fewer delay cells, with the hold margin kept at 0.10 ns. The outline does not count on it, since the cells come after the tree.
+
+Placement density. After the halos are cut, the rows hold 3,015,077 um2 in the release and 2,027,614 um2 in the derivative (floorplan databases), because the macros and their keep-outs take the same 878,308 um2 of both cores. The cells at global placement fill 33% of the release's rows (994,357 um2, the release's global placement report) and are expected to fill 47% of the derivative's (958,275 um2). A target of 0.55 would leave the derivative's placer only 17% above the mean for the lane band's clustering and for the routability pass, which inflated the cells by 6.8% in the release's first pass. We set 0.65, 1.38 times the mean (1.67 in the release), which keeps room to spread without spreading the cells over the whole core and lengthening the broadcast.
+
+ECO padding. The base pads every cell of the readout, the decision port and the status crossing by 2 sites on each side, so that the two functional changes could place their cells beside their logic. In the derivative's netlist 685 cells match those patterns (521 in ``u_readout``, 103 in ``u_decision_in`` and 61 in ``u_cdc_status``), and their padding would take 685 x 4 x 0.48 x 3.78 = 4,971 um2 of rows. The derivative's functional changes are already in its RTL, and a change after tapeout will use the spare cells, so the padding is dropped. It is not cell area and is not in the outline's measure, but it frees rows at the readout end, where the capture chain ends.
+
+With these levers the routed cell area is expected near 1,096,000 um2 (the release's 1,140,561 um2, less the tie saving, plus the spare cells), which with the macros is about 65% of the core. The project's measurement script holds routed utilization to at most 60%, a value set for the base, so the derivative will miss that check unless it is given its own ceiling.
+
+Spare cells
+^^^^^^^^^^^
+
+Release 1.0 has no spare cells, so a metal-only change after tapeout would find no gate to rewire. The derivative carries 32 sets of spare gates and flops. Each set has these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied low
+     - Area (um2)
+   * - ``sg13g2_dfrbp_1``
+     - 2
+     - 4 (``D``, ``RESET_B``)
+     - 105.24
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 4
+     - 21.77
+   * - ``sg13g2_nor2_2``
+     - 2
+     - 4
+     - 21.77
+   * - ``sg13g2_inv_4``
+     - 2
+     - 2
+     - 21.77
+   * - ``sg13g2_buf_4``
+     - 1
+     - 1
+     - 14.52
+   * - ``sg13g2_mux2_2``
+     - 2
+     - 6
+     - 39.92
+   * - ``sg13g2_a21oi_2``
+     - 1
+     - 3
+     - 14.52
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 3
+     - 9.07
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 2
+     - 14.52
+   * - Set
+     - 14
+     - 29
+     - 263.09
+
+The sets are weighted toward the units where the release's two functional changes landed, the threshold stage for ECO 1 and the sequencer and register file for ECO 2, and toward the lane array, the largest unit, and the readout, where the base kept room for changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells matched
+     - Clock
+     - Sets
+     - Spare cells
+     - Tie cells
+   * - lanes, ``u_corr_array.*``
+     - 4,039
+     - ``clk_core``
+     - 12
+     - 168
+     - 44
+   * - threshold, ``u_threshold.*``
+     - 1,016
+     - ``clk_core``
+     - 6
+     - 84
+     - 22
+   * - readout, ``u_readout.*``
+     - 521
+     - ``clk_core``
+     - 6
+     - 84
+     - 22
+   * - sequencer, ``u_sequencer.*``
+     - 32
+     - ``clk_core``
+     - 4
+     - 56
+     - 15
+   * - registers, ``u_regs.*``
+     - 79
+     - ``clk_reg``
+     - 4
+     - 56
+     - 15
+   * - All
+     -
+     -
+     - 32
+     - 448
+     - 118
+
+That is 32 x 263.088 + 118 x 7.2576 = 9,275.2 um2, about 1.2% of the standard-cell area. After global placement and tie sharing, each group's cells are taken in name order, and each set is placed at one of them, evenly through that order, so that the sets spread over the unit as it was placed. Detailed placement then legalizes them with the rest. Every input is tied low through tie-low cells shared by location, at most 8 loads each, and every output is left open. The spare flops' clock pins join the unit's clock, so the clock tree reaches them and they are timed, while their tied reset holds them cleared. They are not scan flops and are on no chain, and the floorplan check leaves them out of its scan count.

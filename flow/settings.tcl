@@ -213,3 +213,10 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # VIEWS
 set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set macro_corner(typ) typ_1p20V_25C
+
+# DERIVATIVES
+# A derivative level runs this flow in a copy of the sources, with FLOW_VARIANT naming the file
+# of its settings, which overrides those above. The base sets no variant.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source flow/variants/$::env(FLOW_VARIANT).tcl
+}

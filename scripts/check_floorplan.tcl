@@ -15,6 +15,10 @@ set chain_target {clk_core 8 clk_reg 1}
 set signal_top Metal5
 set supply_top TopMetal1
 set empty_layer TopMetal2
+# A derivative level's targets, beside its settings in flow/variants.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source flow/variants/$::env(FLOW_VARIANT)_targets.tcl
+}
 
 set failures 0
 proc verdict {ok what} {
@@ -275,12 +279,63 @@ set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
 }
+# Spare flops, held in reset with their clock tied low, are not on a chain.
 set plain_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match sg13g2_df* $name]} { incr plain_flops }
+    if {[string match sg13g2_df* $name] && ![string match spare_* [$inst getName]]} { incr plain_flops }
 }
-verdict [expr {$plain_flops == 0}] "every flop has scan ($scan_flops scan flops, $plain_flops without)"
+verdict [expr {$plain_flops == 0}] "every functional flop has scan ($scan_flops scan flops, $plain_flops without)"
+
+# TIES AND SPARE CELLS, on a level whose settings share ties or place spare cells
+if {[info exists tie_share_fanout]} {
+    set ties 0
+    set over 0
+    set most 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+        incr ties
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] { if {[$load isInputSignal]} { incr loads } }
+        }
+        set most [expr {max($most, $loads)}]
+        if {$loads > $tie_share_fanout} { incr over }
+    }
+    verdict [expr {$over == 0 && $most > 1}] "$ties tie cells, the most loaded with $most loads of at most $tie_share_fanout ($over over)"
+}
+if {[info exists spare_groups]} {
+    set per_set 0
+    foreach {kind number} $spare_kinds { incr per_set $number }
+    set want 0
+    foreach {group pattern sets clock} $spare_groups { incr want [expr {$sets * $per_set}] }
+    set found 0
+    set untied 0
+    set driving 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+        incr found
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $clock_pin_names} {
+                if {[$iterm getNet] eq "NULL"} { incr untied }
+            } elseif {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+                set tied 0
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq [lindex $tie_low 0]} { set tied 1 }
+                    }
+                }
+                if {!$tied} { incr untied }
+            } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                incr driving
+            }
+        }
+    }
+    verdict [expr {$found == $want && $untied == 0 && $driving == 0}] \
+        "$found spare cells of $want planned, every input tied low or clocked ($untied not), every output open ($driving not)"
+}
 
 set on_chain [dict create]
 set chain_count [dict create]

@@ -267,3 +267,136 @@ proc repair_setup {margin} {
         repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_buffering
     }
 }
+
+# The output pin of a single-output cell master.
+proc output_pin {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "OUTPUT"} { return [$mterm getName] }
+    }
+    fail "[$master getName] has no output"
+}
+
+# Tie sharing, for a level that sets tie_share_fanout: synthesis gives each tied pin a tie cell
+# of its own. After global placement the loads of each tie kind are regrouped by location into
+# groups of at most the given fanout, each behind one new tie cell at the group's centre. Ties
+# that drive a port stay as they are.
+proc share_ties {fanout} {
+    set block [ord::get_db_block]
+    set before 0
+    set after 0
+    foreach master_name [list [lindex $::tie_high 0] [lindex $::tie_low 0]] {
+        set master [[ord::get_db] findMaster $master_name]
+        set pin [output_pin $master]
+        set items {}
+        set ties {}
+        foreach inst [$block getInsts] {
+            if {[$inst getMaster] ne $master} continue
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set box [[$iterm getInst] getBBox]
+                lappend items [list $iterm [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            }
+            lappend ties $inst $net
+        }
+        incr before [expr {[llength $ties] / 2}]
+        foreach {inst net} $ties {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+        if {![llength $items]} continue
+        set index 0
+        foreach group [split_by_location $items $fanout] {
+            set sx 0.0
+            set sy 0.0
+            foreach item $group {
+                set sx [expr {$sx + [lindex $item 1]}]
+                set sy [expr {$sy + [lindex $item 2]}]
+            }
+            set n [llength $group]
+            set name ${master_name}_shared_$index
+            incr index
+            set tie [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            [$tie findITerm $pin] connect $net
+            foreach item $group { [lindex $item 0] connect $net }
+            $tie setLocation [dbu [expr {$sx / $n}]] [dbu [expr {$sy / $n}]]
+            $tie setPlacementStatus PLACED
+        }
+        incr after $index
+    }
+    global_connect
+    puts "tie sharing: $before tie cells replaced by $after, at most $fanout loads each"
+    return [list $before $after]
+}
+
+# Spare cells, for a level that sets spare_groups: sets of spare_kinds spread over the cells of
+# each named unit after global placement, every output left open, so that a metal-only change
+# can use them after tapeout. Every input is tied low through shared tie cells, except that the
+# spare flops' clock pins join the unit's clock, so that they are timed and the tree reaches them.
+proc place_spares {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set tie_master [$db findMaster [lindex $::tie_low 0]]
+    set tie_pin [output_pin $tie_master]
+    set count 0
+    set area 0.0
+    set report {}
+    foreach {group pattern sets clock} $::spare_groups {
+        set clock_net [[$block findBTerm $clock] getNet]
+        set members {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend members $inst }
+        }
+        if {[llength $members] < $sets} { fail "spare group $group: [llength $members] cells match $pattern" }
+        set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members]
+        set step [expr {[llength $members] / $sets}]
+        set inputs {}
+        set group_cells 0
+        for {set set_index 0} {$set_index < $sets} {incr set_index} {
+            # Each set sits by one of the unit's cells, taken evenly through the name order.
+            set anchor [[lindex $members [expr {$set_index * $step + $step / 2}]] getBBox]
+            set x [$anchor xMin]
+            set y [$anchor yMin]
+            foreach {kind number} $::spare_kinds {
+                set master [$db findMaster $kind]
+                if {$master eq "NULL"} { fail "no spare cell kind $kind" }
+                for {set i 0} {$i < $number} {incr i} {
+                    set inst [odb::dbInst_create $block $master spare_${group}_${set_index}_${kind}_$i]
+                    $inst setLocation $x $y
+                    $inst setPlacementStatus PLACED
+                    foreach iterm [$inst getITerms] {
+                        if {![$iterm isInputSignal]} continue
+                        if {[[$iterm getMTerm] getName] in $::clock_pin_names} {
+                            $iterm connect $clock_net
+                        } else {
+                            lappend inputs [list $iterm [microns $x] [microns $y]]
+                        }
+                    }
+                    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+                    incr count
+                    incr group_cells
+                }
+            }
+        }
+        set index 0
+        foreach chunk [split_by_location $inputs $::max_fanout] {
+            set name spare_${group}_tie_$index
+            incr index
+            set tie [odb::dbInst_create $block $tie_master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            [$tie findITerm $tie_pin] connect $net
+            foreach item $chunk { [lindex $item 0] connect $net }
+            lassign [lindex $chunk 0] iterm x y
+            $tie setLocation [dbu $x] [dbu $y]
+            $tie setPlacementStatus PLACED
+        }
+        lappend report [format "%-12s %-22s %3d sets %5d cells %4d ties" $group $pattern $sets $group_cells $index]
+    }
+    global_connect
+    puts "spare cells: $count cells, [format %.1f $area] um2"
+    foreach line $report { puts "  $line" }
+    return [list $count $area $report]
+}

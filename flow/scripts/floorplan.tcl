@@ -26,6 +26,48 @@ foreach inst [$block getInsts] {
         set scan_area [expr {$scan_area + [microns [$twin getWidth]] * [microns [$twin getHeight]] - $area}]
     }
 }
+# A level that shares ties counts one tie cell for each group of tie_share_fanout loads, and a
+# level with spare cells counts their sets and the ties of their inputs.
+set tie_saving 0.0
+if {[info exists tie_share_fanout]} {
+    foreach name [list [lindex $tie_high 0] [lindex $tie_low 0]] {
+        set master [$db findMaster $name]
+        set pin [output_pin $master]
+        set ties 0
+        set loads 0
+        foreach inst [$block getInsts] {
+            if {[$inst getMaster] ne $master} continue
+            incr ties
+            foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+        }
+        set shared [expr {($loads + $tie_share_fanout - 1) / $tie_share_fanout}]
+        set tie_saving [expr {$tie_saving + ($ties - $shared) * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set cell_area [expr {$cell_area - $tie_saving}]
+}
+set spare_area 0.0
+if {[info exists spare_groups]} {
+    set set_area 0.0
+    set set_inputs 0
+    foreach {kind number} $spare_kinds {
+        set master [$db findMaster $kind]
+        set set_area [expr {$set_area + $number * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$mterm getName] ni $clock_pin_names} {
+                incr set_inputs $number
+            }
+        }
+    }
+    set tie [$db findMaster [lindex $tie_low 0]]
+    set tie_area [expr {[microns [$tie getWidth]] * [microns [$tie getHeight]]}]
+    foreach {group pattern sets clock} $spare_groups {
+        set ties [expr {($sets * $set_inputs + $max_fanout - 1) / $max_fanout}]
+        set spare_area [expr {$spare_area + $sets * $set_area + $ties * $tie_area}]
+    }
+    set cell_area [expr {$cell_area + $spare_area}]
+}
 if {[llength $fixed_die]} {
     # The outline fixed at RTL freeze. Its core must still be whole rows and sites.
     lassign $fixed_die die_width die_height
@@ -221,6 +263,8 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -
 # REPORT
 set report [open $report_dir/floorplan.rpt w]
 puts $report [format "standard cells      %12.1f um2" $cell_area]
+if {[info exists tie_share_fanout]} { puts $report [format "shared ties saving  %12.1f um2, not in the standard cells" $tie_saving] }
+if {[info exists spare_groups]} { puts $report [format "spare cells         %12.1f um2, in the standard cells" $spare_area] }
 puts $report [format "scan swap           %12.1f um2" $scan_area]
 puts $report [format "placement growth    %12.1f um2" [expr {($cell_area + $scan_area) * ($placement_growth - 1)}]]
 puts $report [format "macros              %12.1f um2" $macro_area]

@@ -29,6 +29,19 @@ puts "ECO room: [llength $roomy] cells padded by $eco_room_sites sites"
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven
 
+# TIE SHARING AND SPARE CELLS, where the level's settings ask for them
+if {[info exists tie_share_fanout]} {
+    share_ties $tie_share_fanout
+}
+if {[info exists spare_groups]} {
+    lassign [place_spares] spare_count spare_area spare_lines
+    set report [open $report_dir/spare_cells.rpt w]
+    puts $report [format "spare cells %d" $spare_count]
+    puts $report [format "spare_area %.1f" $spare_area]
+    foreach line $spare_lines { puts $report $line }
+    close $report
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

@@ -36,6 +36,9 @@ set skew_max(clk_reg) 1.0
 set offset_max(clk_core) 0.5
 set offset_max(clk_reg) 0.5
 set utilization_max 60.0
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source flow/variants/$::env(FLOW_VARIANT)_targets.tcl
+}
 set limits_file [env_or MEASURE_LIMITS ""]
 if {$limits_file ne ""} {
     if {![file exists $limits_file]} { cannot "no limits file $limits_file" }

@@ -1,0 +1,41 @@
+# COMPACT DERIVATIVE
+# The released revision (ECO 2's RTL) on a smaller 3:2 outline, at about 60 % starting
+# utilization. The derivation of each figure is in the plan, Compact derivative.
+
+# FLOORPLAN
+set target_utilization 0.60
+# Empty: the floorplan sizes the die from the netlist at the target utilization.
+set fixed_die {}
+
+# Synthesis gives each tied pin a tie cell of its own; after global placement the loads share
+# one tie cell in groups of at most the kit's fanout limit.
+set tie_share_fanout 8
+
+# SPARE CELLS
+# Sets of spare gates and flops for metal-only changes after tapeout, spread over the cells of
+# each unit after global placement: name, instance pattern, number of sets and clock. A set is
+# 14 cells and 263 um2, with four tie cells for its 29 inputs; the two flops are clocked by the
+# unit's clock and held in reset.
+set spare_kinds {
+    sg13g2_dfrbp_1 2
+    sg13g2_nand2_2 2
+    sg13g2_nor2_2 2
+    sg13g2_inv_4 2
+    sg13g2_buf_4 1
+    sg13g2_mux2_2 2
+    sg13g2_a21oi_2 1
+    sg13g2_o21ai_1 1
+    sg13g2_xor2_1 1
+}
+set spare_groups {
+    lanes      u_corr_array.*  12  clk_core
+    threshold  u_threshold.*    6  clk_core
+    readout    u_readout.*      6  clk_core
+    sequencer  u_sequencer.*    4  clk_core
+    registers  u_regs.*         4  clk_reg
+}
+
+# PLACEMENT
+set place_density 0.65
+# No ECO padding: the spare cells by the readout end take that role after tapeout.
+set eco_room_sites 0
