@@ -135,6 +135,19 @@ LAYOUT_GDS ?= $(FLOW)/final.gds
 layout-image: $(LAYOUT_GDS) flow/scripts/layout_image.py
 	$(KLAYOUT) -r flow/scripts/layout_image.py -rd gds=$(LAYOUT_GDS) -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=runs/layout.png
 
+# The GCell usage map of a clock-tree database, global-routed again as the stage does it, for the
+# records. The database is read as it stands and is no prerequisite, so that no stage is rebuilt.
+CONGESTION_ODB ?= $(FLOW)/cts.odb
+CONGESTION_PNG ?= runs/congestion.png
+CONGESTION_CSV ?= build/congestion/$(notdir $(CONGESTION_PNG:.png=.csv))
+.PHONY: congestion-image
+congestion-image:
+	@mkdir -p $(dir $(CONGESTION_CSV))
+	CONGESTION_ODB=$(CONGESTION_ODB) CONGESTION_CSV=$(CONGESTION_CSV) \
+	    $(OPENROAD) -log $(CONGESTION_CSV:.csv=.log) flow/scripts/congestion_map.tcl
+	$(KLAYOUT) -r flow/scripts/congestion_image.py -rd gcells=$(CONGESTION_CSV) \
+	    -rd outlines=$(CONGESTION_CSV:.csv=_outlines.csv) -rd out=$(CONGESTION_PNG)
+
 # HAND-OFF VIEWS
 $(VIEWS)/rovereto_ce.gds: $(FLOW)/final.gds
 	@mkdir -p $(VIEWS)
@@ -160,13 +173,13 @@ pins:
 
 # SIGN-OFF
 SIGNOFF_FLAGS ?=                            # --release for the release run; --record renews runs/signoff.csv
-# The base and both revisions, each rebuilt as needed, then judged by the sign-off command and the
-# project's own checks. Within a level all of them run even when one fails, and the level's target
-# fails if any did. 'make -k -j3 signoff' judges a level as soon as its database is built, while
-# the next revision's stage runs: 8 sign-off threads for the base and 6 for a revision, beside
-# the stage's 4.
+# The base, both revisions and the compact derivative, each rebuilt as needed, then judged by the
+# sign-off command and the project's own checks. Within a level all of them run even when one
+# fails, and the level's target fails if any did. 'make -k -j4 signoff' judges a level as soon as
+# its database is built, while the next revision's stage and the derivative's flow run: 8 sign-off
+# threads for the base and the derivative and 6 for a revision, beside the stages' 4 and 8.
 .PHONY: signoff signoff-base signoff-eco1 signoff-eco2
-signoff: signoff-base signoff-eco1 signoff-eco2
+signoff: signoff-base signoff-eco1 signoff-eco2 signoff-compact
 
 signoff-base: views
 	@status=0; \
@@ -364,7 +377,7 @@ COMPACT := build/compact/src
 COMPACT_FLOW := $(COMPACT)/build/flow
 COMPACT_MAKE := FLOW_VARIANT=compact $(MAKE) -C $(COMPACT)
 
-.PHONY: compact-src compact-synth compact-place compact-grt compact signoff-compact compact-early compact-bench
+.PHONY: compact-src compact-synth compact-place compact-grt compact signoff-compact compact-early compact-bench compact-floorplan-cases
 
 compact-src: eco2-src
 	@rm -rf build/compact/src.next
@@ -399,6 +412,17 @@ signoff-compact: compact
 	scripts/xcheck/run.sh --patch eco/eco1/rtl.patch --patch eco/eco2/rtl.patch --name compact || status=1; \
 	$(COMPACT_MAKE) measure || status=1; \
 	exit $$status
+
+# Each case must make the derivative's floorplan check fail, on its tie or spare-cell lines.
+compact-floorplan-cases: compact-place
+	@for settings in tests/cases/compact_floorplan_*.tcl; do \
+	    log=$(CURDIR)/$(COMPACT_FLOW)/logs/check_$$(basename $$settings .tcl).log; \
+	    (cd $(COMPACT) && FLOW_VARIANT=compact FLOORPLAN_CHECK_SETTINGS=$(CURDIR)/$$settings \
+	        $(OPENROAD) -log $$log scripts/check_floorplan.tcl >/dev/null); status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "$$settings: the floorplan check passed a bad input"; exit 1; fi; \
+	    if grep -q '^FAIL  .*\(tie cells\|spare cells\)' $$log; then echo "$$settings: failed as it must"; \
+	    else echo "$$settings: exit $$status without the expected FAIL line"; exit 1; fi; \
+	done
 
 # For CI: the lock, design and bench checks of the derivative, and the early sign-off on its
 # synthesized netlist.

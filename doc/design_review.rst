@@ -1,7 +1,7 @@
 Design review
 =============
 
-The implementation plan was reviewed before design work by reviewers who saw only the requirements and the plan. Each finding below was worked through on a concrete case and changed the plan as stated. A second reading of the plan found cases C1 to C3. The specification of the revisions after netlist freeze (plan, Revisions after netlist freeze, and interface note, Revisions) was reviewed from the requirements and the specification alone, which gave cases E1 to E10. E11 was found in simulation while their fixes were checked against the ECO 2 RTL. The last column names the test or run that covers each finding. Runs are testbench runs (``+test=NAME``) unless stated otherwise.
+The implementation plan was reviewed before design work by reviewers who saw only the requirements and the plan. Each finding below was worked through on a concrete case and changed the plan as stated. A second reading of the plan found cases C1 to C3. The specification of the revisions after netlist freeze (plan, Revisions after netlist freeze, and interface note, Revisions) was reviewed from the requirements and the specification alone, which gave cases E1 to E10. E11 was found in simulation while their fixes were checked against the ECO 2 RTL. The plan's section on the compact derivative was reviewed from the requirements and that section alone, which gave cases D1 to D12. The last column names the test or run that covers each finding. Runs are testbench runs (``+test=NAME``) unless stated otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,63 @@ The implementation plan was reviewed before design work by reviewers who saw onl
      - medium
      - None in the revisions. It is a limit of the frozen base, and a fix would be a change of its own, not part of either ECO. The interface note states the outcome, and the port rules of E3 allow it.
      - ``stop_limit`` in both revision benches: sample 419 of frame 1 is held until the ``RUN`` = 0 write is acknowledged and then taken so that ``dec_ready`` shows the stop at E + 2. Frame 1 is delivered as the model gives it, with ``DEC_COUNT`` 800 and, in ECO 2, ``STARVED``. When run is set again at once, the next header sets ``LATE``
+   * - D1
+     - The requirements fix a 3:2 outline at 46% starting utilization at RTL freeze, while the derivative is sized to 60.15% and its die followed the netlist on every run.
+     - high
+     - The derivative is a level of its own whose outline goal (a die of at most 3,050,000 um2 at about 60%) stands in its own specification limits, and the 46% outline stays with the three released levels. The die was sized once from the derivative's netlist and is now fixed at 2,114.88 x 1,409.94 um in its settings.
+     - The sign-off goal ``die_area_um2`` on the derivative, and its floorplan check (aspect and utilization within 2 points of 60%)
+   * - D2
+     - The release's routed cell area less the tie saving plus the spare cells gives 1,885,918 um2 with the macros, 64.9% of the derivative's core, above the measurement's 60% ceiling on routed utilization.
+     - high
+     - The 60% ceiling is the base's own target for ECO room, not a specification limit, and it cannot hold at a 60% start. The derivative's measurement uses a ceiling of 70% (the release's growth from global placement to the routed database, 5 points on this core, with margin), and its spare cells provide the room for later changes.
+     - The measurement on the derivative's routed database
+   * - D3
+     - The routing estimate scales averages, yet the release's routability pass found 16% of its tiles over capacity before inflation. With 1.35 times the demand per area in the lane band, a band tile the release used above 74% would overflow.
+     - high
+     - The estimate is judged by the derivative's first global route, with the congestion picture, before detailed routing.
+     - First global route of the derivative: no overflow on any layer, Metal2 56.7% and Metal3 59.4% (run record of the derivative, first attempt)
+   * - D4
+     - The usage table scales resource with the core area on Metal2 to Metal4, which the macros block. Taking the macros out gives 0.682, not 0.746, and Metal2 61.3% rather than 56.0%.
+     - medium
+     - The table now gives the measured figures next to the estimate. The measured resource ratio was 0.685 on Metal2 and 0.683 on Metal3, as the review said, but demand fell to 0.853 of the release's rather than 0.92, so usage came in at the estimate.
+     - First global route of the derivative
+   * - D5
+     - The sum at global placement counts tie sharing and spare cells, which are done only after global placement. With all 8,455 ties and no spares the placer sees 61.8%.
+     - medium
+     - No change. The placement stage shares the ties and places the spare cells before the utilization is measured and before the stitch, so the stage's database holds what the measure counts. The tie count of 1,058 was measured, and it equals the least possible, 945 + 113.
+     - Floorplan check on the derivative's global placement (59.69%)
+   * - D6
+     - The density headroom is an average over all rows, while most cells sit in the lane band, where the density can reach 52 to 62% against the placer's 0.65.
+     - medium
+     - Judged on the derivative's placement and global route rather than by estimate.
+     - First attempt: placement legal with no failure, no global-route overflow
+   * - D7
+     - The soft-bit pins span about 107 um from y 1,049 to 1,163, while the corridor runs from 1,122 to 1,198, so most of the bus pins sit below the corridor.
+     - medium
+     - No change. The pin span and the corridor are the base's rule, with the span starting one corridor height below it, and in the release every soft-bit path met its budget with a latency of 3 cycles. The derivative keeps the rule, and its measurement and port budgets judge it.
+     - Measurement of the soft-bit latency and sign-off slack on ``sb_in_*`` and ``sb_out_*`` of the derivative
+   * - D8
+     - The 64 spare flops were plain flops, on no chain, and the floorplan check left them out of its scan count.
+     - medium
+     - The spare flops are scan flops on their unit's clock with D tied low and reset tied off, and the stitch puts them on the chains, so the check counts every flop again. The spare cells serve no function until a change uses them, which is their purpose in a derivative meant for metal-only changes.
+     - Floorplan check (every flop has scan) and the scan shift through every chain of the derivative
+   * - D9
+     - Four 236.8 um decision banks and three 20.16 um channels from x 698.40 end at 1,706.08, not at the 1,705.60 that the section gave.
+     - low
+     - The banks are placed on the 0.48 um site grid, so each step is 256.80 um and the strip ends at 1,705.60, as the floorplan report gives. The section now says so.
+     - Floorplan report of the derivative
+   * - D10
+     - The corridor edges at y 1,122.22 and 1,197.82 are not on the row grid, so 19 whole rows lie inside it, not 20.
+     - low
+     - No change. The corridor is the base's inclusive region, whose edges follow the north strip. The section now gives 19 whole rows.
+     - Floorplan check of the corridor on the derivative
+   * - D11
+     - 4,039 cells seemed to match ``u_corr_array.*``, too few for 15 lanes, so the lane sets would be spread over a part of the lanes only.
+     - low
+     - The count came from a narrow search of the netlist. The spare-cell report of the placement stage gives the members of each group, and the sets are spread over all of them.
+     - Spare-cell report of the derivative's placement
+   * - D12
+     - The requirements place ECO 1 in the lane readout, while the section weights spare sets toward the threshold stage for ECO 1.
+     - low
+     - ECO 1's cells went into the threshold stage's slot enables, fed by the readout (run record of ECO 1), so both units get spare sets. A return to the floor-only rule would be a revision of its own.
+     - Wording only

@@ -404,6 +404,7 @@ Known limits
 - Soft-bit words accepted within 8 ``clk_core`` cycles of a core reset may be lost.
 - The ``clk_core`` register arrivals of ECO 2 spread over 0.787 ns at the slow corner (release run's measurement, nominal extraction), with every register within 0.5 ns of the mean (0.326 ns before to 0.461 ns after it).
 - The release run judged crossings by structure and left pulse widths and data stability to the testbench.
+- The base, ECO 1 and ECO 2 have no spare cells. A change after tapeout on these levels needs new cells and so every mask, not metal alone. The compact derivative carries spare cells for that purpose (implementation plan, Compact derivative).
 
 Open items
 ----------

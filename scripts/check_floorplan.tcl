@@ -279,13 +279,12 @@ set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
 }
-# Spare flops, held in reset with their clock tied low, are not on a chain.
 set plain_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match sg13g2_df* $name] && ![string match spare_* [$inst getName]]} { incr plain_flops }
+    if {[string match sg13g2_df* $name]} { incr plain_flops }
 }
-verdict [expr {$plain_flops == 0}] "every functional flop has scan ($scan_flops scan flops, $plain_flops without)"
+verdict [expr {$plain_flops == 0}] "every flop has scan ($scan_flops scan flops, $plain_flops without)"
 
 # TIES AND SPARE CELLS, on a level whose settings share ties or place spare cells
 if {[info exists tie_share_fanout]} {
@@ -310,31 +309,49 @@ if {[info exists spare_groups]} {
     foreach {kind number} $spare_kinds { incr per_set $number }
     set want 0
     foreach {group pattern sets clock} $spare_groups { incr want [expr {$sets * $per_set}] }
+    proc tied_to {net master_name} {
+        if {$net eq "NULL"} { return 0 }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $master_name} { return 1 }
+        }
+        return 0
+    }
+
+    # Inputs tied, clocked or on the scan path; outputs open, or a flop's Q driving the chain.
     set found 0
-    set untied 0
-    set driving 0
+    set wrong_inputs 0
+    set wrong_outputs 0
     foreach inst [$block getInsts] {
         if {![string match spare_* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
         incr found
         foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $clock_pin_names} {
-                if {[$iterm getNet] eq "NULL"} { incr untied }
-            } elseif {[$iterm isInputSignal]} {
-                set net [$iterm getNet]
-                set tied 0
-                if {$net ne "NULL"} {
-                    foreach other [$net getITerms] {
-                        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq [lindex $tie_low 0]} { set tied 1 }
-                    }
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                if {$pin in $clock_pin_names} {
+                    set ok [expr {$net ne "NULL" && [clock_root $net] ne ""}]
+                } elseif {$pin eq "SCE"} {
+                    set ok [expr {$net ne "NULL" && [$net getName] eq $scan_enable_port}]
+                } elseif {$pin eq "SCD"} {
+                    set ok [expr {$net ne "NULL" && [$net getName] ne "[$inst getName]_q"}]
+                } else {
+                    set ok [tied_to $net [lindex [expr {$pin in $spare_high_pins ? $tie_high : $tie_low}] 0]]
                 }
-                if {!$tied} { incr untied }
-            } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                incr driving
+                if {!$ok} { incr wrong_inputs }
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+                set ok [expr {$pin eq "Q"}]
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} { set ok 0 }
+                }
+                foreach bterm [$net getBTerms] {
+                    if {![string match "${scan_out_port}\\\[*" [$bterm getName]]} { set ok 0 }
+                }
+                if {!$ok} { incr wrong_outputs }
             }
         }
     }
-    verdict [expr {$found == $want && $untied == 0 && $driving == 0}] \
-        "$found spare cells of $want planned, every input tied low or clocked ($untied not), every output open ($driving not)"
+    verdict [expr {$found == $want && $wrong_inputs == 0 && $wrong_outputs == 0}] \
+        "$found spare cells of $want planned, inputs tied, clocked or stitched ($wrong_inputs not), outputs open or on the chain ($wrong_outputs not)"
 }
 
 set on_chain [dict create]

@@ -333,14 +333,16 @@ proc share_ties {fanout} {
 }
 
 # Spare cells, for a level that sets spare_groups: sets of spare_kinds spread over the cells of
-# each named unit after global placement, every output left open, so that a metal-only change
-# can use them after tapeout. Every input is tied low through shared tie cells, except that the
-# spare flops' clock pins join the unit's clock, so that they are timed and the tree reaches them.
+# each named unit after global placement, so that a metal-only change can use them after
+# tapeout. Gate inputs are tied low through shared tie cells and gate outputs stay open. The
+# spare flops are scan flops on the unit's clock, with D tied low and the pins of
+# spare_high_pins tied high, so that the stitch puts them on a chain and the shift test covers them.
 proc place_spares {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set tie_master [$db findMaster [lindex $::tie_low 0]]
-    set tie_pin [output_pin $tie_master]
+    set tie_masters [list low [$db findMaster [lindex $::tie_low 0]] high [$db findMaster [lindex $::tie_high 0]]]
+    set scan_enable [$block findNet $::scan_enable_port]
+    if {$scan_enable eq "NULL"} { fail "no net $::scan_enable_port" }
     set count 0
     set area 0.0
     set report {}
@@ -353,7 +355,7 @@ proc place_spares {} {
         if {[llength $members] < $sets} { fail "spare group $group: [llength $members] cells match $pattern" }
         set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members]
         set step [expr {[llength $members] / $sets}]
-        set inputs {}
+        set tied [dict create low {} high {}]
         set group_cells 0
         for {set set_index 0} {$set_index < $sets} {incr set_index} {
             # Each set sits by one of the unit's cells, taken evenly through the name order.
@@ -364,15 +366,26 @@ proc place_spares {} {
                 set master [$db findMaster $kind]
                 if {$master eq "NULL"} { fail "no spare cell kind $kind" }
                 for {set i 0} {$i < $number} {incr i} {
-                    set inst [odb::dbInst_create $block $master spare_${group}_${set_index}_${kind}_$i]
+                    set name spare_${group}_${set_index}_${kind}_$i
+                    set inst [odb::dbInst_create $block $master $name]
                     $inst setLocation $x $y
                     $inst setPlacementStatus PLACED
                     foreach iterm [$inst getITerms] {
                         if {![$iterm isInputSignal]} continue
-                        if {[[$iterm getMTerm] getName] in $::clock_pin_names} {
+                        set pin [[$iterm getMTerm] getName]
+                        if {$pin in $::clock_pin_names} {
                             $iterm connect $clock_net
+                        } elseif {$pin eq "SCE"} {
+                            $iterm connect $scan_enable
+                        } elseif {$pin eq "SCD"} {
+                            # held on the flop's own Q until the stitch, as the scan swap does
+                            set q [$inst findITerm Q]
+                            set q_net [odb::dbNet_create $block ${name}_q]
+                            $q connect $q_net
+                            $iterm connect $q_net
                         } else {
-                            lappend inputs [list $iterm [microns $x] [microns $y]]
+                            set level [expr {$pin in $::spare_high_pins ? "high" : "low"}]
+                            dict lappend tied $level [list $iterm [microns $x] [microns $y]]
                         }
                     }
                     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -381,19 +394,25 @@ proc place_spares {} {
                 }
             }
         }
-        set index 0
-        foreach chunk [split_by_location $inputs $::max_fanout] {
-            set name spare_${group}_tie_$index
-            incr index
-            set tie [odb::dbInst_create $block $tie_master $name]
-            set net [odb::dbNet_create $block ${name}_net]
-            [$tie findITerm $tie_pin] connect $net
-            foreach item $chunk { [lindex $item 0] connect $net }
-            lassign [lindex $chunk 0] iterm x y
-            $tie setLocation [dbu $x] [dbu $y]
-            $tie setPlacementStatus PLACED
+        set ties 0
+        foreach level {low high} {
+            set tie_master [dict get $tie_masters $level]
+            set tie_pin [output_pin $tie_master]
+            if {![llength [dict get $tied $level]]} continue
+            foreach chunk [split_by_location [dict get $tied $level] $::max_fanout] {
+                set name spare_${group}_tie_$ties
+                incr ties
+                set tie [odb::dbInst_create $block $tie_master $name]
+                set net [odb::dbNet_create $block ${name}_net]
+                [$tie findITerm $tie_pin] connect $net
+                foreach item $chunk { [lindex $item 0] connect $net }
+                lassign [lindex $chunk 0] iterm x y
+                $tie setLocation [dbu $x] [dbu $y]
+                $tie setPlacementStatus PLACED
+            }
         }
-        lappend report [format "%-12s %-22s %3d sets %5d cells %4d ties" $group $pattern $sets $group_cells $index]
+        lappend report [format "%-12s %-22s %6d cells matched %3d sets %5d spare cells %4d ties" \
+            $group $pattern [llength $members] $sets $group_cells $ties]
     }
     global_connect
     puts "spare cells: $count cells, [format %.1f $area] um2"

@@ -55,7 +55,7 @@ if {[info exists spare_groups]} {
         set master [$db findMaster $kind]
         set set_area [expr {$set_area + $number * [microns [$master getWidth]] * [microns [$master getHeight]]}]
         foreach mterm [$master getMTerms] {
-            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$mterm getName] ni $clock_pin_names} {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$mterm getName] ni [concat $clock_pin_names SCE SCD]} {
                 incr set_inputs $number
             }
         }

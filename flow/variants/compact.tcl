@@ -4,8 +4,9 @@
 
 # FLOORPLAN
 set target_utilization 0.60
-# Empty: the floorplan sizes the die from the netlist at the target utilization.
-set fixed_die {}
+# The outline sized once from the derivative's netlist at the target utilization, then fixed:
+# 2,981,853.9 um2 against the specification's 3,050,000.
+set fixed_die {2114.88 1409.94}
 
 # Synthesis gives each tied pin a tie cell of its own; after global placement the loads share
 # one tie cell in groups of at most the kit's fanout limit.
@@ -14,10 +15,10 @@ set tie_share_fanout 8
 # SPARE CELLS
 # Sets of spare gates and flops for metal-only changes after tapeout, spread over the cells of
 # each unit after global placement: name, instance pattern, number of sets and clock. A set is
-# 14 cells and 263 um2, with four tie cells for its 29 inputs; the two flops are clocked by the
-# unit's clock and held in reset.
+# 14 cells and 296 um2. The two flops are scan flops on the unit's clock and join the chains,
+# with D tied low and reset tied off, so that they shift.
 set spare_kinds {
-    sg13g2_dfrbp_1 2
+    sg13g2_sdfrbp_1 2
     sg13g2_nand2_2 2
     sg13g2_nor2_2 2
     sg13g2_inv_4 2
@@ -27,6 +28,7 @@ set spare_kinds {
     sg13g2_o21ai_1 1
     sg13g2_xor2_1 1
 }
+set spare_high_pins {RESET_B}
 set spare_groups {
     lanes      u_corr_array.*  12  clk_core
     threshold  u_threshold.*    6  clk_core
