@@ -148,6 +148,20 @@ congestion-image:
 	$(KLAYOUT) -r flow/scripts/congestion_image.py -rd gcells=$(CONGESTION_CSV) \
 	    -rd outlines=$(CONGESTION_CSV:.csv=_outlines.csv) -rd out=$(CONGESTION_PNG)
 
+# The picture of a placed or global-routed database, streamed with the cells' layout, for the
+# records. The database is read as it stands and is no prerequisite.
+PLACED_ODB ?= $(FLOW)/grt.odb
+PLACED_PNG ?= runs/placed.png
+PLACED_WORK := build/pictures/$(notdir $(PLACED_PNG:.png=))
+.PHONY: placed-image
+placed-image:
+	@mkdir -p $(dir $(PLACED_WORK))
+	PICTURE_ODB=$(PLACED_ODB) PICTURE_DEF=$(PLACED_WORK).def $(OPENROAD) -threads 2 flow/scripts/write_def.tcl > $(PLACED_WORK).log
+	$(KLAYOUT) -r flow/scripts/gds.py -rd in_def=$(PLACED_WORK).def -rd out=$(PLACED_WORK).gds -rd top=rovereto_ce \
+	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" >> $(PLACED_WORK).log 2>&1
+	$(KLAYOUT) -r flow/scripts/layout_image.py -rd gds=$(PLACED_WORK).gds -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$(PLACED_PNG)
+
 # HAND-OFF VIEWS
 $(VIEWS)/rovereto_ce.gds: $(FLOW)/final.gds
 	@mkdir -p $(VIEWS)

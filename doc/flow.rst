@@ -337,14 +337,14 @@ The compact derivative, level ``rovereto_ce_compact``, runs this flow on the rel
    * - ``make compact-bench``, ``make compact-early``
      - the lock, design and bench checks, and the early sign-off on the synthesized netlist, both in CI
 
-With ``FLOW_VARIANT`` set, ``flow/settings.tcl`` sources ``flow/variants/compact.tcl`` after its own settings, and ``scripts/check_floorplan.tcl`` sources ``flow/variants/compact_targets.tcl`` after its targets. Without it nothing more is read, and every new step below waits for a setting that only the variant makes, so the base builds as before. The variant sets:
+With ``FLOW_VARIANT`` set, ``flow/settings.tcl`` sources ``flow/variants/compact.tcl`` after its own settings, and ``scripts/check_floorplan.tcl`` and ``scripts/measure/measure.tcl`` source ``flow/variants/compact_targets.tcl`` after their targets (60% at global placement, at most 70% routed). Without it nothing more is read, and every new step below waits for a setting that only the variant makes, so the base builds as before. The variant sets:
 
-- ``target_utilization`` 0.60 with ``fixed_die`` empty, so the floorplan sizes the die from the netlist as it did before RTL freeze (Die size),
+- ``target_utilization`` 0.60 and ``fixed_die`` 2114.88 x 1409.94 um, the outline that the floorplan sized once from the derivative's netlist as it did for the base before RTL freeze (Die size),
 - ``tie_share_fanout`` 8, so that after global placement ``share_ties`` (``flow/scripts/common.tcl``) puts the loads of each tie kind behind one tie cell per group of at most 8, grouped by location,
-- ``spare_kinds`` and ``spare_groups``, so that ``place_spares`` then places the spare sets among each unit's cells and writes ``reports/spare_cells.rpt``,
+- ``spare_kinds``, ``spare_groups`` and ``spare_high_pins``, so that ``place_spares`` then places the spare sets among each unit's cells and writes ``reports/spare_cells.rpt``, before the scan stitch takes the spare scan flops into the chains,
 - ``place_density`` 0.65 and ``eco_room_sites`` 0.
 
-The floorplan counts the tie saving and the spare cells in its area estimate, and its report gives both on lines of their own. The floorplan check then holds the placed design to 60% within 2 points and checks that no tie cell drives more than 8 loads, that the planned number of spare cells is there, that each of their inputs is tied low or on its clock, and that every output is open.
+The floorplan counts the tie saving and the spare cells in its area estimate, and its report gives both on lines of their own. The floorplan check then holds the placed design to 60% within 2 points and checks that no tie cell drives more than 8 loads, that the planned number of spare cells is there, that each of their inputs is tied, on its clock or on the scan path, and that every output is open except a spare flop's ``Q`` on its chain. Two cases (``make compact-floorplan-cases``) must make the tie and the spare lines fail.
 
 Results at placement
 --------------------

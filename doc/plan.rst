@@ -492,9 +492,9 @@ which gives h = 1,411.72 um. The core height of 1,389.04 um is 367.47 rows of 3.
 - core 2,094.72 x 1,387.26 um (2,905,921.3 um2),
 - 60.15% expected at global placement.
 
-The die is 74.9% of the release's and 68,146 um2 (2.2%) below the goal. On the base the growth in global placement was measured between 4.8% and 9.0% (flow notes, Die size), which would put the starting utilization between 59.5% and 60.8%, inside the floorplan check's 2 points around 60%. The variant leaves ``fixed_die`` empty, so the die follows the netlist on every run, and the sign-off goal on die area catches a netlist that outgrows it.
+The die is 74.9% of the release's and 68,146 um2 (2.2%) below the goal. On the base the growth in global placement was measured between 4.8% and 9.0% (flow notes, Die size), which would put the starting utilization between 59.5% and 60.8%, inside the floorplan check's 2 points around 60%. The die was sized this way once and is now fixed in the derivative's settings (``fixed_die``), so a later netlist change cannot move it, and the sign-off goal on die area holds it to the specification's 3,050,000 um2.
 
-The report above was written while the spare flops' clock pins were still tied low, with 127 tie cells for the spare sets. With the clock pins on the unit's clock the sets need 118 tie cells and 9,275.2 um2, and the standard cells come to 783,563.2 um2. This changes neither the rows, the sites nor the 60.15%.
+The spare-cell term is the floorplan's estimate for the first set of spare kinds. With the spare flops as scan flops (Spare cells, below) the placed sets take 9,463.9 um2 and 120 tie cells, 870.9 um2, which changes neither the rows, the sites nor the 60.15% by more than 0.03 points.
 
 Macros and channels
 ^^^^^^^^^^^^^^^^^^^
@@ -524,9 +524,9 @@ The macro rules are the base's, so every strip is laid out from the core's edges
      - x 2,368.80 to 2,433.16, y 487.62 to 1,272.10
 
 - North strip. Four 416.64 um banks and three 20.16 um channels make 1,727.04 um, flush with the core's north-east corner. This leaves 367.68 um of the north edge west of the strip (696.48 um in the release) for the equalizer's pins and the response port.
-- South strip. The west channel of 60.48 um, snapped to sites, puts the cleaned-header buffer at x = 261.60, and the four 236.8 um decision banks follow with 20.16 um channels, 1,444.0 um in all, ending at x = 1,705.60 as in the release. Its east end lies 334.40 um west of the tap table (663.20 um in the release), 318.40 um between the two halos.
+- South strip. The west channel of 60.48 um, snapped to sites, puts the cleaned-header buffer at x = 261.60, and the four 236.8 um decision banks follow with 20.16 um channels. Each bank's origin snaps down to the 0.48 um site grid, so the banks step by 256.80 um and the strip ends at x = 1,705.60, as in the release. Its east end lies 334.40 um west of the tap table (663.20 um in the release), 318.40 um between the two halos.
 - Strip to table. The table's bottom is 65.70 um above the south strip's top (284.94 um in the release), 49.70 um or 13 rows between the halos. The two do not overlap in x, so this gap only bounds the south-east corner below the table and east of the strip, 391.2 x 249.0 um, which holds the register port, clock, reset and test pins and their logic.
-- West column. The 60.48 um gap between the header buffers snaps to rows as 59.64 um, as in the release. The upper buffer's halo ends at y = 912.26. The corridor is the 75.6 um of rows under the north strip's 8 um halo, y 1,122.22 to 1,197.82, so the column clears it by 209.96 um (429.20 um in the release).
+- West column. The 60.48 um gap between the header buffers snaps to rows as 59.64 um, as in the release. The upper buffer's halo ends at y = 912.26. The corridor is the region of 75.6 um under the north strip's 8 um halo, y 1,122.22 to 1,197.82, which holds 19 whole rows, so the column clears it by 209.96 um (429.20 um in the release).
 - Tap table. It is 784.48 um tall when rotated and is placed 151.2 um below the north strip, snapped down to rows, so the soft-bit output window is 152.96 um (y 1,052.86 to 1,205.82). Its halo ends 61.36 um below the corridor.
 
 The floorplan's own stops (macros legal, no strip into another, the column clear of the corridor, rows left below the table) all pass.
@@ -714,7 +714,7 @@ Area levers
    * - Spare cells
      - none
      - 32 sets
-     - +9,275.2 um2, in the outline
+     - +10,334.8 um2 placed, 9,340.5 um2 estimated in the outline
 
 Tie cells. Synthesis gives every constant pin a tie cell of its own, so that no tie net spans the die. Of the 7,555 tie-high loads in the derivative's netlist, 7,186 are reset pins of flops without reset, which are mapped to the kit's resettable flop (Size). After global placement the loads of each tie kind are regrouped by location into groups of at most 8, the kit's fanout limit, each behind one new tie cell at its centre. This gives 945 tie-high and 113 tie-low cells where there were 8,455, and saves 7,397 cells of 1.92 x 3.78 um, 53,684.5 um2. It is the largest lever, and the outline counts it.
 
@@ -724,7 +724,7 @@ Placement density. After the halos are cut, the rows hold 3,015,077 um2 in the r
 
 ECO padding. The base pads every cell of the readout, the decision port and the status crossing by 2 sites on each side, so that the two functional changes could place their cells beside their logic. In the derivative's netlist 685 cells match those patterns (521 in ``u_readout``, 103 in ``u_decision_in`` and 61 in ``u_cdc_status``), and their padding would take 685 x 4 x 0.48 x 3.78 = 4,971 um2 of rows. The derivative's functional changes are already in its RTL, and a change after tapeout will use the spare cells, so the padding is dropped. It is not cell area and is not in the outline's measure, but it frees rows at the readout end, where the capture chain ends.
 
-With these levers the routed cell area is expected near 1,096,000 um2 (the release's 1,140,561 um2, less the tie saving, plus the spare cells), which with the macros is about 65% of the core. The project's measurement script holds routed utilization to at most 60%, a value set for the base, so the derivative will miss that check unless it is given its own ceiling.
+With these levers the routed cell area is expected near 1,096,000 um2 (the release's 1,140,561 um2, less the tie saving, plus the spare cells), which with the macros is about 65% of the core. The measurement holds the base's routed utilization to at most 60%, to keep room for its functional changes. That ceiling cannot hold at a 60% start, so the derivative's measurement uses 70%, the release's growth of 5 points on this core with margin, and the spare cells keep the room for later changes.
 
 Spare cells
 ^^^^^^^^^^^
@@ -736,50 +736,50 @@ Release 1.0 has no spare cells, so a metal-only change after tapeout would find 
 
    * - Cell
      - Count
-     - Inputs tied low
+     - Inputs
      - Area (um2)
-   * - ``sg13g2_dfrbp_1``
+   * - ``sg13g2_sdfrbp_1``
      - 2
-     - 4 (``D``, ``RESET_B``)
-     - 105.24
+     - ``D`` low, ``RESET_B`` high, ``CLK``, ``SCE`` and ``SCD`` as a scan flop
+     - 137.89
    * - ``sg13g2_nand2_2``
      - 2
-     - 4
+     - low
      - 21.77
    * - ``sg13g2_nor2_2``
      - 2
-     - 4
+     - low
      - 21.77
    * - ``sg13g2_inv_4``
      - 2
-     - 2
+     - low
      - 21.77
    * - ``sg13g2_buf_4``
      - 1
-     - 1
+     - low
      - 14.52
    * - ``sg13g2_mux2_2``
      - 2
-     - 6
+     - low
      - 39.92
    * - ``sg13g2_a21oi_2``
      - 1
-     - 3
+     - low
      - 14.52
    * - ``sg13g2_o21ai_1``
      - 1
-     - 3
+     - low
      - 9.07
    * - ``sg13g2_xor2_1``
      - 1
-     - 2
+     - low
      - 14.52
    * - Set
      - 14
-     - 29
-     - 263.09
+     - 29 tied
+     - 295.75
 
-The sets are weighted toward the units where the release's two functional changes landed, the threshold stage for ECO 1 and the sequencer and register file for ECO 2, and toward the lane array, the largest unit, and the readout, where the base kept room for changes:
+The sets go to the lane array, the largest unit, to the threshold stage, where ECO 1's cells went into the slot enables, to the readout, where the base kept room for changes, and to the sequencer and register file, where ECO 2 landed. Synthesis flattens each unit and numbers its gates, so a unit's pattern matches mainly its registers, which spread over the unit as it is placed. The figures are from the placement stage's spare-cell report and database:
 
 .. list-table::
    :header-rows: 1
@@ -801,13 +801,13 @@ The sets are weighted toward the units where the release's two functional change
      - ``clk_core``
      - 6
      - 84
-     - 22
+     - 23
    * - readout, ``u_readout.*``
      - 521
      - ``clk_core``
      - 6
      - 84
-     - 22
+     - 23
    * - sequencer, ``u_sequencer.*``
      - 32
      - ``clk_core``
@@ -825,6 +825,6 @@ The sets are weighted toward the units where the release's two functional change
      -
      - 32
      - 448
-     - 118
+     - 120
 
-That is 32 x 263.088 + 118 x 7.2576 = 9,275.2 um2, about 1.2% of the standard-cell area. After global placement and tie sharing, each group's cells are taken in name order, and each set is placed at one of them, evenly through that order, so that the sets spread over the unit as it was placed. Detailed placement then legalizes them with the rest. Every input is tied low through tie-low cells shared by location, at most 8 loads each, and every output is left open. The spare flops' clock pins join the unit's clock, so the clock tree reaches them and they are timed, while their tied reset holds them cleared. They are not scan flops and are on no chain, and the floorplan check leaves them out of its scan count.
+That is 32 x 295.75 + 120 x 7.2576 = 10,334.8 um2, about 1.1% of the standard-cell area at global placement. After global placement and tie sharing, each set is placed at one of its group's cells, taken evenly through the name order, and detailed placement legalizes it with the rest. Gate inputs are tied low through tie cells shared by location, at most 8 loads each, and gate outputs are left open. The spare flops are scan flops on their unit's clock with ``D`` tied low and ``RESET_B`` tied high. The stitch after global placement puts them on the chains with the other flops, so that the scan shift covers them and every flop of the derivative has scan. A change that uses a spare flop rewires its ``D`` and ``Q`` and keeps its chain.
