@@ -6,7 +6,9 @@ export FLOW_FILE_LIST := $(FILE_LIST)
 YOSYS := yosys
 OPENROAD := openroad -no_init -exit
 
-FLOW_SETTINGS := flow/settings.tcl flow/scripts/common.tcl
+# A derivative's settings file counts as a setting of every stage.
+VARIANT_SETTINGS := $(if $(FLOW_VARIANT),flow/variants/$(FLOW_VARIANT).tcl)
+FLOW_SETTINGS := flow/settings.tcl flow/scripts/common.tcl $(VARIANT_SETTINGS)
 RTL := $(shell cat $(FILE_LIST) 2>/dev/null)
 
 .DELETE_ON_ERROR:
@@ -22,7 +24,7 @@ pdn: $(FLOW)/pdn.odb
 place: $(FLOW)/place.odb
 flow: place check-constraints check-floorplan
 
-$(FLOW)/synth.v: $(FILE_LIST) $(RTL) flow/scripts/synth.tcl flow/synth/abc.script flow/synth/unbuffer.v flow/settings.tcl
+$(FLOW)/synth.v: $(FILE_LIST) $(RTL) flow/scripts/synth.tcl flow/synth/abc.script flow/synth/unbuffer.v flow/settings.tcl $(VARIANT_SETTINGS)
 	@mkdir -p $(LOGS)
 	$(YOSYS) -q -l $(LOGS)/synth.log -c flow/scripts/synth.tcl
 
@@ -132,8 +134,9 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/scripts/gds.py
 # The picture of the routed layout that the records show, of the base unless LAYOUT_GDS names a
 # revision's GDS.
 LAYOUT_GDS ?= $(FLOW)/final.gds
+LAYOUT_PNG ?= runs/layout.png
 layout-image: $(LAYOUT_GDS) flow/scripts/layout_image.py
-	$(KLAYOUT) -r flow/scripts/layout_image.py -rd gds=$(LAYOUT_GDS) -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=runs/layout.png
+	$(KLAYOUT) -r flow/scripts/layout_image.py -rd gds=$(LAYOUT_GDS) -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$(LAYOUT_PNG)
 
 # The GCell usage map of a clock-tree database, global-routed again as the stage does it, for the
 # records. The database is read as it stands and is no prerequisite, so that no stage is rebuilt.
@@ -161,6 +164,16 @@ placed-image:
 	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" >> $(PLACED_WORK).log 2>&1
 	$(KLAYOUT) -r flow/scripts/layout_image.py -rd gds=$(PLACED_WORK).gds -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$(PLACED_PNG)
+
+# Where the spare cells of a level lie, each group in a colour of its own, for the records.
+SPARE_ODB ?= $(FLOW)/final.odb
+SPARE_PNG ?= runs/spare_cells.png
+SPARE_CSV := build/pictures/$(notdir $(SPARE_PNG:.png=.csv))
+.PHONY: spare-image
+spare-image:
+	@mkdir -p build/pictures
+	SPARE_ODB=$(SPARE_ODB) SPARE_CSV=$(SPARE_CSV) $(OPENROAD) -threads 2 flow/scripts/spare_map.tcl
+	$(KLAYOUT) -r flow/scripts/spare_image.py -rd cells=$(SPARE_CSV) -rd out=$(SPARE_PNG)
 
 # HAND-OFF VIEWS
 $(VIEWS)/rovereto_ce.gds: $(FLOW)/final.gds

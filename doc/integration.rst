@@ -396,6 +396,141 @@ The chip must therefore:
 - settle the SRAMs' off-grid pin shapes with the kit, since they come with its SRAM layouts,
 - time the block again with the fill's parasitics, because the release run timed ECO 2 without fill and its setup slack at the slow corner is only +0.0774 ns (into the enable of a slot clock gate in ``u_threshold``).
 
+Compact derivative
+------------------
+
+The compact derivative, level ``rovereto_ce_compact``, carries ECO 2's function, register map and ports on a die of 2114.88 x 1409.94 um (2,981,853.9 um2, 74.9% of the released die). It was synthesized and implemented anew from ECO 2's RTL (implementation plan, Compact derivative), so its netlist, placement and clock tree are its own and none of the released levels' figures apply to it. Its views are in ``build/compact/src/build/flow/views``, which ``make compact`` builds. The figures below are from COMPACT_RUN.
+
+Pins
+^^^^
+
+The pin groups keep their sides, layers and pitches, and ``make pins PINS_ODB=build/compact/src/build/flow/final.odb`` lists them. Their spans follow the smaller outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 43 8 10 14 16
+
+   * - Side
+     - Ports
+     - Pins
+     - Layer
+     - Pitch (um)
+     - Span (um)
+   * - North
+     - ``dec_*`` and ``rsp_*``, as in the released levels
+     - 62
+     - Metal2
+     - 0.96
+     - x 316.80 to 375.36
+   * - East
+     - ``sb_out_valid``, ``sb_out_data[127:0]``
+     - 129
+     - Metal3
+     - 0.84
+     - y 1055.04 to 1162.56
+   * - South
+     - ``reg_*``, clocks, resets, ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 67
+     - Metal2
+     - 0.96
+     - x 1707.84 to 1771.20
+   * - West
+     - ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``
+     - 25
+     - Metal3
+     - 0.84
+     - y 465.36 to 485.52
+   * - West
+     - ``sb_in_valid``, ``sb_in_data[127:0]``
+     - 129
+     - Metal3
+     - 0.84
+     - y 1049.16 to 1156.68
+
+``clk_reg`` is at x 1761.60 and ``clk_core`` at x 1762.56 on the south edge. As in the released levels, bits of a bus are not in index order, and the LEF obstructs Metal1 to TopMetal1 over the whole outline.
+
+Power
+^^^^^
+
+The grid follows the same rules on the smaller core. The supply pins are vertical TopMetal1 straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps on TopMetal1
+     - Width (um)
+     - Pitch (um)
+     - Centres, x (um)
+   * - VDD
+     - 24 core straps
+     - 2.2
+     - 75.6
+     - 260.82 to 1999.62
+   * - VDD
+     - 24 over the header buffers, 8 over the tap table, 1 short strap at x 231.74
+     - 1.8
+     - 8.0
+     - 16.08 to 200.08, 2046.00 to 2102.00
+   * - VSS
+     - 24 core straps
+     - 2.2
+     - 75.6
+     - 223.02 to 1961.82
+   * - VSS
+     - 24 over the header buffers, 8 over the tap table
+     - 1.8
+     - 8.0
+     - 12.08 to 196.08, 2042.00 to 2098.00
+
+The straps run from y 10.71 (VSS) and 11.12 (VDD) to about 1399 um. The chip's TopMetal2 grid must reach all 57 straps of ``VDD`` and 56 of ``VSS``.
+
+COMPACT_IR
+
+Clocks and scan
+^^^^^^^^^^^^^^^
+
+COMPACT_CLOCKS
+
+The derivative has the same nine chains, ports and shift mode as the released levels, with its own lengths from its stitch (``reports/scan_chains.rpt``):
+
+COMPACT_SCAN
+
+Spare cells
+^^^^^^^^^^^
+
+The derivative carries 448 spare cells in 32 sets for changes in metal after tapeout, placed among the cells of five units (implementation plan, Compact derivative). A set holds two ``sg13g2_sdfrbp_1`` flops, two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_4`` and ``sg13g2_mux2_2``, and one each of ``sg13g2_buf_4``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1`` and ``sg13g2_xor2_1``. Their names start with ``spare_`` and give the group and the set (``spare_readout_3_sg13g2_nand2_2_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Clock of its flops
+     - Sets
+   * - lanes
+     - ``u_corr_array``
+     - ``clk_core``
+     - 12
+   * - threshold
+     - ``u_threshold``
+     - ``clk_core``
+     - 6
+   * - readout
+     - ``u_readout``
+     - ``clk_core``
+     - 6
+   * - sequencer
+     - ``u_sequencer``
+     - ``clk_core``
+     - 4
+   * - registers
+     - ``u_regs``
+     - ``clk_reg``
+     - 4
+
+Gate inputs are tied low through shared tie cells (``spare_GROUP_tie_N``), and gate outputs are open. The spare flops are on their unit's clock tree and on the scan chains, with ``D`` tied low and ``RESET_B`` tied high, so they capture 0 in functional mode and shift in test mode. A change that uses a spare gate cuts its inputs from the tie net. A change that uses a spare flop rewires its ``D`` and ``Q`` and keeps its ``SCD`` link, so the chain stays whole.
+
 Known limits
 ------------
 

@@ -13,6 +13,20 @@ rovereto_ce,setup_slack_ns,0.098912
 rovereto_ce,synth_cells,55757
 rovereto_ce,timed_endpoints,33397
 rovereto_ce,wire_length_um,4.18507e+06
+rovereto_ce_compact,bench_frame_cycles,54286
+rovereto_ce_compact,cell_area_um2,1.09452e+06
+rovereto_ce_compact,core_area_um2,2.90592e+06
+rovereto_ce_compact,die_area_um2,2.98185e+06
+rovereto_ce_compact,excepted_endpoints,1494
+rovereto_ce_compact,exceptions,16
+rovereto_ce_compact,hold_slack_ns,0.054692
+rovereto_ce_compact,max_delays_ns,8.2672
+rovereto_ce_compact,period_ns,8.2672
+rovereto_ce_compact,power_mw,74.6499
+rovereto_ce_compact,setup_slack_ns,0.145709
+rovereto_ce_compact,synth_cells,55696
+rovereto_ce_compact,timed_endpoints,33547
+rovereto_ce_compact,wire_length_um,3.81011e+06
 rovereto_ce_eco1,bench_frame_cycles,54286
 rovereto_ce_eco1,cell_area_um2,1.14113e+06
 rovereto_ce_eco1,core_area_um2,3.89338e+06

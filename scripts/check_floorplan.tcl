@@ -341,7 +341,8 @@ if {[info exists spare_groups]} {
             } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
                 set ok [expr {$pin eq "Q"}]
                 foreach load [$net getITerms] {
-                    if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} { set ok 0 }
+                    if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} continue
+                    if {![string match scan_hop_* [[$load getInst] getName]]} { set ok 0 }
                 }
                 foreach bterm [$net getBTerms] {
                     if {![string match "${scan_out_port}\\\[*" [$bterm getName]]} { set ok 0 }

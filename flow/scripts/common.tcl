@@ -419,3 +419,40 @@ proc place_spares {} {
     foreach line $report { puts "  $line" }
     return [list $count $area $report]
 }
+
+# Long scan hops, for a level that sets scan_hop_distance: the stitch can join a flop to the
+# head of a segment far away, where the flop's own load and the routed hop exceed its output
+# capacitance. Each hop longer than the distance gets a buffer beside its driver, which then
+# drives the hop alone.
+proc buffer_scan_hops {distance buffer_cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    if {$master eq "NULL"} { fail "no cell $buffer_cell" }
+    set count 0
+    foreach inst [$block getInsts] {
+        set scan_data [$inst findITerm SCD]
+        if {$scan_data eq "NULL" || [$scan_data getNet] eq "NULL"} continue
+        set net [$scan_data getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} continue
+        lassign [[$driver getInst] getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        if {[microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] <= $distance} continue
+        set name scan_hop_$count
+        incr count
+        set buffer [odb::dbInst_create $block $master $name]
+        set hop [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $hop
+        $scan_data disconnect
+        $scan_data connect $hop
+        $buffer setLocation $x0 $y0
+        $buffer setPlacementStatus PLACED
+    }
+    global_connect
+    puts "scan hops: $count longer than $distance um buffered"
+    return $count
+}

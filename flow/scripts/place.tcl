@@ -61,6 +61,9 @@ close $report
 
 # SCAN CHAINS
 source flow/scripts/scan_stitch.tcl
+if {[info exists scan_hop_distance]} {
+    buffer_scan_hops $scan_hop_distance $scan_hop_buffer
+}
 write_db $build_dir/global_place.odb
 
 # Read again, so that the timer sees the chains and the new scan_out drivers.

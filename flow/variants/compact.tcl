@@ -39,5 +39,10 @@ set spare_groups {
 
 # PLACEMENT
 set place_density 0.65
+# The stitch joins each soft-bit exit register to a segment head up to 1.8 mm away. Through the
+# congested rows under the north strip such a hop routed to 0.32 pF on a 0.30 pF output, which
+# no repair after routing fixed, so hops beyond 400 um get a buffer at their driver.
+set scan_hop_distance 400.0
+set scan_hop_buffer sg13g2_buf_2
 # No ECO padding: the spare cells by the readout end take that role after tapeout.
 set eco_room_sites 0

@@ -1,0 +1,124 @@
+Compact derivative: the released revision on a 23% smaller outline
+====================================================================
+
+The compact derivative, level ``rovereto_ce_compact``, is ECO 2's RTL synthesized and implemented from scratch on a 3:2 outline of at most 3,050,000 um2 (implementation plan, Compact derivative). Every attempt ran the base's flow scripts in the patched copy ``build/compact/src`` with ``FLOW_VARIANT=compact`` at 8 threads, and was judged at placement and global route before detailed routing.
+
+Outline
+-------
+
+The floorplan sized the die from the derivative's netlist at 60% starting utilization, by the plan's measure, with the tie saving and the spare cells counted (``reports/floorplan.rpt`` of the first attempt):
+
+.. code-block:: text
+
+   standard cells          783628.5 um2
+   shared ties saving       53684.5 um2, not in the standard cells
+   spare cells               9340.5 um2, in the standard cells
+   scan swap               111955.7 um2
+   placement growth         62690.9 um2
+   macros                  789765.7 um2
+   core                  2094.72 x 1387.26 um (2905921.3 um2)
+   die                   2114.88 x 1409.94 um
+   utilization                60.15 % expected at global placement
+
+The die, 2,981,853.9 um2, is 74.9% of release 1.0's 3,981,194.6 um2, and 68,146 um2 under the specification's goal. It was then fixed in the derivative's settings, so every later attempt has the same outline, macro places and pin spans.
+
+Attempts
+--------
+
+All three attempts use this outline. Each next attempt carries the fixes that the one before justified.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Attempt 1
+     - Attempt 2
+     - Attempt 3
+   * - Change
+     - first run: tie sharing, spare cells with plain flops, density 0.65, no ECO padding
+     - spare flops as scan flops on the chains, outline fixed
+     - long scan hops buffered at their driver
+   * - Utilization at global placement, after tie sharing and spare cells
+     - 59.69%
+     - 59.73%
+     - 59.73%
+   * - Setup WNS after placement (ns)
+     - +0.256
+     - +0.256
+     - +0.256
+   * - Global route overflow, Metal2 to Metal5
+     - 0
+     - 0
+     - 0
+   * - Metal2 and Metal3 usage
+     - 56.7%, 59.4%
+     - 56.8%, 59.8%
+     - 56.8%, 59.6%
+   * - Setup and hold WNS at global route after repair, slow corner (ns)
+     - +0.280, +0.235
+     - +0.300, +0.175
+     - +0.250, +0.165
+   * - Hold WNS at global route, fast corner (ns)
+     - +0.076
+     - +0.077
+     - +0.076
+   * - Global-route wire length (m)
+     - 4.93
+     - 4.94
+     - 4.95
+   * - Carried to
+     - global route
+     - sign-off
+     - sign-off
+
+Attempt 1 stopped its placement once, before the numbers above: the first version of the spare cells tied the spare flops' clocks low, and the placement stage's own constraint check found 64 unclocked register pins and stopped the flow (``FLOW-ERROR: check_setup found unconstrained or unclocked timing``). The spare flops were put on their unit's clock, and the run above followed. Its global route ended without overflow and with setup and hold met, so the outline was kept. A fresh review of the plan then asked why the spare flops were not on a scan chain (design review, D8), and attempt 2 made them scan flops that the stitch takes into the chains.
+
+Attempt 2 was carried through detailed routing, the ECO round and sign-off. Sign-off failed on one item only, in both modes:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 182 s
+           fail capacitance/func/slow_1p08V_125C: 4 pins over; worst sb_out_data[124]$_DFF_P_/Q 320.3 fF (at most 300), sb_out_data[25]$_DFF_P_/Q 316 fF (at most 300)
+
+Each of these soft-bit exit registers drives its output buffer by the east pins and, through the scan stitch, the head of the next chain segment about 1 mm to the west. The stitch keys a segment by the place of its head, and a soft-bit segment (entry, middle and exit register) spans the corridor, so the hop from its exit runs back across the block. Routed through the congested rows under the north strip (the map below), four such hops came to 0.30 to 0.32 pF, over the exit register's 0.30 pF. The ECO round's electrical repair found them at 0.31 to 0.32 pF and could not buffer them (``RSZ-0075 makeBufferedNet failed``). At global placement 50 scan hops were longer than 300 um and 16 longer than 900 um, most of them from a soft-bit register.
+
+Attempt 3 gives every hop longer than 400 um a ``sg13g2_buf_2`` beside its driver, right after the stitch (``scan_hop_distance`` in the derivative's settings), so that the driver sees only the buffer and the buffer drives the hop. The base sets no hop distance and is unchanged.
+
+.. image:: compact/attempt2_congestion.png
+   :width: 600
+
+The map is attempt 2's clock-tree database routed again by ``make congestion-image`` (GCell usage over the tracks left after macros, straps and the layer adjustments). No GCell is over capacity. The GCells over 85% lie above the decision banks, along the response banks' pin edge and in the north-east corner between the tap table and response bank 3, where the soft-bit exit registers sit. Attempt 1's map (``runs/compact/attempt1_congestion.png``) is the same to within 50 GCells.
+
+.. image:: compact/attempt2_placed.png
+   :width: 600
+
+Attempt 2's placed and global-routed database (``make placed-image``). The lane band fills the core between the strips, the corridor under the north strip holds the soft-bit registers, and the corners by the pin groups stay sparse.
+
+Area levers
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Release 1.0 (ECO 2)
+     - Derivative, attempt 3
+   * - Tie cells
+     - 8,455
+     - 1,178 (1,058 shared and 120 of the spare cells)
+   * - Hold delay cells
+     - 1,629
+     - 1,730
+   * - Spare cells
+     - none
+     - 448 in 32 sets, with 120 tie cells
+   * - ECO padding
+     - 2 sites each side of 683 cells
+     - none
+
+Tie sharing held up as planned and is the largest saving. The hold delay cells did not fall: the derivative's clock spread at the tree's build was smaller (0.465 ns against the release's 0.787 ns measured after routing), but its data paths are shorter, its chains carry 64 more flops, and the hold margin was kept at 0.10 ns, so hold repair added more delay cells than the release's. The padding and the density were set from the plan and were not varied.
+
+Final figures
+-------------
+
+FINAL_SECTION
