@@ -399,7 +399,7 @@ The chip must therefore:
 Compact derivative
 ------------------
 
-The compact derivative, level ``rovereto_ce_compact``, carries ECO 2's function, register map and ports on a die of 2114.88 x 1409.94 um (2,981,853.9 um2, 74.9% of the released die). It was synthesized and implemented anew from ECO 2's RTL (implementation plan, Compact derivative), so its netlist, placement and clock tree are its own and none of the released levels' figures apply to it. Its views are in ``build/compact/src/build/flow/views``, which ``make compact`` builds. The figures below are from COMPACT_RUN.
+The compact derivative, level ``rovereto_ce_compact``, carries ECO 2's function, register map and ports on a die of 2114.88 x 1409.94 um (2,981,853.9 um2, 74.9% of the released die). It was synthesized and implemented anew from ECO 2's RTL (implementation plan, Compact derivative), so its netlist, placement and clock tree are its own and none of the released levels' figures apply to it. Its views are in ``build/compact/src/build/flow/views``, which ``make compact`` builds. The figures below are from the derivative's own sign-off run on the database that the flow of commit ``0084457`` builds (run record of the derivative, Final figures), which ended in SIGNOFF PASS with every own check passed.
 
 Pins
 ^^^^
@@ -485,16 +485,50 @@ The grid follows the same rules on the smaller core. The supply pins are vertica
 
 The straps run from y 10.71 (VSS) and 11.12 (VDD) to about 1399 um. The chip's TopMetal2 grid must reach all 57 straps of ``VDD`` and 56 of ``VSS``.
 
-COMPACT_IR
+The ``ir`` check solved the derivative's grid as for the released levels, at 1.20 V with the power of its workload run (74.65 mW at the typical corner). The worst drop is 0.158% (1.89 mV) on VDD and 0.207% (2.48 mV) on VSS, both in the rows just below the soft-bit corridor (VSS at ``scan_hop_6``, 1472.82, 1114.79), which leaves 2.79% (33.5 mV) of the 3% for the chip.
 
 Clocks and scan
 ^^^^^^^^^^^^^^^
 
-COMPACT_CLOCKS
+``clk_core`` and ``clk_reg`` have their own trees, built by the same rules as in the released levels. The ``clocks`` check gave these mean arrivals at the registers, the insertion delays that the port budgets count from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` mean (ns)
+     - ``clk_reg`` mean (ns)
+   * - Slow, 1.08 V, 125 C
+     - 2.266
+     - 0.948
+   * - Typical, 1.20 V, 25 C
+     - 1.468
+     - 0.605
+   * - Fast, 1.32 V, -40 C
+     - 1.017
+     - 0.403
+
+At the slow corner the port registers lie within 0.154 ns of the mean. The measurement read ``clk_core`` from 2.056 to 2.487 ns over 7,560 registers (spread 0.431 ns) and ``clk_reg`` from 0.829 to 1.064 ns over 217 registers, on the flow's nominal extraction. The port budgets and the driver and load assumptions are those of the released levels (Clocks and port budgets).
 
 The derivative has the same nine chains, ports and shift mode as the released levels, with its own lengths from its stitch (``reports/scan_chains.rpt``):
 
-COMPACT_SCAN
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``scan_in[7:0]`` to ``scan_out[7:0]``
+     - ``clk_core``
+     - 945 each (7,560, with 56 spare flops)
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - ``clk_reg``
+     - 217 (with 8 spare flops)
+
+A full load takes 946 shift cycles, 37.8 us at 40 ns. The scan check shifted every chain of the final netlist end to end (SCAN PASS, 9 chains, 0 open). Hops of the stitch longer than 400 um are buffered at their driver (``scan_hop_N``), 28 in all.
 
 Spare cells
 ^^^^^^^^^^^

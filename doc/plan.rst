@@ -453,7 +453,7 @@ The compact derivative, level ``rovereto_ce_compact``, is the released revision 
 - 32 sets of spare cells are placed,
 - placement density rises from 0.55 to 0.65, and the ECO padding is dropped.
 
-The goal is a 3:2 die of at most 3,050,000 um2, against the release's 2,443.68 x 1,629.18 um (3,981,194.6 um2). Synthesis, floorplan, scan swap and power grid of the derivative have been run, and their figures below come from ``reports/floorplan.rpt``, ``logs/floorplan.log`` and ``logs/pdn.log`` in its flow folder and from its ``floorplan.odb``. Placement, routing and sign-off have not been run yet, so routing, IR drop and the area effects after placement are estimated from the release's run. The first global route of the derivative judges these estimates.
+The goal is a 3:2 die of at most 3,050,000 um2, against the release's 2,443.68 x 1,629.18 um (3,981,194.6 um2). Synthesis, floorplan, scan swap and power grid of the derivative have been run, and their figures below come from ``reports/floorplan.rpt``, ``logs/floorplan.log`` and ``logs/pdn.log`` in its flow folder and from its ``floorplan.odb``. Placement, routing and sign-off have not been run yet, so routing, IR drop and the area effects after placement are estimated from the release's run. The first global route of the derivative judges these estimates. The measured figures are in the run record of the derivative, and the routing table below gives them beside the estimate.
 
 Outline
 ^^^^^^^
@@ -645,6 +645,7 @@ Demand follows the wire length, 5,350,874 um in the release. Nets that cross the
      - Derivative resource
      - Derivative demand
      - Usage, estimate
+     - Usage, measured
    * - Metal2
      - 277,506
      - 126,176
@@ -652,6 +653,7 @@ Demand follows the wire length, 5,350,874 um in the release. Nets that cross the
      - 207,123
      - 116,082
      - 56.0%
+     - 56.8%
    * - Metal3
      - 494,747
      - 235,583
@@ -659,6 +661,7 @@ Demand follows the wire length, 5,350,874 um in the release. Nets that cross the
      - 369,266
      - 216,736
      - 58.7%
+     - 59.6%
    * - Metal4
      - 684,872
      - 72,802
@@ -666,6 +669,7 @@ Demand follows the wire length, 5,350,874 um in the release. Nets that cross the
      - 511,171
      - 66,978
      - 13.1%
+     - 13.3%
    * - Metal5
      - 832,751
      - 138,765
@@ -673,6 +677,7 @@ Demand follows the wire length, 5,350,874 um in the release. Nets that cross the
      - 621,544
      - 127,664
      - 20.5%
+     - 25.8%
    * - All
      - 2,289,876
      - 573,326
@@ -680,8 +685,11 @@ Demand follows the wire length, 5,350,874 um in the release. Nets that cross the
      - 1,709,104
      - 527,460
      - 30.9%
+     - 33.2%
 
 Usage rises by 0.92 / 0.746 = 1.23 on every layer. If the macros, whose area stays, cause most of the derating on Metal2 to Metal4, the resource there scales with the area outside the macros (0.682), and Metal2 and Metal3 reach about 61% and 64%.
+
+The measured column is the final congestion report of the derivative's third attempt (``logs/grt.log``). The resource came to 0.685 of the release's on Metal2 and 0.683 on Metal3, close to the macro-excluded ratio, while the demand came to 0.855 of the release's, below the 0.92 taken here, so the usage on Metal2 to Metal4 fell within 1 point of the estimate. Metal5 took more than its share (25.8% against 20.5%). The global route ended without overflow on every layer.
 
 The release's global-route log gives totals by layer only. That route needed 5 extra router iterations to clear its overflow, and its global placement found 16% of its tiles over capacity at the first routability pass (``logs/place.log``), but neither log says where. We expect the hot spot in the lane band. It holds the densest logic (each lane's four multipliers and 30-bit accumulators), the window and broadcast spine send every sample to all 15 lanes, and the capture chain runs along its north side. The band also loses more area than the core (0.683 against 0.746), so its demand per unit area rises about 1.35 times, not 1.23. Metal2 and Metal3 carry most of this demand, as in the release, so overflow will show there first. The global route must still end without overflow.
 
@@ -701,7 +709,7 @@ Area levers
      - -53,684.5 um2, in the outline
    * - Hold delay cells
      - 1,629 in the ECO 2 netlist (26,597 um2)
-     - fewer expected
+     - fewer expected, 1,730 measured (run record of the derivative)
      - not counted
    * - Placement density
      - 0.55, cells fill 33% of the rows

@@ -116,9 +116,82 @@ Area levers
      - 2 sites each side of 683 cells
      - none
 
-Tie sharing held up as planned and is the largest saving. The hold delay cells did not fall: the derivative's clock spread at the tree's build was smaller (0.465 ns against the release's 0.787 ns measured after routing), but its data paths are shorter, its chains carry 64 more flops, and the hold margin was kept at 0.10 ns, so hold repair added more delay cells than the release's. The padding and the density were set from the plan and were not varied.
+Tie sharing held up as planned and is the largest saving. The hold delay cells did not fall. The derivative's ``clk_core`` register spread is about half the release's (0.431 ns against 0.787 ns, both from the measurement on the routed database), but its data paths are shorter, its chains carry 64 more flops and 28 hop buffers, and the hold margin was kept at 0.10 ns, so hold repair added 101 more delay cells than in the release. The padding and the density were set from the plan and were not varied.
 
 Final figures
 -------------
 
-FINAL_SECTION
+The derivative's database was judged by ``make signoff-compact SIGNOFF_FLAGS=--record`` at the flow of commit ``0084457`` (the sign-off command without the release bars, so that DRC also ran the kit's extra rules, then the own checks). It ended in SIGNOFF PASS in both modes with 29 checks passed, and frozen, rebuilt, levels and faults not applicable. The record check wrote the derivative's 14 figures into ``runs/signoff.csv`` instead of comparing them. Every own check passed: the floorplan check (51 lines), the constraint checks of both modes, the scan shift through all nine chains (SCAN PASS, 2,966 shifts matched on each ``clk_core`` chain and 782 on chain 8), the four-state run on the RTL with both patches (XCHECK PASS) and the measurement (MEASURE PASS).
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 214 s
+   PASS  slack        39 of 39 items passed, 215 s
+   PASS  ir           2 of 2 items passed, 1052 s
+   PASS  drc          3 of 3 items passed, 2198 s
+   SIGNOFF PASS rovereto_ce_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release run of release 1.1 judged it again with the release bars and the record compared (run record of the release, Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0, ECO 2
+     - Derivative
+   * - Die (um2)
+     - 3,981,194.6 (2443.68 x 1629.18 um)
+     - 2,981,853.9 (2114.88 x 1409.94 um)
+   * - Utilization at global placement
+     - 45.82%
+     - 59.73%
+   * - Routed utilization (measurement)
+     - 49.62%
+     - 64.84%
+   * - Cell area (um2)
+     - 1,141,992
+     - 1,094,519
+   * - Placed cells
+     - 69,410
+     - 61,693
+   * - Tie cells
+     - 8,455
+     - 1,178
+   * - Hold delay cells
+     - 1,629
+     - 1,730
+   * - Spare cells
+     - none
+     - 448
+   * - Setup slack, worst (ns)
+     - +0.0774
+     - +0.1457
+   * - Hold slack, worst (ns)
+     - +0.0266
+     - +0.0547
+   * - Power at the workload, typical (mW)
+     - 74.32
+     - 74.65
+   * - Static IR drop, VDD and VSS (mV)
+     - 2.01, 2.46
+     - 1.89, 2.48
+   * - Routed wire length (m)
+     - 4.20
+     - 3.81
+   * - ``clk_core`` mean insertion delay at slow (ns)
+     - 2.377
+     - 2.266
+   * - ``clk_core`` register clock spread at slow (measurement, ns)
+     - 0.787
+     - 0.431
+   * - Frame (cycles)
+     - 54,286
+     - 54,286
+
+The die is 25% smaller, the routed wire 9% shorter and the clock spread about half the release's, and every slack is wider. Power rose by 0.4%, mostly in the clock tree (30.24 against 29.52 mW), which now reaches the 64 spare flops. The static drop is the release's to within 0.12 mV, against an estimate of 0.24% to 0.27% on VSS in the plan, because the worst point still lies in the rows just below the corridor, where the grid's reach did not change. The VSS worst point is ``scan_hop_6`` at (1472.82, 1114.79).
+
+Not checked or still open:
+
+- Fill is not inserted, as in the released levels, and its parasitics were not timed.
+- Hold delay cells rose by 101 rather than fell. The hold margin of 0.10 ns, set in the base against routed scan-input misses, was kept and not tuned for the derivative.
+- Only the one outline was tried. It closed on its first attempt at global route, so no smaller outline was sought.
