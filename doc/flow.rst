@@ -94,7 +94,7 @@ Each macro is found by its master and by a pattern on its instance name, so the 
      - ``u_rsp_bank0`` to ``u_rsp_bank3``
      - R0
      - south
-     - north strip, flush with the north-east corner: x 667.20 to 2,394.24, y 1,398.60
+     - north strip, flush with the north-east corner: x 706.56 to 2,433.60, y 1,425.06 to 1,616.40
    * - Cleaned header
      - ``u_clean_buf``
      - MX
@@ -114,12 +114,12 @@ Each macro is found by its master and by a pattern on its instance name, so the 
      - ``u_tap_table``
      - R270
      - west
-     - east edge: 2,329.44, 461.16
+     - east edge: 2,368.80, 487.62
 
 The strips are laid out from these rules:
 
-- The north strip holds four 416.64 um banks and three channels of 20.16 um, 1,727 um in all. Placed against the north-east corner, it leaves 657 um of the north edge free in the north-west corner for the equalizer's ports and the response port logic.
-- The south strip starts 60.48 um east of the west column, because the lower header buffer's pins face that gap and its capture registers sit there. It holds the cleaned-header buffer and the four decision banks, 1,444 um in all, and ends at x = 1,705.60, which leaves 689 um of the south edge for the register port.
+- The north strip holds four 416.64 um banks and three channels of 20.16 um, 1,727 um in all. Placed against the north-east corner, it leaves 696 um of the north edge free in the north-west corner for the equalizer's ports and the response port logic.
+- The south strip starts 60.48 um east of the west column, because the lower header buffer's pins face that gap and its capture registers sit there. It holds the cleaned-header buffer and the four decision banks, 1,444 um in all, and ends at x = 1,705.60, which leaves 728 um of the south edge for the register port.
 - The header buffers are 60.48 um apart (rounded to rows), and the sample pins enter between them.
 - The tap table's top lies 151.2 um below the north strip, so that the soft-bit outputs reach the east edge above it.
 
@@ -128,7 +128,7 @@ Keep-outs and corridor
 
 - Rows are cut 8 um around every macro, and row pieces shorter than 30 um are dropped, so no cell sits in a halo or in a channel that only a few cells would fill.
 - The seven channels between neighbours in a strip carry a hard placement blockage. Cells there would choke the escape of the neighbouring pins.
-- The soft-bit corridor is a band of plain rows 75.6 um high (20 rows), from the west edge to the east edge, directly below the north strip's halo (y 1,315.00 to 1,390.60). No macro lies under it. An inclusive region fences the bus registers and their clock gates (``u_softbit``, and the exit register named after ``sb_out_*``) into it, and other cells may share it. The placer then puts the entry register by the west pins, the exit register by the east pins and the middle register between them. A partial blockage was tried first, but the placers kept every cell out of it.
+- The soft-bit corridor is a band of plain rows 75.6 um high (20 rows), from the west edge to the east edge, directly below the north strip's halo (y 1,341.46 to 1,417.06). No macro lies under it. An inclusive region fences the bus registers and their clock gates (``u_softbit``, and the exit register named after ``sb_out_*``) into it, and other cells may share it. The placer then puts the entry register by the west pins, the exit register by the east pins and the middle register between them. A partial blockage was tried first, but the placers kept every cell out of it.
 - The flops of the readout (``u_readout``), the decision port (``u_decision_in``) and the status crossing (``u_cdc_status``) are padded by 2 sites on each side, which keeps the density low beside them for the ECO cells. Every later legalization has to set the same padding.
 
 Pins
@@ -147,16 +147,16 @@ Pins lie on Metal2 and Metal4 along the north and south edges, and on Metal3 and
      - 429.98 to 485.62, between the header buffers
    * - ``sb_in_*``
      - west
-     - 1,241.40 to 1,396.60, at the corridor's west end
+     - 1,267.86 to 1,423.06, at the corridor's west end
    * - ``sb_out_*``
      - east
-     - 1,247.64 to 1,396.60, at the corridor's east end, above the tap table
+     - 1,274.10 to 1,423.06, at the corridor's east end, above the tap table
    * - ``dec_*``, ``rsp_*``
      - north
-     - 12.08 to 665.20, west of the north strip
+     - 12.08 to 704.56, west of the north strip
    * - ``reg_*``, ``clk_*``, ``rst_*``, ``scan_*``, ``test_mode``
      - south
-     - 1,707.60 to 2,392.24, east of the south strip
+     - 1,707.60 to 2,431.60, east of the south strip
 
 Power grid
 ----------

@@ -92,7 +92,12 @@ The map is attempt 2's clock-tree database routed again by ``make congestion-ima
 .. image:: compact/attempt2_placed.png
    :width: 600
 
-Attempt 2's placed and global-routed database (``make placed-image``). The lane band fills the core between the strips, the corridor under the north strip holds the soft-bit registers, and the corners by the pin groups stay sparse.
+Attempt 2's placed and global-routed database (``make placed-image``). Attempt 3's picture is ``runs/compact/attempt3_placed.png``. Its congestion map was not drawn: the map script's second, net-free route stopped on attempt 3's clock-tree database with ``[CRITICAL ORD-2008] unknown master term type`` after its first route had given the figures in the table above, and the cause was not traced. The lane band fills the core between the strips, the corridor under the north strip holds the soft-bit registers, and the corners by the pin groups stay sparse.
+
+Base unchanged
+--------------
+
+The derivative's settings reach the base's scripts only through new settings that the base does not set. To show that the base still builds as released, the base was rebuilt from synthesis to GDS in the working tree after the variant hook, tie sharing and spare cells were added to the scripts. Its ``final.v`` and ``final.def`` have the SHA-256 hashes of release 1.0 (``1d4c13bc...`` and ``b59d2cfe...``, in full in the run record of the release), and its GDS equals release 1.0's under KLayout's layout comparison. The scripts changed again after that rebuild (the scan-hop buffer and the spare flops as scan flops), so the release run of all four levels is the check at one commit.
 
 Area levers
 -----------
