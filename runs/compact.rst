@@ -126,7 +126,7 @@ Tie sharing held up as planned and is the largest saving. The hold delay cells d
 Final figures
 -------------
 
-The derivative's database was judged by ``make signoff-compact SIGNOFF_FLAGS=--record`` at the flow of commit ``0084457`` (the sign-off command without the release bars, so that DRC also ran the kit's extra rules, then the own checks). It ended in SIGNOFF PASS in both modes with 29 checks passed, and frozen, rebuilt, levels and faults not applicable. The record check wrote the derivative's 14 figures into ``runs/signoff.csv`` instead of comparing them. Every own check passed: the floorplan check (51 lines), the constraint checks of both modes, the scan shift through all nine chains (SCAN PASS, 2,966 shifts matched on each ``clk_core`` chain and 782 on chain 8), the four-state run on the RTL with both patches (XCHECK PASS) and the measurement (MEASURE PASS).
+The derivative's database was judged by ``make signoff-compact SIGNOFF_FLAGS=--record`` at the flow of commit ``0084457`` (the sign-off command without the release bars, so that DRC also ran the kit's extra rules, then the own checks). It ended in SIGNOFF PASS in both modes with 29 checks passed, and frozen, rebuilt, levels and faults not applicable. The record check wrote the derivative's 14 figures into ``runs/signoff.csv`` instead of comparing them. Every own check passed: the floorplan check (51 lines, and ``make compact-floorplan-cases`` saw its tie and spare lines fail on their two bad settings, 1,178 ties over a fanout of 4 and 448 spare cells against 462 planned), the constraint checks of both modes, the scan shift through all nine chains (SCAN PASS, 2,966 shifts matched on each ``clk_core`` chain and 782 on chain 8), the four-state run on the RTL with both patches (XCHECK PASS) and the measurement (MEASURE PASS).
 
 .. code-block:: text
 
