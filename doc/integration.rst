@@ -399,7 +399,7 @@ The chip must therefore:
 Compact derivative
 ------------------
 
-The compact derivative, level ``rovereto_ce_compact``, carries ECO 2's function, register map and ports on a die of 2114.88 x 1409.94 um (2,981,853.9 um2, 74.9% of the released die). It was synthesized and implemented anew from ECO 2's RTL (implementation plan, Compact derivative), so its netlist, placement and clock tree are its own and none of the released levels' figures apply to it. Its views are in ``build/compact/src/build/flow/views``, which ``make compact`` builds. The figures below are from the derivative's own sign-off run on the database that the flow of commit ``0084457`` builds (run record of the derivative, Final figures), which ended in SIGNOFF PASS with every own check passed.
+The compact derivative, level ``rovereto_ce_compact``, carries ECO 2's function, register map and ports on a die of 2114.88 x 1409.94 um (2,981,853.9 um2, 74.9% of the released die). It was synthesized and implemented anew from ECO 2's RTL (implementation plan, Compact derivative), so its netlist, placement and clock tree are its own and none of the released levels' figures apply to it. Its views are in ``build/compact/src/build/flow/views``, which ``make compact`` builds. The figures below are from the derivative's own sign-off run on the database that the flow of commit ``0084457`` builds (run record of the derivative, Final figures), which ended in SIGNOFF PASS with every own check passed. The release 1.1 run rebuilt the same database at that commit and passed it again with the release bars and the record compared (SIGNOFF PASS, 30 checks passed, record 16 of 16).
 
 Pins
 ^^^^

@@ -136,7 +136,7 @@ The derivative's database was judged by ``make signoff-compact SIGNOFF_FLAGS=--r
    PASS  drc          3 of 3 items passed, 2198 s
    SIGNOFF PASS rovereto_ce_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The release run of release 1.1 judged it again with the release bars and the record compared (run record of the release, Release 1.1).
+The release 1.1 run at the same commit rebuilt the derivative from synthesis to an equal netlist, DEF and GDS and judged it with the release bars and the record compared: SIGNOFF PASS, 30 passed, record 16 of 16, goals 3 of 3, with every own check passed (run record of the release, Release 1.1).
 
 .. list-table::
    :header-rows: 1
