@@ -1,5 +1,81 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is one clean run of all four levels at commit ``0084457``. We cloned the repository at that commit into an empty folder beside the specification's locked limits, so that the lock check compared them, linked its build folder to an empty folder, and ran::
+
+    make -k -j4 signoff SIGNOFF_FLAGS=--release
+
+It started at 12:56 UTC on 25 December 2026 and ended at 15:36 with exit code 0, after 160 minutes. No file of the clone was changed during the run, and nothing was run a second time. It rebuilt the base from synthesis to GDS and views, ECO 1 and ECO 2 with the ECO stage, and the compact derivative from synthesis in its patched copy beside them, and judged each level with the sign-off command and the project's own scripts as soon as its database was built. The commits after ``0084457`` change only the README, the run records and the documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Passed
+     - Record
+     - Setup (ns)
+     - Hold (ns)
+     - Power (mW)
+   * - Base
+     - SIGNOFF PASS
+     - 30, with frozen, rebuilt, levels and faults not applicable
+     - 16 of 16
+     - +0.0989
+     - +0.0264
+     - 74.29
+   * - ECO 1
+     - SIGNOFF PASS
+     - 31, with rebuilt, levels and faults not applicable
+     - 17 of 17
+     - +0.0989
+     - +0.0264
+     - 74.31
+   * - ECO 2
+     - SIGNOFF PASS
+     - 31, with rebuilt, levels and faults not applicable
+     - 17 of 17
+     - +0.0774
+     - +0.0266
+     - 74.32
+   * - Compact derivative
+     - SIGNOFF PASS
+     - 30, with frozen, rebuilt, levels and faults not applicable
+     - 16 of 16
+     - +0.1457
+     - +0.0547
+     - 74.65
+
+Each level's own checks ran after its sign-off in the same target: the floorplan and constraint checks of the base and of the derivative at its own settings, the four-state run on each level's RTL (XCHECK PASS four times), the scan shift through every chain of each final netlist (SCAN PASS four times) and the measurement on each database (MEASURE PASS four times). The derivative's lock check compared its locked limits (3 of 3), and its goals held: the frame figure of 54,286 cycles and the die of 2,981,853.9 um2 against at most 3,050,000.
+
+The SHA-256 hashes of each level's final netlist and DEF, for comparison with a later clean run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``final.v``
+     - ``final.def``
+   * - Base
+     - ``1d4c13bc238059b13e2bbcdffc60f59ebf3ea5d272216ef8842df90580b26a42``
+     - ``b59d2cfecacf406b60c620c2b25acdc9733089c10bb3c7f81855aa5c127b10cf``
+   * - ECO 1
+     - ``42440e7594371cb8d14faf634a1f91aae0b39cfaa23192df87cb9d981eee6095``
+     - ``386e9dbab03a472861d820a0dae62623be7046faa413f151dd154e6a6b5b6e54``
+   * - ECO 2
+     - ``9b147a02e9f8289c5888d1c29f714af1ae0164db71f72d517bafa4c00b7b79c0``
+     - ``77aab94e29addd123290ffde63751299aba9bbfc1922693cc6b249f7ac95577d``
+   * - Compact derivative
+     - ``4f0da076e784ace3ccb65049da2d4d9349aba18ad98a16c045dd77b5c4e0830e``
+     - ``ac3c5880b31d1a26cbb4e8a79f1a7270992adcac52f18985495de1500056c08f``
+
+The base's, ECO 1's and ECO 2's hashes are those of release 1.0, and their GDS equal release 1.0's under KLayout's layout comparison, so the derivative's scripts left the three released levels as they were. The derivative's hashes and GDS equal those of its own sign-off run at the same commit (run record of the derivative).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is one clean run at commit ``a00324f``. We cloned the repository at that commit into an empty folder beside the specification's locked limits, so that the lock check compared them, linked its build folder to an empty folder, and ran::
 
@@ -8,7 +84,7 @@ Release 1.0 is one clean run at commit ``a00324f``. We cloned the repository at 
 It started at 01:34 UTC on 25 December 2026 and ended at 04:20 with exit code 0, after 166 minutes. No file of the clone was changed during the run, and nothing was run a second time. It rebuilt the base from synthesis to GDS and views, then ECO 1 and ECO 2 with the ECO stage, and judged each level with the sign-off command and the project's own scripts as soon as its database was built. The commits after ``a00324f`` change only the README, the run records and the integration notes.
 
 Results
--------
+^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -75,12 +151,12 @@ Each level's own checks ran after its sign-off in the same target:
      - MEASURE PASS, the same figures but every register from 0.326 ns before to 0.461 ns after the mean
 
 Repeatability
--------------
+^^^^^^^^^^^^^
 
 The final netlist, DEF and GDS of every level are equal to those of the working tree from which ECO 1's edit file and ECO 2's start were made and on which the run records of both ECOs were written, and to those of the first release run (below): ``final.v`` and ``final.def`` of equal SHA-256 hash, the GDS equal under KLayout's layout comparison. Every figure of the ECO 1 and ECO 2 sign-off reports is equal to that of the first release run (below), except the simulation times. The flow repeats exactly at its pinned thread counts.
 
 Time
-----
+^^^^
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +191,7 @@ Time
 With ``--release`` on a design of over 10,000 cells, DRC leaves out the kit's extra rules. They were run afterwards on ECO 2's GDS with the kit's own script (Kit deck on ECO 2's GDS, in the integration notes).
 
 Sign-off summaries
-------------------
+^^^^^^^^^^^^^^^^^^
 
 The summary lines of the three sign-off runs, taken from the run's log with ``grep -E '^(signoff 1|PASS|N/A|FAIL|SIGNOFF)'`` (notes and the lines of the stages that ran beside them left out, log folder removed)::
 
@@ -231,7 +307,7 @@ The summary lines of the three sign-off runs, taken from the run's log with ``gr
     SIGNOFF PASS rovereto_ce_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
 First release run, at ab2b361
------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 An earlier run of the same command was not a single clean run at one commit. Its clone was made at ``3b3e244`` and brought forward three times with ``git pull --ff-only``: to ``b782468`` before the ECO stages started (a fix of the ECO stage: a diode that a repair route had added blocked the next round's repair), to ``02cca0a`` before ECO 2's sign-off (ECO 2's recorded figures) and to ``ab2b361`` for a second sign-off run of ECO 2. No stage read a file that changed after it ran.
 
@@ -245,7 +321,7 @@ The new starved event crosses from the core side to the register side in the sta
 Afterwards, a ``make -n signoff`` in that clone, meant to list what was up to date, started the base's sign-off without ``--release``, because make runs a recipe line that calls ``$(MAKE)`` even with ``-n``. It was stopped unfinished after 46 minutes, but it had emptied the base's report folder first. The clean run above stands in for that run's base report.
 
 Not checked
------------
+^^^^^^^^^^^
 
 - The sign-off DRC did not check density and left out the kit's extra rules, and the SRAMs are black boxes in DRC and LVS. The kit's script was run on ECO 2's GDS afterwards, outside sign-off, for the integration notes: the GDS holds no metal or active fill and is under the density minimum on every layer, and the full rule set found only the SRAMs' own off-grid Metal1 pin shapes.
 - The equivalence checks hold ``scan_en`` and ``test_mode`` at 0. The scan shift check covers shift mode, and capture mode has no constraints.
