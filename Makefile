@@ -206,7 +206,7 @@ SIGNOFF_FLAGS ?=                            # --release for the release run; --r
 # its database is built, while the next revision's stage and the derivative's flow run: 8 sign-off
 # threads for the base and the derivative and 6 for a revision, beside the stages' 4 and 8.
 .PHONY: signoff signoff-base signoff-eco1 signoff-eco2
-signoff: signoff-base signoff-eco1 signoff-eco2 signoff-compact
+signoff: signoff-base signoff-eco1 signoff-eco2 signoff-compact signoff-compact-eco3
 
 signoff-base: views
 	@status=0; \
@@ -302,7 +302,7 @@ eco2-src: eco1-src
 	$(call eco_patch,eco2)
 
 define eco_patch
-	@for patch in eco/$(1)/*.patch; do \
+	@for patch in eco/$(or $(2),$(1))/*.patch; do \
 	    echo "patch $$patch"; \
 	    patch -p1 -s -N --no-backup-if-mismatch -r - -d build/$(1)/src.next < $$patch || exit 1; \
 	done
@@ -459,8 +459,83 @@ compact-bench: compact-src
 compact-early: compact-synth
 	signoff run signoff/rovereto_ce_compact.toml --early $(COMPACT_FLOW)/synth.v -j 8 --out build/signoff/compact_early
 
+# ECO 3 ON THE COMPACT DERIVATIVE
+# A metal-only change of the derivative's routed database: eco/eco3's patches over the
+# derivative's copy (ECO 2's RTL), synthesized with the derivative's settings, patched into the
+# released netlist, mapped onto its spare cells and routed on the lower masks only.
+COMPACT_ECO3 := build/compact_eco3/src
+COMPACT_ECO3_FLOW := build/compact_eco3/flow
+COMPACT_ECO3_MAKE := FLOW_VARIANT=compact $(MAKE) -C $(COMPACT_ECO3)
+
+.PHONY: compact-eco3-src compact-eco3-synth compact-eco3-bench
+
+compact-eco3-src: compact-src
+	@rm -rf build/compact_eco3/src.next
+	@mkdir -p build/compact_eco3/src.next
+	rsync -r --exclude=/build build/compact/src/ build/compact_eco3/src.next/
+	$(call eco_patch,compact_eco3,eco3)
+
+compact-eco3-synth: compact-eco3-src
+	$(COMPACT_ECO3_MAKE) synth
+
+# For CI: the lock, design and bench checks of ECO 3 on its patched copy.
+compact-eco3-bench: compact-eco3-src
+	signoff run signoff/rovereto_ce_compact_eco3.toml --only lock,design,bench -j 8 --out build/signoff/compact_eco3_bench
+
+# The edit file from the derivative's netlist and ECO 3's synthesis, then its mapping onto the
+# derivative's free spare cells, nearest to the cells that each gate drives and reads. Both files
+# and the spare plan are committed, so that the stage below runs from them.
+.PHONY: compact-eco3-patch compact-eco3 signoff-compact-eco3 spare-map-check
+compact-eco3-patch: compact compact-eco3-synth
+	python3 scripts/eco/patch.py --revision eco3 --database $(COMPACT_FLOW)/final.v \
+	    --patched $(COMPACT_ECO3)/build/flow/synth.v --edits eco/eco3/edits.tcl \
+	    --summary build/compact_eco3/patch/summary.txt --work build/compact_eco3/patch
+	SPARE_ODB=$(COMPACT_FLOW)/final.odb SPARE_CELLS=build/compact_eco3/patch/cells.tsv \
+	    $(OPENROAD) -threads 2 scripts/eco/spare_cells.tcl
+	python3 scripts/eco/spare_map.py --edits eco/eco3/edits.tcl --cells build/compact_eco3/patch/cells.tsv \
+	    --revision eco3 --out eco/eco3/spares.tcl --plan eco/eco3/spare_plan.txt \
+	    --source "eco/eco3/edits.tcl and the cells of $(COMPACT_FLOW)/final.odb"
+
+# The stage starts from the derivative's routed database, whose content the stamp follows.
+COMPACT_START := build/compact_eco3/start.sha256
+$(COMPACT_START): compact
+	@mkdir -p $(dir $@)
+	@sha256sum $(COMPACT_FLOW)/final.def $(COMPACT_FLOW)/final.spef > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+METAL_STAGE := scripts/eco/metal_run.sh scripts/eco/metal_edit.tcl scripts/eco/metal_route.tcl \
+	scripts/eco/metal_splice.py scripts/eco/metal_finish.tcl scripts/eco/mask_diff.py scripts/eco/eco_timing.tcl \
+	scripts/eco/eco_lib.tcl flow/scripts/extract.tcl flow/scripts/views.tcl flow/scripts/gds.py $(STAGE_SCRIPTS)
+
+compact-eco3: $(COMPACT_ECO3_FLOW)/final.odb
+
+$(COMPACT_ECO3_FLOW)/final.odb: $(COMPACT_START) eco/eco3/spares.tcl $(METAL_STAGE)
+	ECO_THREADS=8 scripts/eco/metal_run.sh eco3 $(COMPACT_FLOW) eco/eco3/spares.tcl $(COMPACT_ECO3_FLOW)
+
+# Judged like the derivative: the sign-off command, then scan shift through every chain against
+# the derivative's chain lengths (the spare flops, used or not, stay on them), the four-state run
+# on the RTL with all three patches, and the measurement at the derivative's targets.
+signoff-compact-eco3: compact-eco3 compact-eco3-synth
+	@status=0; \
+	signoff run signoff/rovereto_ce_compact_eco3.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	scripts/scan/run.sh --odb $(COMPACT_ECO3_FLOW)/final.odb --report $(COMPACT_FLOW)/reports/scan_chains.rpt \
+	    --name compact_eco3 || status=1; \
+	scripts/xcheck/run.sh --patch eco/eco1/rtl.patch --patch eco/eco2/rtl.patch --patch eco/eco3/rtl.patch \
+	    --name compact_eco3 || status=1; \
+	mkdir -p build/compact_eco3/measure; \
+	FLOW_VARIANT=compact MEASURE_ODB=$(COMPACT_ECO3_FLOW)/final.odb MEASURE_SPEF=$(COMPACT_ECO3_FLOW)/final.spef \
+	    MEASURE_REPORT=build/compact_eco3/measure/measure.rpt \
+	    $(OPENROAD) -log build/compact_eco3/measure/measure.log scripts/measure/measure.tcl || status=1; \
+	exit $$status
+
+# The mapping on a small design with spare cells: the mapped edit must prove equivalent to the
+# patched netlist, and a spare of another function in place of a mapped one must fail both the
+# mapping's own check and the proof.
+spare-map-check:
+	scripts/eco/check_spare_map.sh build/spare_map_check
+
 # CONTINUOUS INTEGRATION
 # The model, the bench with coverage and mutants, the flow through placement with its own
 # checks, the early sign-off on the stitched global placement, and the derivative's lock, design
 # and bench checks with its early sign-off on the synthesized netlist.
-ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan check-scan-cases eco-patch-check eco-bench compact-bench compact-early
+ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan check-scan-cases eco-patch-check spare-map-check eco-bench compact-bench compact-early compact-eco3-bench

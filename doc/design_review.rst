@@ -1,7 +1,7 @@
 Design review
 =============
 
-The implementation plan was reviewed before design work by reviewers who saw only the requirements and the plan. Each finding below was worked through on a concrete case and changed the plan as stated. A second reading of the plan found cases C1 to C3. The specification of the revisions after netlist freeze (plan, Revisions after netlist freeze, and interface note, Revisions) was reviewed from the requirements and the specification alone, which gave cases E1 to E10. E11 was found in simulation while their fixes were checked against the ECO 2 RTL. The plan's section on the compact derivative was reviewed from the requirements and that section alone, which gave cases D1 to D12. The last column names the test or run that covers each finding. Runs are testbench runs (``+test=NAME``) unless stated otherwise.
+The implementation plan was reviewed before design work by reviewers who saw only the requirements and the plan. Each finding below was worked through on a concrete case and changed the plan as stated. A second reading of the plan found cases C1 to C3. The specification of the revisions after netlist freeze (plan, Revisions after netlist freeze, and interface note, Revisions) was reviewed from the requirements and the specification alone, which gave cases E1 to E10. E11 was found in simulation while their fixes were checked against the ECO 2 RTL. The plan's section on the compact derivative was reviewed from the requirements and that section alone, which gave cases D1 to D12. The interface note's section on ECO 3 was reviewed in the same way from the requirements and that section, with the sections that it cites, which gave cases F1 to F9, and ECO 3 closes E11. The last column names the test or run that covers each finding. Runs are testbench runs (``+test=NAME``) unless stated otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +142,56 @@ The implementation plan was reviewed before design work by reviewers who saw onl
      - medium
      - None in the revisions. It is a limit of the frozen base, and a fix would be a change of its own, not part of either ECO. The interface note states the outcome, and the port rules of E3 allow it.
      - ``stop_limit`` in both revision benches: sample 419 of frame 1 is held until the ``RUN`` = 0 write is acknowledged and then taken so that ``dec_ready`` shows the stop at E + 2. Frame 1 is delivered as the model gives it, with ``DEC_COUNT`` 800 and, in ECO 2, ``STARVED``. When run is set again at once, the next header sets ``LATE``
+   * - E11 (closed)
+     - The limit above, carried into the compact derivative as released.
+     - medium
+     - ECO 3 starts iteration 1 only when run is still set in the cycle after the header end, so a stop at E + 2 gives the outcome of a stop at E + 3: no frame, no response, no event, ``DEC_COUNT`` showing the count, and no ``LATE`` when run is set again at once (interface note, ECO 3). ECO 1 and ECO 2 of the released levels keep the limit.
+     - ECO 3 ``stop_limit`` (two stops at E + 2, run set again at once, the next frame without a tail set, ``DEC_COUNT`` 0, no ``LATE``) and ECO 3 ``stop_sweep`` (a point at exactly E + 2). Both fail on ECO 2's RTL (run record of ECO 3)
+   * - F1
+     - A ``RUN`` = 0 write acknowledged two ``clk_reg`` cycles after another register write, or followed by ``RUN`` = 1 in the same transfer. The section's port rule takes the write latency of an idle handshake, so the first write can take effect after E + 4, and in the second case run never clears.
+     - medium
+     - The port rule is stated for an idle handshake and no reset, with the longer latency of a write that waits for the next transfer. A ``RUN`` = 1 sent in the same transfer leaves run set and the frame is not stopped, as the base's crossing gives it.
+     - Not covered by a test of its own. The bench's stops are made with the handshake idle, and the base's ``regs`` and ``run_toggle`` cover writes that meet a transfer in flight
+   * - F2
+     - Frame g reads ``DEC_COUNT`` 838 and frame g + 1 840, and ``RUN`` = 0 is acknowledged 450 ns before E + 4. The section gives no ``DEC_COUNT`` at the ports, so the changed E + 2 row cannot be judged there.
+     - medium
+     - The port rule is now a table with ``DEC_COUNT`` in each row: the previous count for a stop at E + 1 or earlier, either count up to E + 3, and the new count from E + 2 on.
+     - ECO 3 ``stop_sweep``: ``DEC_COUNT`` keeps frame 0's count after the stop at E + 1 and shows group 0's count after the stops at E + 2 and E + 3, each judged by the stop edge that ``dec_ready`` shows
+   * - F3
+     - A stop at E + 2 with beat 0 of group g + 1 presented at E + 3. The section dropped ECO 2's definition of A as the last edge at which ``dec_ready`` can be high, while its list of what stays keeps the acceptance at E + 3.
+     - medium
+     - The definition of A is restated, with no beat accepted after A. The acceptance at E + 3 belongs to a frame that is not stopped.
+     - ECO 3 ``stop_sweep`` and ``stop_limit``, which classify every stop by the last edge at which ``dec_ready`` is high
+   * - F4
+     - A body faster than the rated spacing, so that the header of frame g + 1 ends while frame g is processed, and a stop at E + 2 or E + 3. The table says no event, while the kept ``LATE`` rule sets it.
+     - medium
+     - The table is stated for a header that ends with no frame in processing. Otherwise a stop at E + 2 or later does not prevent ``LATE``, the processed frame is abandoned, frame g + 1 does not start and ``DEC_COUNT`` reads 0, and a stop at E + 1 or earlier abandons it without ``LATE``. The RTL's ``late`` term is taken in the cycle before E + 2, while run is still set.
+     - Not covered by a test. The bench's ``LATE`` cases do not stop the run
+   * - F5
+     - A core reset "at or around the stop" has no range, and ``DEC_COUNT`` after it is not given.
+     - low
+     - A core reset asserted at any edge from E on stops the frame as the base describes, clears ``DEC_COUNT`` to 0, and the next frame is the first after a core reset.
+     - ECO 2's ``starved`` and ``core_reset`` runs, unchanged in ECO 3's bench. No core reset is applied at the stop edges themselves
+   * - F6
+     - A register reset as the stop: no latency from the release of ``rst_reg_n`` to the run clear is given, so its row of the table cannot be predicted.
+     - low
+     - A register reset acts as a stop at the edge at which its reset image reaches the core, and the base gives that latency (Resets).
+     - ``reg_reset`` and ``reset_min``, unchanged. No register reset is applied at the stop edges themselves
+   * - F7
+     - The response of a frame stopped at E + 4 or later is not given.
+     - low
+     - Such a frame is abandoned and delivers no response. A delivery already under way finishes, as the base gives it.
+     - ECO 2 ``stop_sweep``, kept in ECO 3's bench, and the base's ``run_toggle``
+   * - F8
+     - The ECO 2 column of the new table states that ``DEC_COUNT`` keeps the previous count after a stop at E + 1 or earlier, which ECO 2's own section does not say.
+     - low
+     - It follows from the base, where ``DEC_COUNT`` changes only when a header ends in the core with run set. The ECO 2 section is left as released.
+     - ECO 3 ``stop_sweep`` (the E + 1 point and the early stop)
+   * - F9
+     - The settings copy and the idle sequencer cannot be seen at the ports, and "at once" has no figure, while run cannot change in the core within one or two edges of a stop.
+     - low
+     - The outcome is given through ``FRAME_COUNT``, ``KEPT`` and ``STRONGEST``, and "at once" means the next register write after the stop has reached the core. Run changes at most once for each transfer.
+     - ECO 3 ``stop_limit`` checks ``FRAME_COUNT``, ``KEPT`` and ``STRONGEST`` after the stop at E + 2
    * - D1
      - The requirements fix a 3:2 outline at 46% starting utilization at RTL freeze, while the derivative is sized to 60.15% and its die followed the netlist on every run.
      - high

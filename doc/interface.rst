@@ -382,7 +382,7 @@ A reset released in the first cycle of a transfer between clocks leaves the hand
 Revisions
 ---------
 
-Everything above describes the base. Two revisions change it after netlist freeze: ECO 1 on the base, and ECO 2 on ECO 1, so ECO 2 carries both. Their rules and arithmetic are in the implementation plan (Revisions after netlist freeze). Neither adds a port, and what is not named here behaves as in the base.
+Everything above describes the base. Two revisions change it after netlist freeze: ECO 1 on the base, and ECO 2 on ECO 1, so ECO 2 carries both. Their rules and arithmetic are in the implementation plan (Revisions after netlist freeze). Neither adds a port, and what is not named here behaves as in the base. A third revision, ECO 3, changes the compact derivative (implementation plan, Compact derivative), which carries ECO 2, in metal only; it is described last (ECO 3, stop at the end of a header).
 
 Frames without a tail set
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -397,7 +397,7 @@ A write of ``RUN`` = 1 while run is in effect sends the same value again, as eve
 
 ``DEC_COUNT`` of a frame without a tail set reads 0 in every revision, whatever the equalizer wrote for it. After ``LATE`` this is the count that the frame uses, since its group was dropped with the abandoned frame.
 
-With samples at least 16 cycles apart, processing ends within the plan's frame figure, well inside a frame, and nothing stalls it. A header can then end during processing only after the run clear of the known limit below (ECO 2, Run near the end of a header). The testbench reaches ``LATE`` by driving one frame body faster than the rated spacing.
+With samples at least 16 cycles apart, processing ends within the plan's frame figure, well inside a frame, and nothing stalls it. In ECO 1 and ECO 2 a header can then end during processing only after the run clear of the known limit below (ECO 2, Run near the end of a header), which ECO 3 removes. The testbench reaches ``LATE`` by driving one frame body faster than the rated spacing.
 
 ECO 1, tap rule
 ^^^^^^^^^^^^^^^
@@ -465,7 +465,7 @@ Run is cleared in the core at the edge at which the sequencer stops, which is th
 
 At the ports, a ``RUN`` = 0 write whose ``reg_ack`` rises at or after E + 4 leaves the event raised. One whose ``reg_ack`` rises earlier than E + 2 by more than the write latency (Crossing latency) stops the frame before it starts, and no event is raised. Between these two points either outcome is allowed.
 
-Known limit of the base, kept by both revisions: when run is cleared in the core at A = E + 2, the sequencer still starts the frame at E + 4 and processes it to the end with run clear, and its response is delivered. Such a frame raises the ``STARVED`` event when it is bypassed and has a tail set. When run is set again so soon that the next header ends before that frame does, the header sets ``LATE``.
+Known limit of the base, kept by both revisions and removed by ECO 3 (below): when run is cleared in the core at A = E + 2, the sequencer still starts the frame at E + 4 and processes it to the end with run clear, and its response is delivered. Such a frame raises the ``STARVED`` event when it is bypassed and has a tail set. When run is set again so soon that the next header ends before that frame does, the header sets ``LATE``.
 
 Resets and STARVED
 """"""""""""""""""
@@ -495,3 +495,70 @@ Resets and STARVED
      - ``dec_ready`` is low at E + 2, and the beat is accepted at E + 3
    * - A bypassed frame followed by a frame with ``DEC_COUNT`` of 840
      - The second frame subtracts the taps that the bypassed frame kept
+
+ECO 3, stop at the end of a header
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+ECO 3 changes the compact derivative after its base layers are made, so it carries ECO 1 and ECO 2 and is built in metal only from the derivative's spare cells. It adds no port, register bit or event, and it changes no address, reset value, latency or figure: the frame figure stays at most 54,286 cycles. It removes the known limit of ECO 2 (Run near the end of a header), and nothing else differs from ECO 2.
+
+Stop at the end of a header
+"""""""""""""""""""""""""""
+
+Run is cleared in the core at the edge at which the sequencer stops, A, counted from E as in ECO 2 (the edge that takes the last header sample of frame g + 1). As in ECO 2, A is the last edge at which ``dec_ready`` can be high, so no beat is accepted after A. The table assumes that no frame is being processed when the header ends. For frame g + 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Stop edge A
+     - ECO 2
+     - ECO 3
+   * - E + 1 or earlier
+     - The frame does not start, and no event is raised. ``DEC_COUNT`` keeps the previous frame's count.
+     - Unchanged
+   * - E + 2
+     - The frame is not stopped: it starts at E + 4 with run clear, is processed to the end and delivered, and raises ``STARVED`` when it is bypassed and has a tail set (the known limit).
+     - The frame does not start. ``DEC_COUNT`` shows its count, and no event is raised: no ``STARVED``, ``LATE`` or ``OVERRUN``, and no response.
+   * - E + 3
+     - The frame does not start. ``DEC_COUNT`` shows its count, and no event is raised.
+     - Unchanged
+   * - E + 4 or later
+     - Iteration 1 has started, and a bypassed frame with a tail set raises the event before it is stopped. The frame is abandoned and delivers no response.
+     - Unchanged
+
+At A = E + 2 the header end is still taken in the core at that edge, as at A = E + 3, so the header counts in ``FRAME_COUNT`` and the count is fixed at E + 3. ``DEC_COUNT`` then reads the count of group g (0 for a frame without a tail set), while a stop at E + 1 or earlier leaves the previous frame's count. Iteration 1 does not start at E + 4, and ``KEPT`` and ``STRONGEST`` keep the previous frame's values.
+
+When a frame is still being processed as the header ends (``LATE``, reached only by a body faster than the rated spacing), a stop at E + 2 or later does not prevent ``LATE``. The header sets it, the processed frame is abandoned, frame g + 1 does not start, and ``DEC_COUNT`` reads 0. A stop at E + 1 or earlier abandons the processed frame without ``LATE``. A delivery already under way finishes in every case (Requests that meet).
+
+When run is set again, the next frame is the first frame after run is set (Frames without a tail set), whatever edge the stop took: it has no tail set, its ``DEC_COUNT`` reads 0, it is bypassed without ``STARVED``, and ECO 1's rule uses S = 0 in its iteration 1. Run changes in the core at most once for each transfer through the crossing, and a ``RUN`` = 1 write that is sent in the same transfer as the ``RUN`` = 0 write leaves run set, so the frame is not stopped. Run set again at once, by the next write after the stop has reached the core, gives no ``LATE`` at the next header after a stop at E + 2, because no frame is being processed when that header ends. With samples at least 16 cycles apart, ``LATE`` can no longer be reached by a stop, and the testbench reaches it only by driving one frame body faster than the rated spacing.
+
+At the ports, with the register handshake idle and no reset, a ``RUN`` = 0 write is in effect in the core within the write latency of its ``reg_ack`` (Crossing latency), never before it. So, for frame g + 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``reg_ack`` of the ``RUN`` = 0 write
+     - Outcome
+   * - Earlier than E + 2 by more than the write latency
+     - A is E + 1 or earlier. The frame does not start, no event, and ``DEC_COUNT`` keeps the previous frame's count.
+   * - Earlier than E + 4 by more than the write latency
+     - A is E + 3 or earlier. The frame does not start and no event is raised. ``DEC_COUNT`` shows either the previous count or the new one.
+   * - At or after E + 4
+     - A is E + 4 or later. The event is raised for a bypassed frame with a tail set, and the frame is abandoned.
+   * - Between the last two
+     - Either outcome
+
+Compared with ECO 2, the window of either outcome is narrower by two ``clk_core`` cycles, and no write can make the frame run with run clear. A write made while a transfer is in flight waits for the next transfer, so its latency is longer, and the rows above then hold with that latency. A register reset clears run through the reset image, as the base describes (Resets), and acts on the frame as a stop at the edge at which the image reaches the core.
+
+What stays
+""""""""""
+
+- Every other edge of ECO 2's table (E + 1 to E + 4), ``dec_ready`` at E + 2 and the acceptance at E + 3, and the ``STARVED`` event at E + 4.
+- The rules for resets and ``STARVED`` (ECO 2, Resets and STARVED). A core reset asserted at any edge from E on stops the frame as the base describes, clears ``DEC_COUNT`` to 0, and the next frame after run is set again is the first frame after a core reset, without a tail set, as in ECO 2.
+- ``LATE`` for a header that ends while a frame is processed, ``OVERRUN``, the register map, the crossings and their latencies.
+
+Outcome at E + 2 against release 1.0
+""""""""""""""""""""""""""""""""""""
+
+In release 1.0's ECO 2, and in the compact derivative as released, a ``RUN`` = 0 write that takes effect in the core at E + 2 still gives frame g + 1's response, may set ``STARVED``, and, with run set again at once, sets ``LATE`` at the next header. In ECO 3 the same write gives no response and no event, and the next header starts a frame without a tail set.

@@ -92,7 +92,44 @@ The map is attempt 2's clock-tree database routed again by ``make congestion-ima
 .. image:: compact/attempt2_placed.png
    :width: 600
 
-Attempt 2's placed and global-routed database (``make placed-image``). Attempt 3's picture is ``runs/compact/attempt3_placed.png``. Its congestion map was not drawn: the map script's second, net-free route stopped on attempt 3's clock-tree database with ``[CRITICAL ORD-2008] unknown master term type`` after its first route had given the figures in the table above, and the cause was not traced. The lane band fills the core between the strips, the corridor under the north strip holds the soft-bit registers, and the corners by the pin groups stay sparse.
+Attempt 2's placed and global-routed database (``make placed-image``). Attempt 3's picture is ``runs/compact/attempt3_placed.png``. The lane band fills the core between the strips, the corridor under the north strip holds the soft-bit registers, and the corners by the pin groups stay sparse.
+
+.. image:: compact/attempt3_congestion.png
+   :width: 600
+
+Attempt 3's map, from its clock-tree database, has 552 GCells over 85% and none over capacity, against 553 in attempt 2. They lie where attempt 2's do:
+
+- 246 in the rows above the cleaned-header buffer and the decision banks (attempt 2: 272).
+- 193 along the response banks' pin edge under the north strip (attempt 2: 170).
+- 60 in the north-east corner between the tap table and response bank 3 (attempt 2: 46).
+- 53 in the lane band between the strips (attempt 2: 65).
+
+By layer, 9,967 GCells are over 85% on Metal2 and 11,818 on Metal3 (attempt 2: 9,945 and 12,106).
+
+The map was at first not drawn. The script's second, net-free route stopped on attempt 3's clock-tree database with ``[CRITICAL ORD-2008] unknown master term type``, after its first route had ended. No library cell is at fault. The script destroyed every signal net before that route, and destroying a net also destroys its block terminals, among them ``clk_core``'s port. The clocks that ``func.sdc`` had created still held that port as their source, and the second route looks the clocks up through the timer, so it read the freed port's type. After the same net removal, reading the name of ``clk_core``'s source pin ended OpenROAD with a segmentation fault, on attempt 3's database and on the base's. Whether the freed port still reads as a valid type is a matter of chance. The unchanged script stopped in the same way on the base's clock-tree database, while it had drawn the maps of attempts 1 and 2.
+
+The script now keeps every net that reaches a port and disconnects only its cell pins. A net left with one pin is not routed, so the second route still carries no signal wire. The fixed script was run on copies of the four clock-tree databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree database
+     - Script before the fix
+     - Fixed script
+   * - Attempt 1
+     - map drawn
+     - GCell table, outlines and picture byte for byte equal to the earlier ones
+   * - Attempt 2
+     - map drawn
+     - GCell table, outlines and picture byte for byte equal to the earlier ones
+   * - Attempt 3
+     - ORD-2008
+     - map drawn, 552 GCells over 85%, none over capacity
+   * - Base
+     - ORD-2008
+     - map drawn, 320 GCells over 85%, none over capacity
+
+The base has no earlier map in the records, so its map was not compared with one.
 
 Base unchanged
 --------------
@@ -200,3 +237,50 @@ Not checked or still open:
 - Fill is not inserted, as in the released levels, and its parasitics were not timed.
 - Hold delay cells rose by 101 rather than fell. The hold margin of 0.10 ns, set in the base against routed scan-input misses, was kept and not tuned for the derivative.
 - Only the one outline was tried. It closed on its first attempt at global route, so no smaller outline was sought.
+
+Worst paths
+-----------
+
+The worst paths of the signed-off database come from the timing reports of the release 1.1 sign-off run at commit ``0084457``, whose ``final.odb`` has the same SHA-256 as the derivative's. That run timed each mode at every corner with its own extracted parasitics. The setup side includes recovery checks, as the sign-off's setup figure does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Slack (ns)
+     - Corner
+     - Startpoint
+     - Endpoint
+   * - func
+     - setup
+     - +0.1457
+     - slow_1p08V_125C
+     - ``u_corr_array.spine[1][0]$_DFF_P_``
+     - ``u_corr_array.g_lane[7].u_lane.half_qq[19]$_DFF_P_/D``
+   * - func
+     - hold
+     - +0.0547
+     - fast_1p32V_m40C
+     - ``frame_count[15]$_DFFE_PN0P_``
+     - ``u_cdc_status.hold_status[25]$_DFF_P_/D``
+   * - shift
+     - setup (recovery)
+     - +4.0429
+     - slow_1p08V_125C
+     - ``rst_core_n`` (port)
+     - ``u_response_out.head[1]$_DFFE_PN0P_/RESET_B``
+   * - shift
+     - hold
+     - +0.0547
+     - fast_1p32V_m40C
+     - ``frame_count[15]$_DFFE_PN0P_``
+     - ``u_cdc_status.hold_status[25]$_DFF_P_/D``
+
+The paths are of these kinds:
+
+- Functional setup is the broadcast spine into a lane's multiplier. The spine register of lane group 1 feeds lane 7's Q by Q partial products through four placement buffers, and the sum is captured in the lane's product register. The data path takes 7.35 ns after a launch clock of 2.38 ns.
+- Hold in both modes is the frame counter into the status crossing's held register. It is a direct Q to D connection, and the crossing's gated clock reaches the capture register 0.18 ns after the launch clock reaches the counter. The slacks differ by 9 fs between the modes (0.054701 and 0.054692 ns).
+- Shift setup is the core reset port through the reset buffers to an asynchronous reset pin of the response port, under the reset ports' maximum delay of 8.2672 ns. The worst plain setup check in shift mode is +6.7531 ns at slow, from ``rst_core_n`` to ``u_regs.core_reset$_DFFE_PN0P_/D``.
+
+The functional setup path and the shift hold path give the derivative's worst slacks in the final figures (+0.1457 and +0.0547 ns). We timed a copy of the signed-off database again with OpenSTA in OpenROAD, in both modes at the slow and fast corners, one corner per session, with the sign-off's Liberty and parasitics and the mode's constraints. Every worst setup and hold slack equalled the sign-off's to 1 fs, on the same paths. The typical corner was not timed again, and it holds no worst path.

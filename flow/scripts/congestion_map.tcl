@@ -42,8 +42,16 @@ foreach layer $layers {
 # The grid counts the tracks lost to macros, straps and the layer adjustments as used. A second
 # route with every signal net removed leaves only those, and they are taken off both capacity
 # and usage. The database is never written.
+# A net on a port keeps the port and loses only its cell pins. Destroying the net would destroy
+# the port too, while the clocks read from the SDC still point at it, and the second route's
+# clock search would then read the freed port ([CRITICAL ORD-2008] or a crash).
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getBTerms]]} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+        }
+    } else {
         odb::dbNet_destroy $net
     }
 }
