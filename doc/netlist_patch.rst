@@ -98,6 +98,23 @@ Results
 
 ECO 1 corrects a single net of the threshold input, which reaches all 32 slot clock gates and the count. Patching its targets directly would have cost 137 cells. The run records give the details (Netlist patches of ECO 1 and ECO 2).
 
+Mapping onto spare cells
+------------------------
+
+A change after the base layers are made can use only the cells already placed. The compact derivative carries spare cells for that (implementation plan, Compact derivative), and ``scripts/eco/spare_map.py`` turns an edit file into one that adds no cell. It reads the edit file, the kit's slow Liberty and a cell list of the routed database (``scripts/eco/spare_cells.tcl``: every cell's centre, the pins of the spare and tie cells, each flop's clock port, and the loads and Metal2 and Metal3 segments of the nets in buffer trees).
+
+- Each new gate is placed by the database cells that drive its inputs and take its output, or by the patch gates mapped before it.
+- Its function, as a truth table over its inputs, is matched by the cheapest tree of spare gates, at most three, whose pins take the gate's inputs, a constant or a smaller tree. A free spare of the same function costs one cell. Otherwise the search finds compositions such as an OR as a multiplexer whose select and one data input take the same net, or a NAND of four inputs as an AND-OR-invert, a multiplexer and a second AND-OR-invert. A tree is used only if enough spares of each kind are free.
+- The root of the tree takes the free spare of its kind nearest to the gate's place, and the rest of the tree the spares nearest to the root. The spare plan lists every chosen spare with its distance.
+- An input net that lies in a buffer tree may be replaced by the tree's net whose Metal2 or Metal3 wire passes nearest to the spare, since every net of the tree carries the same value. This keeps a long branch off a weak driver far away, which the patch engine's net choice cannot see because it does not look at placement.
+- A constant comes from the existing tie cell of its level nearest to its loads, with room under the fanout limit of 8. A spare pin that the tree leaves unused keeps its tie cell, and a tree that needs the other level moves it.
+- A new register takes a free spare flop on the clock of its reference register. Its clock, scan input and scan enable stay, so the flop keeps its place in its chain, and its output net, which already feeds the next scan input, takes the register's loads.
+- A cell that the patch removes stays placed. Its output is opened and its inputs stay on their nets.
+
+The mapped file holds only ``eco_new_net``, ``eco_connect`` and ``eco_disconnect``. Before it is written, the mapper checks it: from each patch gate's output net it walks back through the spare cells that the file connects, to the gate's input nets (or their buffer-tree copies) and the tie nets, and compares the function with the gate's. A spare of another function fails this check.
+
+``make spare-map-check`` runs in CI. It synthesizes the small designs of the netlist patch check, adds six sets of the derivative's spare kinds with their tie cells, patches and maps the change, applies the mapped edit through ``scripts/eco/edit_stub.tcl``, and proves the result equivalent to the patched netlist with Yosys. It then swaps one mapped spare gate for a free spare of another function with the same pins, and requires both the mapper's check and the proof to fail. On its last run the small patch took 13 spare cells and added none.
+
 Limits
 ------
 

@@ -7,6 +7,11 @@ eco3_cell__34915                 sg13g2_a21oi_2   spare_sequencer_2_sg13g2_a21oi
 eco3_fix__00678                  sg13g2_mux2_2    spare_sequencer_2_sg13g2_mux2_2_1                    3.8
 eco3_fix__04499                  sg13g2_mux2_2    spare_sequencer_2_sg13g2_mux2_2_0                   36.0
 
+Inputs taken from a nearer net of the same buffer tree
+patch net                        net taken                        distance (um)  before (um)
+_34431_                          net12761                                  49.4        190.9
+_34431_                          net12761                                  49.4        190.9
+
 spare cells used  3
 nets added        3
 cells added       0

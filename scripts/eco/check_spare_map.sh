@@ -29,7 +29,7 @@ for design in base patched; do
 done
 
 # SPARE CELLS
-# Four sets of the derivative's spare kinds, inputs tied low and flop resets high, on a grid
+# Six sets of the derivative's spare kinds, inputs tied low and flop resets high, on a grid
 # beside the design's cells, which are spread on rows so that the mapping has distances to go by.
 cat > $out/spares.tcl <<TCL
 read_lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -53,7 +53,7 @@ set high_net [odb::dbNet_create \$block spare_small_tie_high_net]
 [\$high findITerm L_HI] connect \$high_net
 set clock [\$block findNet clk]
 set count 0
-foreach set_index {0 1 2 3} {
+foreach set_index {0 1 2 3 4 5} {
     foreach {kind number} {sg13g2_sdfrbp_1 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_inv_4 2 sg13g2_buf_4 1
                            sg13g2_mux2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_xor2_1 1} {
         for {set i 0} {\$i < \$number} {incr i} {
@@ -91,10 +91,10 @@ python3 scripts/eco/spare_map.py --edits $out/edits.tcl --cells $out/cells.tsv -
 grep -q '^eco_new_cell\|^eco_new_register' $out/mapped.tcl && fail "the mapped edit adds cells"
 grep -q '^eco_new_cell' $out/edits.tcl || fail "the patch adds no gate, so the mapping is not exercised"
 
-# A wrong mapping: the first mapped spare gate changes places with a free spare of another
-# function that has the same pins.
+# A wrong mapping: a gate mapped onto one spare of its own function, with every pin on an input,
+# gets a free spare of another function that has the same pins.
 used=""
-while read -r name kind; do
+while read -r kind; do
     case $kind in
         sg13g2_nand2_2) other=sg13g2_nor2_2 ;;
         sg13g2_nor2_2) other=sg13g2_nand2_2 ;;
@@ -102,14 +102,16 @@ while read -r name kind; do
         sg13g2_o21ai_1) other=sg13g2_a21oi_2 ;;
         *) continue ;;
     esac
+    name=$(grep -A1 "^# .* as $kind([A-Z0-9_]*=[A-Z0-9_]*\(, [A-Z0-9_]*=[A-Z0-9_]*\)*)$" $out/mapped.tcl \
+        | sed -n 's/^eco_connect {\(spare_small_[^}]*\)}.*/\1/p' | head -1)
     free=$(grep -o "spare_small_[0-9]_${other}_[0-9]" $out/cells.tsv | sort -u | while read spare; do
         grep -q "{$spare}" $out/mapped.tcl || echo $spare; done | head -1)
-    if [ -n "$free" ]; then
+    if [ -n "$name" ] && [ -n "$free" ]; then
         used=$name
         break
     fi
-done < <(sed -n 's/^eco_connect {\(spare_small_[0-9]_\(sg13g2_[a-z0-9]*_[0-9]\)_[0-9]\)}.*/\1 \2/p' $out/mapped.tcl | sort -u)
-[ -n "$used" ] || fail "no mapped spare gate with a free counterpart of another function"
+done < <(sed -n 's/^# .* as \(sg13g2_[a-z0-9]*_[0-9]\)([^()]*)$/\1/p' $out/mapped.tcl | sort -u)
+[ -n "$used" ] || fail "no gate mapped onto one spare with a free counterpart of another function"
 sed "s/{$used}/{$free}/" $out/mapped.tcl > $out/mapped_wrong.tcl
 echo "spare map check: the wrong mapping puts $free in place of $used"
 

@@ -90,8 +90,8 @@ foreach net [$block getNets] {
 
     # BRANCHES
     # A net that gained pins keeps its wire. Its new pins form a branch net whose other end is a
-    # pin laid over the old wire's nearest Metal2 or Metal3 segment, so that the branch's route
-    # lands on that segment. The segment is left out of the held shapes for the route only.
+    # pin laid over the old wire's Metal2 and Metal3 segments near them, so that the branch's
+    # route lands on one of those. The segments are left out of the held shapes for the route only.
     set new_pins {}
     foreach iterm [$net getITerms] {
         if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in [dict get $gained $name]} { lappend new_pins $iterm }
@@ -105,20 +105,24 @@ foreach net [$block getNets] {
         lappend segments [list [rect_distance $centre $shape] $shape]
     }
     if {![llength $segments]} { fail "branch of $name: no Metal2 or Metal3 segment of 1 um" }
-    lassign [lindex [lsort -real -index 0 $segments] 0] distance anchor
-    hold_shapes $net [lsearch -all -inline -not -exact $shapes $anchor]
+    set segments [lsort -real -index 0 $segments]
+    set reach [expr {[lindex $segments 0 0] + [dbu 20.0]}]
+    set anchors [lmap item $segments { expr {[lindex $item 0] <= $reach ? [lindex $item 1] : [continue]} }]
+    hold_shapes $net [lmap shape $shapes { expr {$shape in $anchors ? [continue] : $shape} }]
     set branch [odb::dbNet_create $block ${name}__branch]
     foreach iterm $new_pins {
         $iterm disconnect
         $iterm connect $branch
     }
-    lassign $anchor kind layer x0 y0 x1 y1
     set bterm [odb::dbBTerm_create $branch ${name}__branch]
     $bterm setIoType INOUT
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    foreach anchor $anchors {
+        lassign $anchor kind layer x0 y0 x1 y1
+        odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    }
     $bpin setPlacementStatus FIRM
-    lappend branch_report [join [list $name ${name}__branch [$layer getName] $x0 $y0 $x1 $y1 [format %.1f [microns $distance]]] \t]
+    lappend branch_report [join [list $name ${name}__branch [llength $anchors] [format %.1f [microns [lindex $segments 0 0]]]] \t]
 }
 set handle [open $eco_dir/branches.txt w]
 puts $handle [join $branch_report \n]

@@ -34,17 +34,55 @@ foreach inst [$block getInsts] {
 }
 
 # NETS
-# Driver and load count of every signal net.
+# Driver and load count of every signal net, and the loads of the nets in buffer trees, whose
+# nets carry one value.
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]
+}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set driver ""
+    set buffered 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getName]
+            if {[is_buffer [$iterm getInst]]} { set buffered 1 }
+        } elseif {[is_buffer [$iterm getInst]]} {
+            set buffered 1
+        }
     }
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} { set driver "port [$bterm getName]" }
     }
-    puts $handle [join [list net [$net getName] $driver [llength [net_loads $net]]] \t]
+    set loads [net_loads $net]
+    puts $handle [join [list net [$net getName] $driver [llength $loads]] \t]
+    if {!$buffered || [$net getSigType] eq "CLOCK"} continue
+
+    # A new pin joins a net on its Metal2 or Metal3 segments of 1 um or more, as the route of a
+    # metal-only change does, so those measure how near it is.
+    if {[$net getWire] ne "NULL"} {
+        set iterator [odb::dbWirePathItr]
+        $iterator begin [$net getWire]
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal2 Metal3}} continue
+                if {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) < [dbu 1.0]} continue
+                puts $handle [join [list wire [$net getName] [format %.3f [microns [$shape xMin]]] [format %.3f [microns [$shape yMin]]] \
+                    [format %.3f [microns [$shape xMax]]] [format %.3f [microns [$shape yMax]]]] \t]
+            }
+        }
+    }
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        puts $handle [join [list load [$net getName] [$inst getName]] \t]
+        if {[is_buffer $inst]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} { puts $handle [join [list buffer [$inst getName] [$net getName] [$output getName]] \t] }
+        }
+    }
 }
 close $handle
 puts "spare cells: wrote $out"

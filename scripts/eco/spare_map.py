@@ -61,6 +61,9 @@ class Database:
         self.clocks = {}       # flop to clock port
         self.drivers = {}      # net to driving cell or port
         self.loads = {}        # net to load count
+        self.load_cells = {}   # net in a buffer tree to its loads
+        self.buffered = {}     # buffer output net to its input net
+        self.wires = {}        # net in a buffer tree to its Metal2 and Metal3 segments
         for line in open(path):
             fields = line.rstrip('\n').split('\t')
             kind = fields[0]
@@ -73,10 +76,41 @@ class Database:
             elif kind == 'net':
                 self.drivers[fields[1]] = fields[2]
                 self.loads[fields[1]] = int(fields[3])
+            elif kind == 'load':
+                self.load_cells.setdefault(fields[1], []).append(fields[2])
+            elif kind == 'buffer':
+                self.buffered[fields[3]] = fields[2]
+            elif kind == 'wire':
+                self.wires.setdefault(fields[1], []).append(tuple(float(field) for field in fields[2:6]))
             else:
                 raise MapError(f'{path}: unknown line {kind}')
         if not self.cells:
             raise MapError(f'{path}: no cells')
+
+    def root(self, net):
+        net = unescape(net)
+        for _ in range(64):
+            if net not in self.buffered:
+                return net
+            net = self.buffered[net]
+        raise MapError(f'buffer loop at {net}')
+
+    def copies(self):
+        trees = {}
+        for net in set(self.buffered) | set(self.buffered.values()):
+            trees.setdefault(self.root(net), []).append(net)
+        return trees
+
+    def net_distance(self, net, point):
+        if net in self.wires:
+            x, y = point
+            return min(math.hypot(max(x0 - x, 0, x - x1), max(y0 - y, 0, y - y1)) for x0, y0, x1, y1 in self.wires[net])
+        cells = list(self.load_cells.get(net, []))
+        driver = self.drivers.get(net, '')
+        if driver and not driver.startswith('port '):
+            cells.append(driver)
+        places = [place for place in (self.place(cell) for cell in cells) if place]
+        return min((math.dist(place, point) for place in places), default=math.inf)
 
     def place(self, name):
         name = unescape(name)
@@ -276,6 +310,8 @@ class Mapper:
         self.used = []
         self.placed = {}
         self.renames = {}
+        self.trees = database.copies()
+        self.copies_used = []
 
     def take(self, master, point):
         names = self.free.get(master, [])
@@ -297,6 +333,22 @@ class Mapper:
         self.tie_loads[net] += 1
         return net
 
+    # A net of a buffer tree carries the same value as the tree's other nets. Of the buffered
+    # nets, the one whose Metal2 or Metal3 wire passes nearest to the spare takes the new pin, so
+    # that no long branch loads a weak driver far away.
+    def nearest_copy(self, net, where):
+        # Never the tree's root: its driver is a gate or a flop that feeds the whole tree, often
+        # weakly, so a new load there delays every copy.
+        root = self.database.root(net)
+        copies = [copy for copy in self.trees.get(root, []) if copy != root]
+        if not copies:
+            return net
+        best = min(copies, key=lambda copy: (self.database.net_distance(copy, where), copy != unescape(net), copy))
+        if best != unescape(net):
+            self.copies_used.append((net, best, self.database.net_distance(unescape(net), where),
+                                     self.database.net_distance(best, where)))
+        return best
+
     def internal_net(self):
         name = f'{self.revision}_spare_net_{len(self.new_nets)}'
         self.new_nets.append(name)
@@ -312,7 +364,7 @@ class Mapper:
         current = self.database.pins.get(spare, {})
         for pin, leaf in pins.items():
             if leaf[0] == 'in':
-                net = input_nets[leaf[1]]
+                net = self.nearest_copy(input_nets[leaf[1]], where)
             elif leaf[0] == 'const':
                 net = self.tie(leaf[1], where, current.get(pin))
             else:
@@ -481,12 +533,12 @@ def check(edit, mapped, database, cells):
         inputs = [pins[pin] for pin in cell.inputs]
         tables, mask = input_tables(len(inputs))
         tables = [(mask if ties[net][1] else 0) if net in ties else bits for net, bits in zip(inputs, tables)]
-        values = {net: bits for net, bits in zip(inputs, tables) if net not in ties}
+        values = {database.root(net): bits for net, bits in zip(inputs, tables) if net not in ties}
         goal = table(function, dict(zip(cell.inputs, tables)), mask)
 
         def value(net, depth):
-            if net in values:
-                return values[net]
+            if database.root(net) in values:
+                return values[database.root(net)]
             if net in levels:
                 return mask if levels[net] else 0
             if depth > MAX_COST or net not in drivers:
@@ -546,6 +598,11 @@ def main():
             f'{"patch cell":32} {"spare master":16} {"spare cell":42} {"distance (um)":>13}']
     for gate, master, spare, distance, depth in mapper.plan:
         plan.append(f'{gate:32} {master:16} {spare:42} {distance:13.1f}')
+    if mapper.copies_used:
+        plan += ['', 'Inputs taken from a nearer net of the same buffer tree',
+                 f'{"patch net":32} {"net taken":32} {"distance (um)":>13} {"before (um)":>12}']
+        for net, copy, before, after in mapper.copies_used:
+            plan.append(f'{net:32} {copy:32} {after:13.1f} {before:12.1f}')
     plan += ['', f'spare cells used  {len(mapper.used)}',
              f'nets added        {len(mapper.new_nets)}', 'cells added       0', '',
              'Free spare cells left by master']
