@@ -9,8 +9,7 @@ eco3_fix__04499                  sg13g2_mux2_2    spare_sequencer_2_sg13g2_mux2_
 
 Inputs taken from a nearer net of the same buffer tree
 patch net                        net taken                        distance (um)  before (um)
-_34431_                          net12761                                  49.4        190.9
-_34431_                          net12761                                  49.4        190.9
+_34431_                          net12761                                  18.7        155.1
 
 spare cells used  3
 nets added        3

@@ -86,7 +86,9 @@ SPARE_ODB=$out/base_spares.odb SPARE_CELLS=$out/cells.tsv openroad -no_init -exi
 python3 scripts/eco/patch.py --database $out/base_spares.v --patched $out/patched.v --revision eco1 \
     --edits $out/edits.tcl --summary $out/summary.txt --work $out/work --ignore-ports > $out/patch.log 2>&1 \
     || { tail -5 $out/patch.log; fail "the patch engine failed"; }
-python3 scripts/eco/spare_map.py --edits $out/edits.tcl --cells $out/cells.tsv --revision eco1 \
+# The small design has no fanout repair, so some of its nets are over the kit's limit of 8
+# already, and the mapping runs here without the limit.
+python3 scripts/eco/spare_map.py --edits $out/edits.tcl --cells $out/cells.tsv --revision eco1 --fanout-limit 1000 \
     --out $out/mapped.tcl --plan $out/plan.txt > $out/map.log 2>&1 || { tail -5 $out/map.log; fail "the mapping failed"; }
 grep -q '^eco_new_cell\|^eco_new_register' $out/mapped.tcl && fail "the mapped edit adds cells"
 grep -q '^eco_new_cell' $out/edits.tcl || fail "the patch adds no gate, so the mapping is not exercised"
@@ -157,13 +159,13 @@ prove() {
         equiv_status -assert" > /dev/null 2>&1
 }
 
-python3 scripts/eco/spare_map.py --edits $out/edits.tcl --cells $out/cells.tsv --revision eco1 --check $out/mapped.tcl \
+python3 scripts/eco/spare_map.py --edits $out/edits.tcl --cells $out/cells.tsv --revision eco1 --fanout-limit 1000 --check $out/mapped.tcl \
     > $out/check_right.log 2>&1 || { cat $out/check_right.log; fail "the mapping's own check failed on the mapped edit"; }
 apply $out/mapped.tcl right
 prove $out/mapped.tcl right || fail "the mapped netlist is not equivalent to the patched one ($out/equiv_right.log)"
 echo "spare map check: the edit on spare cells alone gives a netlist equivalent to the patched one"
 
-python3 scripts/eco/spare_map.py --edits $out/edits.tcl --cells $out/cells.tsv --revision eco1 --check $out/mapped_wrong.tcl \
+python3 scripts/eco/spare_map.py --edits $out/edits.tcl --cells $out/cells.tsv --revision eco1 --fanout-limit 1000 --check $out/mapped_wrong.tcl \
     > $out/check_wrong.log 2>&1
 status=$?
 [ $status -eq 1 ] && grep -q '^FAIL .*another function' $out/check_wrong.log \

@@ -194,7 +194,7 @@ def output_of(cell):
 # the output of a smaller tree. A tree is (master, {pin: leaf or tree}), a leaf ('in', index)
 # or ('const', level).
 
-def compose(target, inputs, kinds, cells, available):
+def compositions(target, inputs, kinds, cells, available, limit=64):
     tables, mask = input_tables(len(inputs))
     goal = table(target, dict(zip(inputs, tables)), mask)
     by_cost = [{}]
@@ -205,6 +205,7 @@ def compose(target, inputs, kinds, cells, available):
     if goal in by_cost[0]:
         raise MapError('the gate is a wire or a constant, not a spare gate')
     known = set(by_cost[0])
+    found = 0
     for cost in range(1, MAX_COST + 1):
         level = {}
         for master in kinds:
@@ -221,12 +222,14 @@ def compose(target, inputs, kinds, cells, available):
                     if bits == goal:
                         masters = [node[0] for node in tree_cells(tree)]
                         if all(masters.count(kind) <= available[kind] for kind in set(masters)):
-                            return tree
+                            yield tree
+                            found += 1
+                            if found >= limit:
+                                return
                         continue
                     level[bits] = tree
         known |= set(level)
         by_cost.append(level)
-    raise MapError(f'no composition of at most {MAX_COST} spare gates')
 
 
 def splits(total, parts):
@@ -236,6 +239,15 @@ def splits(total, parts):
     for first in range(total + 1):
         for rest in splits(total - first, parts - 1):
             yield (first,) + rest
+
+
+def input_uses(tree, counts):
+    if tree[0] == 'in':
+        counts[tree[1]] = counts.get(tree[1], 0) + 1
+    elif tree[0] != 'const':
+        for leaf in tree[1].values():
+            input_uses(leaf, counts)
+    return counts
 
 
 def tree_cells(tree):
@@ -312,6 +324,7 @@ class Mapper:
         self.renames = {}
         self.trees = database.copies()
         self.copies_used = []
+        self.added = {}
 
     def take(self, master, point):
         names = self.free.get(master, [])
@@ -336,13 +349,20 @@ class Mapper:
     # A net of a buffer tree carries the same value as the tree's other nets. Of the buffered
     # nets, the one whose Metal2 or Metal3 wire passes nearest to the spare takes the new pin, so
     # that no long branch loads a weak driver far away.
-    def nearest_copy(self, net, where):
+    def room(self, net):
+        if unescape(net) not in self.database.loads:
+            return FANOUT_LIMIT
+        return FANOUT_LIMIT - self.database.loads[unescape(net)] - self.added.get(unescape(net), 0)
+
+    def nearest_copy(self, net, where, pins):
         # Never the tree's root: its driver is a gate or a flop that feeds the whole tree, often
-        # weakly, so a new load there delays every copy.
+        # weakly, so a new load there delays every copy. A copy must have room for the new pins
+        # under the fanout limit.
         root = self.database.root(net)
-        copies = [copy for copy in self.trees.get(root, []) if copy != root]
+        copies = [copy for copy in self.trees.get(root, []) if copy != root] or [net]
+        copies = [copy for copy in copies if self.room(copy) >= pins]
         if not copies:
-            return net
+            return None
         best = min(copies, key=lambda copy: (self.database.net_distance(copy, where), copy != unescape(net), copy))
         if best != unescape(net):
             self.copies_used.append((net, best, self.database.net_distance(unescape(net), where),
@@ -364,7 +384,7 @@ class Mapper:
         current = self.database.pins.get(spare, {})
         for pin, leaf in pins.items():
             if leaf[0] == 'in':
-                net = self.nearest_copy(input_nets[leaf[1]], where)
+                net = input_nets[leaf[1]]
             elif leaf[0] == 'const':
                 net = self.tie(leaf[1], where, current.get(pin))
             else:
@@ -388,11 +408,21 @@ class Mapper:
         if point is None:
             return False
         kinds = sorted(kind for kind, spares in self.free.items() if spares and self.cells[kind].kind == 'comb')
-        tree = compose(function, inputs, kinds, self.cells, {kind: len(self.free[kind]) for kind in kinds})
-        self.lines.append(f'# {name} ({master}) as {describe(tree, inputs)}')
-        spare = self.place_tree(tree, pins[output_pin], [pins[pin] for pin in inputs], point, name, 0)
-        self.placed[name] = self.database.place(spare)
-        return True
+        available = {kind: len(self.free[kind]) for kind in kinds}
+        for tree in compositions(function, inputs, kinds, self.cells, available):
+            uses = input_uses(tree, {})
+            copies = [len(self.copies_used)]
+            nets = [self.nearest_copy(pins[pin], point, uses.get(index, 0)) for index, pin in enumerate(inputs)]
+            if None in nets:
+                del self.copies_used[copies[0]:]
+                continue
+            for index, net in enumerate(nets):
+                self.added[unescape(net)] = self.added.get(unescape(net), 0) + uses.get(index, 0)
+            self.lines.append(f'# {name} ({master}) as {describe(tree, inputs)}')
+            spare = self.place_tree(tree, pins[output_pin], nets, point, name, 0)
+            self.placed[name] = self.database.place(spare)
+            return True
+        raise MapError(f'{name}: no composition of at most {MAX_COST} free spare gates whose inputs have room')
 
     def map_register(self, name, master, reference):
         pins = gate_pins(self.edit, name)
@@ -560,6 +590,7 @@ def check(edit, mapped, database, cells):
 
 
 def main():
+    global FANOUT_LIMIT
     parser = argparse.ArgumentParser()
     parser.add_argument('--edits', required=True, help='edit file of the netlist patch')
     parser.add_argument('--cells', required=True, help='cell list of the database (scripts/eco/spare_cells.tcl)')
@@ -569,7 +600,9 @@ def main():
     parser.add_argument('--check', help='only check this mapped edit file against the patch')
     parser.add_argument('--source', default='', help='names of the inputs, for the header')
     parser.add_argument('--liberty', default=CELL_LIBERTY)
+    parser.add_argument('--fanout-limit', type=int, default=8)
     args = parser.parse_args()
+    FANOUT_LIMIT = args.fanout_limit
 
     cells = liberty.read_cells([args.liberty])
     edit = read_edits(args.edits)
