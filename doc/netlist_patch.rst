@@ -113,7 +113,7 @@ A change after the base layers are made can use only the cells already placed. T
 
 The mapped file holds only ``eco_new_net``, ``eco_connect`` and ``eco_disconnect``. Before it is written, the mapper checks it: from each patch gate's output net it walks back through the spare cells that the file connects, to the gate's input nets (or their buffer-tree copies) and the tie nets, and compares the function with the gate's. A spare of another function fails this check.
 
-``make spare-map-check`` runs in CI. It synthesizes the small designs of the netlist patch check, adds six sets of the derivative's spare kinds with their tie cells, patches and maps the change, applies the mapped edit through ``scripts/eco/edit_stub.tcl``, and proves the result equivalent to the patched netlist with Yosys. It then swaps one mapped spare gate for a free spare of another function with the same pins, and requires both the mapper's check and the proof to fail. On its last run the small patch took 13 spare cells and added none.
+``make spare-map-check`` runs in CI. It synthesizes the small designs of the netlist patch check, adds eight sets of the derivative's spare kinds with their tie cells, patches and maps the change, applies the mapped edit through ``scripts/eco/edit_stub.tcl``, and proves the result equivalent to the patched netlist with Yosys. It then swaps one mapped spare gate for a free spare of another function with the same pins, and requires both the mapper's check and the proof to fail. On its last run the small patch took 14 spare cells and added none.
 
 Limits
 ------

@@ -11,10 +11,10 @@ eco_connect {spare_sequencer_2_sg13g2_a21oi_2_0} Y {eco3_net__34915}
 eco_connect {spare_sequencer_2_sg13g2_mux2_2_1} A0 {_00678_}
 eco_connect {spare_sequencer_2_sg13g2_mux2_2_1} S {eco3_net__34915}
 eco_connect {spare_sequencer_2_sg13g2_mux2_2_1} X {eco3_fix__00678_2}
-# eco3_fix__04499 (sg13g2_or2_1) as sg13g2_mux2_2(A0=A, A1=1, S=B)
-eco_connect {spare_sequencer_2_sg13g2_mux2_2_0} A0 {_04499_}
-eco_connect {spare_sequencer_2_sg13g2_mux2_2_0} A1 {sg13g2_tiehi_shared_472_net}
-eco_connect {spare_sequencer_2_sg13g2_mux2_2_0} S {net12761}
+# eco3_fix__04499 (sg13g2_or2_1) as sg13g2_mux2_2(A0=B, A1=A, S=A)
+eco_connect {spare_sequencer_2_sg13g2_mux2_2_0} A0 {net12761}
+eco_connect {spare_sequencer_2_sg13g2_mux2_2_0} A1 {_04499_}
+eco_connect {spare_sequencer_2_sg13g2_mux2_2_0} S {_04499_}
 eco_connect {spare_sequencer_2_sg13g2_mux2_2_0} X {eco3_fix__04499_2}
 eco_connect {u_sequencer.state\[0\]$_DFFE_PN0P_} D {eco3_fix__00678_2}
 eco_connect {_80394_} B {eco3_net__34915}

@@ -29,7 +29,7 @@ for design in base patched; do
 done
 
 # SPARE CELLS
-# Six sets of the derivative's spare kinds, inputs tied low and flop resets high, on a grid
+# Eight sets of the derivative's spare kinds, inputs tied low and flop resets high, on a grid
 # beside the design's cells, which are spread on rows so that the mapping has distances to go by.
 cat > $out/spares.tcl <<TCL
 read_lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -53,7 +53,7 @@ set high_net [odb::dbNet_create \$block spare_small_tie_high_net]
 [\$high findITerm L_HI] connect \$high_net
 set clock [\$block findNet clk]
 set count 0
-foreach set_index {0 1 2 3 4 5} {
+foreach set_index {0 1 2 3 4 5 6 7} {
     foreach {kind number} {sg13g2_sdfrbp_1 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_inv_4 2 sg13g2_buf_4 1
                            sg13g2_mux2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_xor2_1 1} {
         for {set i 0} {\$i < \$number} {incr i} {

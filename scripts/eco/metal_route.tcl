@@ -46,7 +46,16 @@ proc wire_shapes {wire} {
     return $shapes
 }
 
+# The wire iterator leaves out the patches that the router added for minimum area (RECT in the
+# DEF), so they are read from the DEF and held too.
+set patches [dict create]
+foreach line [split [exec python3 scripts/eco/metal_splice.py --patches $eco_dir/patched.def] \n] {
+    lassign [split $line \t] name layer x0 y0 x1 y1
+    dict lappend patches $name [list wire [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+}
+
 proc hold_shapes {net shapes} {
+    if {[dict exists $::patches [$net getName]]} { lappend shapes {*}[dict get $::patches [$net getName]] }
     set special [odb::dbSWire_create $net ROUTED]
     foreach shape $shapes {
         if {[lindex $shape 0] eq "via"} {

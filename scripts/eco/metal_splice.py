@@ -36,7 +36,23 @@ def route_length(route):
     return total
 
 
+def patches(path):
+    text = open(path).read()
+    _, _, statements, order = net_statements(text)
+    lines = []
+    for name in order:
+        _, route = split_route(statements[name])
+        for layer, x, y, dx0, dy0, dx1, dy1 in re.findall(
+                r'(Metal\d|TopMetal\d)\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)', route):
+            x, y = int(x), int(y)
+            lines.append('\t'.join(str(item) for item in (name, layer, x + int(dx0), y + int(dy0), x + int(dx1), y + int(dy1))))
+    return lines
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == '--patches':
+        print('\n'.join(patches(sys.argv[2])))
+        return
     parser = argparse.ArgumentParser()
     parser.add_argument('--patched', required=True)
     parser.add_argument('--routed', required=True)

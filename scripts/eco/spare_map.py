@@ -13,6 +13,7 @@ import liberty  # noqa: E402
 KIT = os.path.join(os.environ.get('PDK_ROOT', ''), 'ihp-sg13g2', 'libs.ref')
 CELL_LIBERTY = os.path.join(KIT, 'sg13g2_stdcell', 'lib', 'sg13g2_stdcell_slow_1p08V_125C.lib')
 FANOUT_LIMIT = 8
+TIE_REACH = 50.0
 MAX_COST = 3
 TIE_LEVELS = {'sg13g2_tielo': ('L_LO', 0), 'sg13g2_tiehi': ('L_HI', 1)}
 
@@ -250,6 +251,14 @@ def input_uses(tree, counts):
     return counts
 
 
+def constants(tree):
+    if tree[0] == 'const':
+        return {tree[1]}
+    if tree[0] == 'in':
+        return set()
+    return set().union(*(constants(leaf) for leaf in tree[1].values()))
+
+
 def tree_cells(tree):
     if tree[0] in ('in', 'const'):
         return []
@@ -410,6 +419,12 @@ class Mapper:
         kinds = sorted(kind for kind, spares in self.free.items() if spares and self.cells[kind].kind == 'comb')
         available = {kind: len(self.free[kind]) for kind in kinds}
         for tree in compositions(function, inputs, kinds, self.cells, available):
+            # Spare inputs sit on tie-low nets already. A constant 1 needs a tie-high net with
+            # room nearby, or the branch to it would be longer than the gate's own wires.
+            if 1 in constants(tree) and not any(
+                    level == 1 and self.tie_loads[net] < FANOUT_LIMIT and math.dist(place, point) <= TIE_REACH
+                    for net, level, place in self.ties):
+                continue
             uses = input_uses(tree, {})
             copies = [len(self.copies_used)]
             nets = [self.nearest_copy(pins[pin], point, uses.get(index, 0)) for index, pin in enumerate(inputs)]
