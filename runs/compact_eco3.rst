@@ -48,18 +48,18 @@ Spare mapping
      - ``spare_sequencer_2_sg13g2_mux2_2_1``
      - 3.8
    * - ``eco3_fix__04499`` (``or2_1``)
-     - multiplexer, select and A1 on the same net
+     - multiplexer, select and A1 on the OR's first input, A0 on its second
      - ``spare_sequencer_2_sg13g2_mux2_2_0``
      - 36.0
 
-The distance is from the spare to the centre of the cells that drive and take the gate's nets. The OR's second input is taken from ``net12761``, the buffered copy of the patch's ``_34431_`` whose wire passes 49.4 um from the spare, against 190.9 um for ``_34431_``. ``_80393_`` stays placed with its output open and its inputs on their nets. The mapper's own check walked every mapped gate back to its inputs and found the spare cells' function equal to the patch's. 445 of the 448 spare cells stay free.
+The distance is from the spare to the centre of the cells that drive and take the gate's nets. The OR's second input is taken from ``net12761``, the buffered copy of the patch's ``_34431_`` whose wire passes 18.7 um from the gate's place, against 155.1 um for ``_34431_``, and it takes that net once, so that ``net12761`` ends at 8 loads, the kit's limit. ``_80393_`` stays placed with its output open and its inputs on their nets. The mapper's own check walked every mapped gate back to its inputs and found the spare cells' function equal to the patch's. 445 of the 448 spare cells stay free.
 
 Route in metal only
 -------------------
 
 ``scripts/eco/metal_run.sh`` applies the mapped edit to the start database and lists the changed nets. In a scratch session read from the patched DEF, every other net becomes a special net with its wires as special wires, so the router keeps them as they are. A net that only gained pins keeps its wire too: its new pins form a branch net whose other end is a pin laid over the old wire's Metal2 and Metal3 segments near them. The router then routes the changed nets and the branches on Metal1 to Metal3, and their wiring is spliced into the patched DEF, from which the final database is read.
 
-The route method was developed on this edit in six runs. The first three failed on the route itself, and the fourth and fifth on the mapping's net choice:
+The route method and the mapping's net choice were developed on this edit in eight runs. Each failure below was traced to its cause, and the next run carried the fix:
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,11 @@ The route method was developed on this edit in six runs. The first three failed 
    * - Pins over every segment within 20 um of the nearest, distance to segments of 1 um or more
      - No violation. Setup -0.061 ns: the A1 input was moved to ``run``, the register's own output, whose 57 um branch slowed the whole buffer tree below it by 0.13 ns.
    * - The tree's root never taken
-     - No violation, setup +0.093 ns in the stage's extracted view. Carried to sign-off.
+     - No violation, setup +0.093 ns in the stage's extracted view. A sign-off run, stopped once its result was clear, had failed only its fanout items among the checks that had ended: the OR multiplexer took ``net12761`` on two pins, which left it at 9 loads.
+   * - Inputs within the fanout limit, the OR with a constant 1
+     - A sign-off run, stopped once its result was clear, had failed only two Metal2 spacing items of its routing check among the checks that had ended, where a 275 um branch from the nearest tie-high net with room passed the minimum-area patches of two held nets. The wire iterator that the route session reads the held wires with leaves those patches (RECT in the DEF) out, so the router could not see them.
+   * - Patches held, constant 1 only from a tie-high net within 50 um
+     - No violation, setup +0.102 ns in the stage's extracted view. Carried to sign-off.
 
 The routed change (``build/compact_eco3/flow/reports/route_nets.rpt``):
 
@@ -86,17 +90,17 @@ The routed change (``build/compact_eco3/flow/reports/route_nets.rpt``):
 
    net                                      kind       wire added (um)
    _00678_                                  rerouted              20.1
-   _04499_                                  rerouted              53.9
+   _04499_                                  rerouted              56.6
    _34595_                                  grown                 41.1
-   eco3_fix__04499_2                        new                   58.7
+   eco3_fix__04499_2                        new                   59.6
    eco3_fix__00678_2                        new                    4.2
    eco3_net__34915                          new                   48.9
    spare_sequencer_tie_13_net               rerouted              46.4
    spare_sequencer_tie_12_net               rerouted              43.5
-   u_sequencer.launch                       grown                 66.5
-   net12761                                 grown                 63.0
+   u_sequencer.launch                       grown                 80.0
+   net12761                                 grown                 60.5
    net14285                                 grown                 99.2
-   total                                                         545.6
+   total                                                         560.2
 
 Eleven nets were routed (three new, four grown by a branch, four routed again because they lost pins), and ``_35052_``, the output of ``_80393_``, went with its last pin. The router ended with no violation.
 
@@ -107,11 +111,11 @@ Masks
 
 .. code-block:: text
 
-      8/0   Metal1 NET,SPNET,PIN,LEFPIN,VIA  changed         1.573 um2 differ
-     10/0   Metal2 NET,SPNET,PIN,LEFPIN,VIA  changed        32.281 um2 differ
-     19/0   Via1 PIN                         changed         0.473 um2 differ
-     29/0   Via2 PIN                         changed         2.130 um2 differ
-     30/0   Metal3 NET,SPNET,PIN,LEFPIN,VIA  changed        75.301 um2 differ
+      8/0   Metal1 NET,SPNET,PIN,LEFPIN,VIA  changed         2.112 um2 differ
+     10/0   Metal2 NET,SPNET,PIN,LEFPIN,VIA  changed        29.234 um2 differ
+     19/0   Via1 PIN                         changed         0.365 um2 differ
+     29/0   Via2 PIN                         changed         2.094 um2 differ
+     30/0   Metal3 NET,SPNET,PIN,LEFPIN,VIA  changed        84.401 um2 differ
    changed masks: Metal1 Metal2 Via1 Via2 Metal3
 
 Every other layer of the 36 in the two files is the same, Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 among them, so the change needs the five masks of Metal1 to Metal3 and their vias. The aim was met on the first route that completed, and no layer had to be widened.
@@ -129,7 +133,7 @@ The stage times the start and the final database on their own extraction, with c
      - ECO 3
    * - Setup, slow
      - +0.146
-     - +0.093
+     - +0.102
    * - Hold, slow
      - +0.144
      - +0.144

@@ -27,6 +27,20 @@ rovereto_ce_compact,setup_slack_ns,0.145709
 rovereto_ce_compact,synth_cells,55696
 rovereto_ce_compact,timed_endpoints,33547
 rovereto_ce_compact,wire_length_um,3.81011e+06
+rovereto_ce_compact_eco3,bench_frame_cycles,54286
+rovereto_ce_compact_eco3,cell_area_um2,1.09452e+06
+rovereto_ce_compact_eco3,core_area_um2,2.90592e+06
+rovereto_ce_compact_eco3,die_area_um2,2.98185e+06
+rovereto_ce_compact_eco3,excepted_endpoints,1494
+rovereto_ce_compact_eco3,exceptions,16
+rovereto_ce_compact_eco3,hold_slack_ns,0.054692
+rovereto_ce_compact_eco3,max_delays_ns,8.2672
+rovereto_ce_compact_eco3,period_ns,8.2672
+rovereto_ce_compact_eco3,power_mw,74.6505
+rovereto_ce_compact_eco3,setup_slack_ns,0.10244
+rovereto_ce_compact_eco3,synth_cells,55627
+rovereto_ce_compact_eco3,timed_endpoints,33547
+rovereto_ce_compact_eco3,wire_length_um,3.81053e+06
 rovereto_ce_eco1,bench_frame_cycles,54286
 rovereto_ce_eco1,cell_area_um2,1.14113e+06
 rovereto_ce_eco1,core_area_um2,3.89338e+06
