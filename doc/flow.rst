@@ -314,6 +314,20 @@ New names begin with the revision's name (``eco1_``, ``eco2_``). The stage then 
 
 ``make eco-survey`` reports, on a routed database, the free sites within 100 um of the four ECO sites (the floor compare of the threshold stage, the decision counter, the tail-subtraction select and the status crossing), the clock leaves of both clocks near them with fewer than 8 loads, and the scan chains that pass within 100 um. ``make eco-cases`` runs three bad inputs that must stop the stage, each with its own message: a new name without the prefix, a flop whose reference is a gate, and the trial edit against a budget of 3 cells. The trial of the stage is in the run record ECO stage trial.
 
+Metal-only ECOs on the derivative
+---------------------------------
+
+A change of the compact derivative after its base layers are made may use only the spare cells already placed, and should need as few masks as possible. ``make compact-eco3`` (``scripts/eco/metal_run.sh``) applies ECO 3's mapped edit (Netlist patches of the functional ECOs, Mapping onto spare cells) to the derivative's routed ``final.odb`` and writes the database, DEF, netlist, SPEF, GDS, mask report and views into ``build/compact_eco3/flow``. It runs these steps, and stops on the first failure:
+
+- The edit is applied with ``eco_new_net``, ``eco_connect`` and ``eco_disconnect`` alone. The other procedures stop the stage, and so does any change of a cell's master, place, orientation or placement status. Each net whose pins changed is listed: new, grown (pins gained, none lost) or rerouted (pins lost). A net left without pins is removed. The patched database is written as DEF.
+- A scratch session reads that DEF. Every net that did not change becomes a special net whose shapes are special wires of the same shapes, among them the minimum-area patches that the wire iterator leaves out, which are read from the DEF. The router then takes them as fixed and routes nothing else. A rerouted net loses its wire. A grown net keeps its wire as special shapes too, and its new pins form a branch net whose other end is a block pin laid over the net's Metal2 and Metal3 segments of 1 um or more within 20 um of the nearest one, taken out of the held shapes for this session.
+- The changed nets and branches are routed globally and in detail on Metal1 to Metal3 only (``set_routing_layers``). Each branch pin overlaps the held wire where a segment meets the next shape, which the router reports as a short of the two nets. Those shorts vanish in the final layout, where branch and net are one net, so the splice accepts only violations between a net and its own branch.
+- The changed nets' routes are spliced into the patched DEF, a grown net with its branch's route appended to its own, and the final database is read from that DEF. The final database must have every cell of the start, filler included, in the same place with the same master, and the same ports, pin shapes and outline.
+- Extraction, timing at both corners with the paths through the changed nets, GDS, and the views follow as in the revisions' stage. No repair runs. Timing closes by the mapping's choices alone, or the stage is repeated with a different mapping.
+- ``scripts/eco/mask_diff.py`` compares the GDS with the derivative's layer by layer: the placed cells and macros must be alike, and the top cell's own shapes and via cells are merged per layer and compared by XOR. The changed layers make the ECO's mask list.
+
+The route of ECO 3 took 2 to 4 minutes at 8 threads, and the mask comparison 9 minutes.
+
 Compact derivative
 ------------------
 

@@ -565,6 +565,132 @@ The derivative carries 448 spare cells in 32 sets for changes in metal after tap
 
 Gate inputs are tied low through shared tie cells (``spare_GROUP_tie_N``), and gate outputs are open. The spare flops are on their unit's clock tree and on the scan chains, with ``D`` tied low and ``RESET_B`` tied high, so they capture 0 in functional mode and shift in test mode. A change that uses a spare gate cuts its inputs from the tie net. A change that uses a spare flop rewires its ``D`` and ``Q`` and keeps its ``SCD`` link, so the chain stays whole.
 
+ECO 3 on the compact derivative
+-------------------------------
+
+ECO 3, level ``rovereto_ce_compact_eco3``, changes the compact derivative after its base layers are made, in metal only. It has the derivative's ports, pins, outline, grid, clock tree, cells and placement, and its views are in ``build/compact_eco3/flow/views``, which ``make compact-eco3`` builds. The figures below are from ECO 3's own sign-off run on that database (run record of ECO 3, Sign-off).
+
+The change at the ports
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A ``RUN`` = 0 write that takes effect in the core at E + 2, the edge that takes the end of frame g + 1's header, now gives the outcome of one at E + 3 (interface note, ECO 3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Stop at E + 2
+     - Release 1.0's ECO 2 and the derivative as released
+     - ECO 3
+   * - Frame g + 1
+     - Starts at E + 4 with run clear, is processed to the end and delivered
+     - Does not start, no response
+   * - ``DEC_COUNT``
+     - The count of group g
+     - The count of group g
+   * - ``STARVED``
+     - Set when the frame is bypassed and has a tail set
+     - Not set
+   * - Run set again at once
+     - The next header sets ``LATE``
+     - No ``LATE``. The next frame is a frame without a tail set
+
+Every other edge, register, latency and figure is ECO 2's, and no port or register bit was added. At the ports, a ``RUN`` = 0 write whose ``reg_ack`` rises earlier than E + 4 by more than the write latency now stops the frame before it starts.
+
+Spare cells used
+^^^^^^^^^^^^^^^^
+
+The change took three spare cells of the sequencer's set 2 (``eco/eco3/spare_plan.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Takes the function of
+   * - ``spare_sequencer_2_sg13g2_a21oi_2_0``
+     - an AND-OR-invert of the run copy ``net14285``, ``u_sequencer.launch`` and ``_34595_``
+   * - ``spare_sequencer_2_sg13g2_mux2_2_1``
+     - the new next state of ``u_sequencer.state[0]``, an AND with one inverted input
+   * - ``spare_sequencer_2_sg13g2_mux2_2_0``
+     - an OR of ``_04499_`` and the buffered copy ``net12761``
+
+The gate ``_80393_`` that the change made redundant stays in place with its output open. The spares left are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Spare cells left
+   * - lanes
+     - 168
+   * - threshold
+     - 84
+   * - readout
+     - 84
+   * - sequencer
+     - 53 (set 2 without its ``a21oi_2`` and both ``mux2_2``)
+   * - registers
+     - 56
+
+Mask list
+^^^^^^^^^
+
+A layer-by-layer comparison of ECO 3's GDS with the derivative's (``scripts/eco/mask_diff.py``) found these layers changed, and every other layer identical:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layer
+     - Area that differs (um2)
+   * - Metal1
+     - 8/0
+     - 2.1
+   * - Via1
+     - 19/0
+     - 0.4
+   * - Metal2
+     - 10/0
+     - 29.2
+   * - Via2
+     - 29/0
+     - 2.1
+   * - Metal3
+     - 30/0
+     - 84.4
+
+Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, the base layers and the filler are unchanged, which the sign-off's frozen check confirmed on the database (layers and base layers held).
+
+Timing and IR drop
+^^^^^^^^^^^^^^^^^^
+
+ECO 3's own sign-off run (at commit ``ec60a74``, every check but ``drc``) met every port budget of the derivative in both modes at all three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative (release 1.1)
+     - ECO 3
+   * - Setup slack, functional mode, slow corner (ns)
+     - +0.1457
+     - +0.1024
+   * - Hold slack, fast corner (ns)
+     - +0.0547
+     - +0.0547
+   * - Power at the workload, typical corner (mW)
+     - 74.65
+     - 74.65
+   * - Static IR drop, worst rail
+     - 0.207% (2.48 mV, VSS)
+     - 0.207% (2.48 mV, VSS)
+   * - ``clk_core`` mean insertion delay, slow, typical, fast (ns)
+     - 2.266, 1.468, 1.017
+     - 2.266, 1.468, 1.017
+
+The change reaches one new worst path: setup from ``run`` through its buffer tree, the frame-end logic and the spare multiplexer ``spare_sequencer_2_sg13g2_mux2_2_1`` (0.233 ns) into ``u_sequencer.state[0]``. Before the change that path had +0.379 ns in the stage's own extracted timing. The worst hold path (``frame_count[15]`` into the status crossing's held word) and the clock tree are the derivative's. The timing views of ``build/compact_eco3/flow/views`` are written as for the derivative, and differ from its views only by the sequencer's internal paths, so the chip's budgets and insertion delays stay as given for the derivative (Clocks and scan).
+
+
 Known limits
 ------------
 

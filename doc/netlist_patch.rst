@@ -95,6 +95,14 @@ Results
      - 45
      - 20
      - 162
+   * - ECO 3 on the derivative's routed database
+     - 4
+     - 3, all taken by spare cells
+     - 1, left in place
+     - 4
+     - 5
+     - 6
+     - 58
 
 ECO 1 corrects a single net of the threshold input, which reaches all 32 slot clock gates and the count. Patching its targets directly would have cost 137 cells. The run records give the details (Netlist patches of ECO 1 and ECO 2).
 

@@ -145,3 +145,49 @@ The stage times the start and the final database on their own extraction, with c
      - +0.055
 
 The new worst setup path is the one the change reaches: from ``run`` through its buffer tree, the frame-end logic and ``_80406_`` into ``spare_sequencer_2_sg13g2_mux2_2_1`` and ``u_sequencer.state[0]``'s D pin, where the spare multiplexer adds 0.233 ns at the slow corner. Before the change that path had +0.379 ns. No spare buffer or inverter was needed for timing.
+
+Sign-off
+--------
+
+``signoff/rovereto_ce_compact_eco3.toml`` includes the derivative's locked limits unchanged, names the patched design and both modes as the derivative's configuration does, and holds ports, pins, pin order, outline, clock tree and base layers of the release 1.1 database, with Via3 to TopMetal2 as held layers. Its goals are no cell added, removed, moved or resized, and the frame figure of at most 54,286 cycles.
+
+ECO 3's own run at ``ec60a74`` ran every check but ``drc`` with ``--record`` and passed 29 of them. ``frozen`` passed 14 of 14 items, and the goals 7 of 7 (0 cells added, removed, moved and resized). ``equiv`` and ``rtl`` proved the final netlist against ECO 3's resynthesized RTL, and ``routing`` found no open, short or spacing error. Against the derivative's release 1.1 figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+     - ECO 3
+   * - Setup slack (ns)
+     - +0.1457
+     - +0.1024
+   * - Hold slack (ns)
+     - +0.0547
+     - +0.0547
+   * - Power (mW)
+     - 74.65
+     - 74.65
+   * - IR drop
+     - 0.207%
+     - 0.207%
+   * - Wire length (m)
+     - 3.8101
+     - 3.8105
+   * - Vias
+     - 438,605
+     - 438,634
+   * - Cell area (um2)
+     - 1,094,519
+     - 1,094,519
+   * - Synthesized cells of the RTL
+     - 55,696
+     - 55,627
+   * - Mutants caught, all and control
+     - 96.7%, 90%
+     - 96.7%, 95%
+
+The worst setup path is the one that ECO 3 reaches, from ``run`` through its buffer tree and the frame-end logic into the spare multiplexer ``spare_sequencer_2_sg13g2_mux2_2_1`` (0.233 ns) and ``u_sequencer.state[0]`` (functional mode, slow corner). The worst hold path is the derivative's, ``frame_count[15]`` into ``u_cdc_status.hold_status[25]`` (fast corner, +0.0547 ns in both modes).
+
+The own checks on the same database passed: the scan shift through every chain against the derivative's chain lengths (SCAN PASS, the spare flops included, used or not), the four-state run on the RTL with all three patches (XCHECK PASS), and the measurement at the derivative's targets (soft-bit latency 3 cycles, routed utilization 64.84%, ``clk_core`` spread 0.431 ns).
+
