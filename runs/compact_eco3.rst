@@ -102,7 +102,7 @@ The routed change (``build/compact_eco3/flow/reports/route_nets.rpt``):
    net14285                                 grown                 99.2
    total                                                         560.2
 
-Eleven nets were routed (three new, four grown by a branch, four routed again because they lost pins), and ``_35052_``, the output of ``_80393_``, went with its last pin. The router ended with no violation.
+In the last run the route session held 60,673 nets. Global routing took the 11 nets (seven changed nets and four branches) on Metal1 to Metal3 with 730 um of estimated wire and no overflow, and detailed routing ended with 560 um and no violation. Eleven nets were routed (three new, four grown by a branch, four routed again because they lost pins), and ``_35052_``, the output of ``_80393_``, went with its last pin. The router ended with no violation.
 
 Masks
 -----
@@ -151,7 +151,7 @@ Sign-off
 
 ``signoff/rovereto_ce_compact_eco3.toml`` includes the derivative's locked limits unchanged, names the patched design and both modes as the derivative's configuration does, and holds ports, pins, pin order, outline, clock tree and base layers of the release 1.1 database, with Via3 to TopMetal2 as held layers. Its goals are no cell added, removed, moved or resized, and the frame figure of at most 54,286 cycles.
 
-ECO 3's own run at ``ec60a74`` ran every check but ``drc`` with ``--record`` and passed 29 of them. ``frozen`` passed 14 of 14 items, and the goals 7 of 7 (0 cells added, removed, moved and resized). ``equiv`` and ``rtl`` proved the final netlist against ECO 3's resynthesized RTL, and ``routing`` found no open, short or spacing error. Against the derivative's release 1.1 figures:
+ECO 3's own run at ``ec60a74`` ran every check but ``drc`` with ``--record`` and passed 29 of them. A second run on the same database ran ``drc`` alone, with the kit's extra rules that a release leaves out at this size, and passed it (3 of 3 items, 34 minutes, density not checked, the SRAMs black boxes). ``frozen`` passed 14 of 14 items, and the goals 7 of 7 (0 cells added, removed, moved and resized). ``equiv`` and ``rtl`` proved the final netlist against ECO 3's resynthesized RTL, and ``routing`` found no open, short or spacing error. Against the derivative's release 1.1 figures:
 
 .. list-table::
    :header-rows: 1
