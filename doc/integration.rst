@@ -568,7 +568,7 @@ Gate inputs are tied low through shared tie cells (``spare_GROUP_tie_N``), and g
 ECO 3 on the compact derivative
 -------------------------------
 
-ECO 3, level ``rovereto_ce_compact_eco3``, changes the compact derivative after its base layers are made, in metal only. It has the derivative's ports, pins, outline, grid, clock tree, cells and placement, and its views are in ``build/compact_eco3/flow/views``, which ``make compact-eco3`` builds. The figures below are from ECO 3's own sign-off run on that database (run record of ECO 3, Sign-off).
+ECO 3, level ``rovereto_ce_compact_eco3``, changes the compact derivative after its base layers are made, in metal only. It has the derivative's ports, pins, outline, grid, clock tree, cells and placement, and its views are in ``build/compact_eco3/flow/views``, which ``make compact-eco3`` builds. The figures below are from ECO 3's own sign-off run on that database (run record of ECO 3, Sign-off). The release 1.2 run at ``ec60a74`` rebuilt the same database (equal ``final.v`` and ``final.def``) and passed it with the release bars and the record compared (SIGNOFF PASS, 31 checks passed, DRC and LVS clean).
 
 The change at the ports
 ^^^^^^^^^^^^^^^^^^^^^^^

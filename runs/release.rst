@@ -1,6 +1,89 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is one clean run of all five levels at commit ``ec60a74``. We cloned the repository at that commit into an empty folder beside the specification's locked limits, so that the lock check compared them, linked its build folder to an empty folder, and ran::
+
+    make -k -j4 signoff SIGNOFF_FLAGS=--release
+
+It started at 19:05 UTC on 25 December 2026 and ended at 21:38 with exit code 0, after 153 minutes. No file of the clone was changed during the run, and nothing was run a second time. It rebuilt the base, ECO 1, ECO 2 and the compact derivative as release 1.1 did, and ECO 3 from the derivative's routed database with the metal-only stage, and judged each level with the sign-off command and the project's own scripts as soon as its database was built. The commits after ``ec60a74`` change only the README, the run records and the documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Passed
+     - Record
+     - Setup (ns)
+     - Hold (ns)
+     - Power (mW)
+   * - Base
+     - SIGNOFF PASS
+     - 30, with frozen, rebuilt, levels and faults not applicable
+     - 16 of 16
+     - +0.0989
+     - +0.0264
+     - 74.29
+   * - ECO 1
+     - SIGNOFF PASS
+     - 31, with rebuilt, levels and faults not applicable
+     - 17 of 17
+     - +0.0989
+     - +0.0264
+     - 74.31
+   * - ECO 2
+     - SIGNOFF PASS
+     - 31, with rebuilt, levels and faults not applicable
+     - 17 of 17
+     - +0.0774
+     - +0.0266
+     - 74.32
+   * - Compact derivative
+     - SIGNOFF PASS
+     - 30, with frozen, rebuilt, levels and faults not applicable
+     - 16 of 16
+     - +0.1457
+     - +0.0547
+     - 74.65
+   * - ECO 3 on the derivative
+     - SIGNOFF PASS
+     - 31, with rebuilt, levels and faults not applicable
+     - 16 of 16
+     - +0.1024
+     - +0.0547
+     - 74.65
+
+Each level's own checks ran after its sign-off in the same target and passed: the floorplan and constraint checks of the base and of the derivative, the four-state run on each level's RTL (XCHECK PASS five times, ECO 3's with all three patches), the scan shift through every chain of each final netlist (SCAN PASS five times, ECO 3's against the derivative's chain lengths) and the measurement on each database (MEASURE PASS five times). ECO 3's frozen check passed 14 of 14 items against the derivative's database of the same run, and its goals 7 of 7: no cell added, removed, moved or resized, and the frame figure of 54,286 cycles. Its mask comparison in the same run listed Metal1, Via1, Metal2, Via2 and Metal3 as changed and every other layer as identical.
+
+The SHA-256 hashes of each level's final netlist and DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``final.v``
+     - ``final.def``
+   * - Base
+     - ``1d4c13bc238059b13e2bbcdffc60f59ebf3ea5d272216ef8842df90580b26a42``
+     - ``b59d2cfecacf406b60c620c2b25acdc9733089c10bb3c7f81855aa5c127b10cf``
+   * - ECO 1
+     - ``42440e7594371cb8d14faf634a1f91aae0b39cfaa23192df87cb9d981eee6095``
+     - ``386e9dbab03a472861d820a0dae62623be7046faa413f151dd154e6a6b5b6e54``
+   * - ECO 2
+     - ``9b147a02e9f8289c5888d1c29f714af1ae0164db71f72d517bafa4c00b7b79c0``
+     - ``77aab94e29addd123290ffde63751299aba9bbfc1922693cc6b249f7ac95577d``
+   * - Compact derivative
+     - ``4f0da076e784ace3ccb65049da2d4d9349aba18ad98a16c045dd77b5c4e0830e``
+     - ``ac3c5880b31d1a26cbb4e8a79f1a7270992adcac52f18985495de1500056c08f``
+   * - ECO 3 on the derivative
+     - ``80af7e55244c45881ff52e2bdedfe9d0f2687c2a13c5a902c92641040f7bbc75``
+     - ``5d7c07f73bb54b2dca8c89b4754ad202f069096a268f956ad02487666b293d56``
+
+The four released levels' hashes are those of release 1.1, so ECO 3's scripts left them as they were. ECO 3's hashes equal those of its own sign-off run's database (run record of ECO 3).
+
 Release 1.1
 -----------
 
