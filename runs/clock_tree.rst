@@ -1,12 +1,12 @@
 Clock tree of clk_core rebuilt
 ==============================
 
-The signed-off base of the second pass met setup by only 0.086 ns, on the path from a spine register to a lane product register (``half_ii[19]``), and its ``clk_core`` register arrivals spread over 0.972 ns at the slow corner. Both come from the tree, which the ECOs freeze, so we rebuilt it before fixing the ECO start. The earlier tree is the one of the clean run at ``2aa8c9a`` (SIGNOFF PASS, 29 checks passed, record compared); the rebuilt one is the flow at ``96268a8`` (tree) and ``577dfa0`` (ECO stage), run to GDS at 8 threads.
+The signed-off base of the second pass met setup by only 0.086 ns, on the path from a spine register to a lane product register (``half_ii[19]``), and its ``clk_core`` register arrivals spread over 0.972 ns at the slow corner. Both come from the tree, which the ECOs freeze, so the tree was rebuilt before the ECO start was fixed. The earlier tree is the one of the clean run at ``2aa8c9a`` (SIGNOFF PASS, 29 checks passed, record compared); the rebuilt one is the flow at ``96268a8`` (tree) and ``577dfa0`` (ECO stage), run to GDS at 8 threads.
 
 Cause
 -----
 
-We grouped every ``clk_core`` register by the clock gate above it, or as free, and read each group's arrivals at the tree (placement parasitics) and after routing (extracted). At the tree the groups looked balanced: the lane gates' registers at 3.08 to 3.25 ns, the free registers at 3.12 ns, the decision-bank gates at 3.49 to 3.58 ns. After routing the lane groups had moved 0.5 ns earlier, the free registers only 0.12 ns::
+Every ``clk_core`` register was grouped by the clock gate above it, or as free, and each group's arrivals were read at the tree (placement parasitics) and after routing (extracted). At the tree the groups looked balanced: the lane gates' registers at 3.08 to 3.25 ns, the free registers at 3.12 ns, the decision-bank gates at 3.49 to 3.58 ns. After routing the lane groups had moved 0.5 ns earlier, the free registers only 0.12 ns::
 
     routed, earlier tree
     free mean 2.996
@@ -77,7 +77,7 @@ The ECO stage of the first run to GDS on the rebuilt tree left one SRAM output (
 Sign-off on the rebuilt tree
 ----------------------------
 
-On the database of ``577dfa0`` we ran ``signoff run --record --only slack,power,placement,routing,size,constrained,exceptions,sdc``, which passed all 8 checks and renewed the recorded figures (``f672605``)::
+The run of ``signoff run --record --only slack,power,placement,routing,size,constrained,exceptions,sdc`` on the database of ``577dfa0`` passed all 8 checks and renewed the recorded figures (``f672605``)::
 
     figures: synth_cells=55757 die_area_um2=3.9812e+06 core_area_um2=3.8934e+06 cell_area_um2=1.1406e+06
     wire_length_um=4.1851e+06 power_mw=74.294 period_ns=8.2672 setup_slack_ns=0.098912

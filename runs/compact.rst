@@ -283,4 +283,4 @@ The paths are of these kinds:
 - Hold in both modes is the frame counter into the status crossing's held register. It is a direct Q to D connection, and the crossing's gated clock reaches the capture register 0.18 ns after the launch clock reaches the counter. The slacks differ by 9 fs between the modes (0.054701 and 0.054692 ns).
 - Shift setup is the core reset port through the reset buffers to an asynchronous reset pin of the response port, under the reset ports' maximum delay of 8.2672 ns. The worst plain setup check in shift mode is +6.7531 ns at slow, from ``rst_core_n`` to ``u_regs.core_reset$_DFFE_PN0P_/D``.
 
-The functional setup path and the shift hold path give the derivative's worst slacks in the final figures (+0.1457 and +0.0547 ns). We timed a copy of the signed-off database again with OpenSTA in OpenROAD, in both modes at the slow and fast corners, one corner per session, with the sign-off's Liberty and parasitics and the mode's constraints. Every worst setup and hold slack equalled the sign-off's to 1 fs, on the same paths. The typical corner was not timed again, and it holds no worst path.
+The functional setup path and the shift hold path give the derivative's worst slacks in the final figures (+0.1457 and +0.0547 ns). A copy of the signed-off database was timed again with OpenSTA in OpenROAD, in both modes at the slow and fast corners, one corner per session, with the sign-off's Liberty and parasitics and the mode's constraints. Every worst setup and hold slack equalled the sign-off's to 1 fs, on the same paths. The typical corner was not timed again, and it holds no worst path.

@@ -1,7 +1,7 @@
 Clock tree with an early SRAM branch
 ====================================
 
-The plan clocks the twelve SRAMs about 0.5 ns ahead of the flops, from a branch of their own. We built the first trees on the placed database with ``clock_tree_synthesis``, clusters of 8 (the kit's fanout limit) and the SRAM clock pins taken off ``clk_core`` before the tree.
+The plan clocks the twelve SRAMs about 0.5 ns ahead of the flops, from a branch of their own. The first trees were built on the placed database with ``clock_tree_synthesis``, with clusters of 8 (the kit's fanout limit) and the SRAM clock pins taken off ``clk_core`` before the tree.
 
 First trees
 -----------
@@ -11,7 +11,7 @@ With buffers of 2, 4 and 8 and 100 um between them, the tree had 1,897 buffers a
      14    1.130    3.336    1.678    1.678 ^ clk_core (in)
       1    0.040    0.149    0.644    2.323 ^ delaybuf_107_clk_core/X (sg13g2_buf_16)
 
-Buffers of 4, 8 and 16 at 200 um gave a mean register arrival of 2.98 ns at the slow corner, and the 83 clock gates were balanced against the free registers to within 0.4 ns by group. We kept these settings.
+Buffers of 4, 8 and 16 at 200 um gave a mean register arrival of 2.98 ns at the slow corner, and the 83 clock gates were balanced against the free registers to within 0.4 ns by group. These settings were kept.
 
 Branch
 ------

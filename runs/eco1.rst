@@ -1,7 +1,7 @@
 ECO 1: tap rule of the threshold stage
 ======================================
 
-ECO 1 makes a lag a candidate only when its magnitude also exceeds one sixteenth of S, the strongest magnitude of the previous iteration (16 m > S, exact). We applied it to the base's final database (flow at ``577dfa0``, with the rebuilt ``clk_core`` tree) with ``make eco1-patch`` and ``make eco1`` at 4 threads. The edit file is ``eco/eco1/edits.tcl`` (``9c6e06a``), and the stage is that of ``b31d029``.
+ECO 1 makes a lag a candidate only when its magnitude also exceeds one sixteenth of S, the strongest magnitude of the previous iteration (16 m > S, exact). It was applied to the base's final database (flow at ``577dfa0``, with the rebuilt ``clk_core`` tree) with ``make eco1-patch`` and ``make eco1`` at 4 threads. The edit file is ``eco/eco1/edits.tcl`` (``9c6e06a``), and the stage is that of ``b31d029``.
 
 Netlist patch
 -------------

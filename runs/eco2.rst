@@ -1,7 +1,7 @@
 ECO 2: decision-starved bypass and STATUS.STARVED
 =================================================
 
-ECO 2 bypasses tail subtraction and add-back in a frame whose decision count is below 840, and records such a frame in the sticky bit ``STATUS.STARVED`` through the status crossing's event word (implementation plan and interface note, Revisions). It is taken on ECO 1's routed database, so this revision carries both changes. We made the edit file with ``make eco2-patch`` on ECO 1's database and applied it with the stage of ``scripts/eco/run.sh`` at 4 threads. The edit file is ``eco/eco2/edits.tcl`` (``3b3e244``), and the stage is that of ``b782468``.
+ECO 2 bypasses tail subtraction and add-back in a frame whose decision count is below 840, and records such a frame in the sticky bit ``STATUS.STARVED`` through the status crossing's event word (implementation plan and interface note, Revisions). It is taken on ECO 1's routed database, so this revision carries both changes. The edit file was made with ``make eco2-patch`` on ECO 1's database and applied with the stage of ``scripts/eco/run.sh`` at 4 threads. The edit file is ``eco/eco2/edits.tcl`` (``3b3e244``), and the stage is that of ``b782468``.
 
 Netlist patch
 -------------

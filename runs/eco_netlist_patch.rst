@@ -1,7 +1,7 @@
 Netlist patches of ECO 1 and ECO 2
 ==================================
 
-We ran the netlist patch engine (``scripts/eco/patch.py``) on a trial patch while the revision patches were written, then on ECO 1 against the base's ``final.v``, on ECO 2 against the base with ECO 1's edit applied through the plain edit procedures, and on ECO 2 against ECO 1's routed database once the physical stage had written it. All runs used 16,384 patterns and seed 1. The base is the final database with the rebuilt clock tree.
+The netlist patch engine (``scripts/eco/patch.py``) was run on a trial patch while the revision patches were written, then on ECO 1 against the base's ``final.v``, on ECO 2 against the base with ECO 1's edit applied through the plain edit procedures, and on ECO 2 against ECO 1's routed database once the physical stage had written it. All runs used 16,384 patterns and seed 1. The base is the final database with the rebuilt clock tree.
 
 Trial patch
 -----------

@@ -1,7 +1,7 @@
 ECO stage trial
 ===============
 
-Before the edit files of the two revisions existed, we ran the physical ECO stage (``scripts/eco/run.sh``) with a small edit file of our own, ``tests/cases/eco_trial/edits.tcl``, on a copy of the base's final database (RTL ``0becc39``, flow scripts of ``e3db0ed``). The edit turns the weakest-entry scan start of the threshold stage into a one-cycle pulse. It adds an inverter and an AND gate, a flop on the ungated ``clk_core`` tree with ``u_threshold.group_valid`` as its reference, and it moves one reader of ``group_valid`` to the new flop. The trial changes the function, so its database is for the stage alone and is not signed off.
+Before the edit files of the two revisions existed, the physical ECO stage (``scripts/eco/run.sh``) was run with a small trial edit file, ``tests/cases/eco_trial/edits.tcl``, on a copy of the base's final database (RTL ``0becc39``, flow scripts of ``e3db0ed``). The edit turns the weakest-entry scan start of the threshold stage into a one-cycle pulse. It adds an inverter and an AND gate, a flop on the ungated ``clk_core`` tree with ``u_threshold.group_valid`` as its reference, and it moves one reader of ``group_valid`` to the new flop. The trial changes the function, so its database is for the stage alone and is not signed off.
 
 The stage ran at 4 threads in 15 min 51 s: timing of the start 53 s, edits with placement and route 529 s (of which the detailed route took 4 min 10 s), extraction 22 s, timing of the touched paths 48 s, fill and final database 100 s, timing of the result 56 s, GDS 14 s and the six views 130 s.
 

@@ -1,7 +1,7 @@
 Lane count from the first synthesis
 ===================================
 
-The plan sets the lane count from the cell count of the first synthesis, to the value within the accepted range whose count comes nearest 30,000 cells. We synthesized the block with the flow's own script (``flow/scripts/synth.tcl``, the top's ``LANES`` overridden on the ``read_slang`` command line) at 15, 16, 18 and 20 lanes.
+The plan sets the lane count from the cell count of the first synthesis, to the value within the accepted range whose count comes nearest 30,000 cells. The block was synthesized with the flow's own script (``flow/scripts/synth.tcl``, the top's ``LANES`` overridden on the ``read_slang`` command line) at 15, 16, 18 and 20 lanes.
 
 The first RTL gave 69,100 cells at 16 lanes. Three changes took it to 47,500 with the cases still bit-exact against the model: the tail multiply-accumulates moved onto lanes 0 to 3, which are idle in the tail phase; the lane products use radix-4 partial products (about 1,830 cells a lane instead of 2,350); and the readout shares one datapath between the two parts.
 

@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is one clean run of all five levels at commit ``ec60a74``. We cloned the repository at that commit into an empty folder beside the specification's locked limits, so that the lock check compared them, linked its build folder to an empty folder, and ran::
+Release 1.2 is one clean run of all five levels at commit ``ec60a74``. A fresh clone of the repository at that commit was made in an empty folder beside the specification's locked limits, so that the lock check compared them, and its build folder was linked to an empty folder. The run in it was::
 
     make -k -j4 signoff SIGNOFF_FLAGS=--release
 
@@ -87,7 +87,7 @@ The four released levels' hashes are those of release 1.1, so ECO 3's scripts le
 Release 1.1
 -----------
 
-Release 1.1 is one clean run of all four levels at commit ``0084457``. We cloned the repository at that commit into an empty folder beside the specification's locked limits, so that the lock check compared them, linked its build folder to an empty folder, and ran::
+Release 1.1 is one clean run of all four levels at commit ``0084457``. A fresh clone of the repository at that commit was made in an empty folder beside the specification's locked limits, so that the lock check compared them, and its build folder was linked to an empty folder. The run in it was::
 
     make -k -j4 signoff SIGNOFF_FLAGS=--release
 
@@ -160,7 +160,7 @@ The base's, ECO 1's and ECO 2's hashes are those of release 1.0, and their GDS e
 Release 1.0
 -----------
 
-Release 1.0 is one clean run at commit ``a00324f``. We cloned the repository at that commit into an empty folder beside the specification's locked limits, so that the lock check compared them, linked its build folder to an empty folder, and ran::
+Release 1.0 is one clean run at commit ``a00324f``. A fresh clone of the repository at that commit was made in an empty folder beside the specification's locked limits, so that the lock check compared them, and its build folder was linked to an empty folder. The run in it was::
 
     make -k -j3 signoff SIGNOFF_FLAGS=--release
 

@@ -1,0 +1,1 @@
+source flow/variants/compact_targets.tcl
