@@ -206,7 +206,7 @@ SIGNOFF_FLAGS ?=                            # --release for the release run; --r
 # its database is built, while the next revision's stage and the derivative's flow run: 8 sign-off
 # threads for the base and the derivative and 6 for a revision, beside the stages' 4 and 8.
 .PHONY: signoff signoff-base signoff-eco1 signoff-eco2
-signoff: signoff-base signoff-eco1 signoff-eco2 signoff-compact signoff-compact-eco3
+signoff: signoff-base signoff-eco1 signoff-eco2 signoff-compact signoff-compact-eco3 signoff-compact-lp
 
 signoff-base: views
 	@status=0; \
@@ -533,6 +533,94 @@ signoff-compact-eco3: compact-eco3 compact-eco3-synth
 # mapping's own check and the proof.
 spare-map-check:
 	scripts/eco/check_spare_map.sh build/spare_map_check
+
+# LOW-POWER REVISION OF THE COMPACT DERIVATIVE
+# ECO 3's RTL with eco/lp's power patch, implemented anew on the derivative's outline and pins
+# with the settings of flow/variants/compact_lp.tcl over the derivative's.
+COMPACT_LP := build/compact_lp/src
+COMPACT_LP_FLOW := $(COMPACT_LP)/build/flow
+COMPACT_LP_MAKE := FLOW_VARIANT=compact_lp $(MAKE) -C $(COMPACT_LP)
+
+.PHONY: compact-lp-src compact-lp-synth compact-lp-place compact-lp-grt compact-lp signoff-compact-lp
+.PHONY: compact-lp-bench compact-lp-early compact-lp-power
+
+compact-lp-src: compact-eco3-src
+	@rm -rf build/compact_lp/src.next
+	@mkdir -p build/compact_lp/src.next
+	rsync -r --exclude=/build build/compact_eco3/src/ build/compact_lp/src.next/
+	$(call eco_patch,compact_lp,lp)
+
+compact-lp-synth: compact-lp-src
+	$(COMPACT_LP_MAKE) synth
+
+compact-lp-place: compact-lp-src
+	$(COMPACT_LP_MAKE) place
+
+compact-lp-grt: compact-lp-src
+	$(COMPACT_LP_MAKE) grt
+
+compact-lp: compact-lp-src
+	$(COMPACT_LP_MAKE) views
+
+# The flow's own power report on a stage's database (STAGE=place, cts, grt or final), with the
+# workload's activity from the derivative's sign-off run read in.
+POWER_STAGE ?= grt
+POWER_ACTIVITY ?= build/signoff/rovereto_ce_compact/activity/activity.tcl
+compact-lp-power:
+	@mkdir -p build/compact_lp/power
+	FLOW_VARIANT=compact_lp POWER_ODB=$(COMPACT_LP_FLOW)/$(POWER_STAGE).odb POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    POWER_REPORT=build/compact_lp/power/$(POWER_STAGE).rpt \
+	    $(OPENROAD) -threads 4 -log build/compact_lp/power/$(POWER_STAGE).log flow/scripts/power_report.tcl
+
+# Judged like the derivative, with the four-state run on the RTL with all four patches.
+signoff-compact-lp: compact-lp
+	@status=0; \
+	signoff run signoff/rovereto_ce_compact_lp.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(COMPACT_LP_MAKE) check-floorplan || status=1; \
+	$(COMPACT_LP_MAKE) check-constraints || status=1; \
+	$(COMPACT_LP_MAKE) check-scan SCAN_ODB=build/flow/final.odb || status=1; \
+	scripts/xcheck/run.sh --patch eco/eco1/rtl.patch --patch eco/eco2/rtl.patch --patch eco/eco3/rtl.patch \
+	    --patch eco/lp/rtl.patch --name compact_lp || status=1; \
+	$(COMPACT_LP_MAKE) measure || status=1; \
+	exit $$status
+
+# For CI: the lock, design and bench checks of the revision, and the early sign-off on its
+# synthesized netlist.
+compact-lp-bench: compact-lp-src
+	signoff run signoff/rovereto_ce_compact_lp.toml --only lock,design,bench -j 8 --out build/signoff/compact_lp_bench
+
+compact-lp-early: compact-lp-synth
+	signoff run signoff/rovereto_ce_compact_lp.toml --early $(COMPACT_LP_FLOW)/synth.v -j 8 --out build/signoff/compact_lp_early
+
+# STOP CASES
+# The project's own bench for the review cases F1 and F4, on ECO 3's RTL and on the low-power
+# revision's.
+.PHONY: stop-cases
+stop-cases: compact-eco3-src compact-lp-src
+	scripts/bench/stop_cases.sh build/compact_eco3/src
+	scripts/bench/stop_cases.sh build/compact_lp/src
+
+# POWER ANALYSIS
+# A signed-off database's clock network, clock gates, registers and delay cells, joined with the
+# sign-off's power run at the typical corner. Both are read as they stand and nothing is
+# rebuilt, so the level's sign-off must have run first.
+define power_analysis
+	@mkdir -p $(3)
+	POWER_ODB=$(1)/final.odb POWER_SPEF=$(1)/final.spef POWER_DUMP_DIR=$(3)/dump \
+	    $(OPENROAD) -threads 2 -log $(3)/tree_dump.log scripts/power/tree_dump.tcl > /dev/null
+	python3 scripts/power/analysis.py --dump $(3)/dump \
+	    --instances $(2)/power/instances.tsv --activity $(2)/activity/activity.tcl \
+	    --report $(2)/report.json --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    > $(3)/analysis.part
+	mv $(3)/analysis.part $(3)/analysis.txt
+endef
+
+.PHONY: compact-power-analysis compact-lp-power-analysis
+compact-power-analysis:
+	$(call power_analysis,$(COMPACT_FLOW),build/signoff/rovereto_ce_compact,build/compact_power)
+
+compact-lp-power-analysis:
+	$(call power_analysis,$(COMPACT_LP_FLOW),build/signoff/rovereto_ce_compact_lp,build/compact_lp/power_analysis)
 
 # CONTINUOUS INTEGRATION
 # The model, the bench with coverage and mutants, the flow through placement with its own

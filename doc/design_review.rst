@@ -1,7 +1,7 @@
 Design review
 =============
 
-The implementation plan was reviewed before design work by reviewers who saw only the requirements and the plan. Each finding below was worked through on a concrete case and changed the plan as stated. A second reading of the plan found cases C1 to C3. The specification of the revisions after netlist freeze (plan, Revisions after netlist freeze, and interface note, Revisions) was reviewed from the requirements and the specification alone, which gave cases E1 to E10. E11 was found in simulation while their fixes were checked against the ECO 2 RTL. The plan's section on the compact derivative was reviewed from the requirements and that section alone, which gave cases D1 to D12. The interface note's section on ECO 3 was reviewed in the same way from the requirements and that section, with the sections that it cites, which gave cases F1 to F9, and ECO 3 closes E11. The last column names the test or run that covers each finding. Runs are testbench runs (``+test=NAME``) unless stated otherwise.
+The implementation plan was reviewed before design work by reviewers who saw only the requirements and the plan. Each finding below was worked through on a concrete case and changed the plan as stated. A second reading of the plan found cases C1 to C3. The specification of the revisions after netlist freeze (plan, Revisions after netlist freeze, and interface note, Revisions) was reviewed from the requirements and the specification alone, which gave cases E1 to E10. E11 was found in simulation while their fixes were checked against the ECO 2 RTL. The plan's section on the compact derivative was reviewed from the requirements and that section alone, which gave cases D1 to D12. The interface note's section on ECO 3 was reviewed in the same way from the requirements and that section, with the sections that it cites, which gave cases F1 to F9, and ECO 3 closes E11. The plan's section on the low-power revision was reviewed from the requirements, that section and its RTL patch, which gave cases G1 to G5. The last column names the test or run that covers each finding. Runs are testbench runs (``+test=NAME``) unless stated otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ The implementation plan was reviewed before design work by reviewers who saw onl
      - A ``RUN`` = 0 write acknowledged two ``clk_reg`` cycles after another register write, or followed by ``RUN`` = 1 in the same transfer. The section's port rule takes the write latency of an idle handshake, so the first write can take effect after E + 4, and in the second case run never clears.
      - medium
      - The port rule is stated for an idle handshake and no reset, with the longer latency of a write that waits for the next transfer. A ``RUN`` = 1 sent in the same transfer leaves run set and the frame is not stopped, as the base's crossing gives it.
-     - Not covered by a test of its own. The bench's stops are made with the handshake idle, and the base's ``regs`` and ``run_toggle`` cover writes that meet a transfer in flight
+     - Own bench ``stop_in_flight`` (``make stop-cases``). At the specified clocks the register port acknowledges at most one write every four ``clk_reg`` cycles, and each transfer is back on the register side by then, so a write never meets a transfer in flight and the case cannot arise there. The test slows ``clk_core`` to 120 ns to make it arise: a ``RUN`` = 0 write right after another write stops run 7 edges after its acknowledge against 5 when idle, the frame gets the outcome of that later edge, and ``RUN`` = 0 followed by ``RUN`` = 1 in one transfer leaves run set and delivers the next frame. The base's ``regs`` and ``run_toggle`` run at the specified clocks and so do not reach the case
    * - F2
      - Frame g reads ``DEC_COUNT`` 838 and frame g + 1 840, and ``RUN`` = 0 is acknowledged 450 ns before E + 4. The section gives no ``DEC_COUNT`` at the ports, so the changed E + 2 row cannot be judged there.
      - medium
@@ -166,7 +166,7 @@ The implementation plan was reviewed before design work by reviewers who saw onl
      - A body faster than the rated spacing, so that the header of frame g + 1 ends while frame g is processed, and a stop at E + 2 or E + 3. The table says no event, while the kept ``LATE`` rule sets it.
      - medium
      - The table is stated for a header that ends with no frame in processing. Otherwise a stop at E + 2 or later does not prevent ``LATE``, the processed frame is abandoned, frame g + 1 does not start and ``DEC_COUNT`` reads 0, and a stop at E + 1 or earlier abandons it without ``LATE``. The RTL's ``late`` term is taken in the cycle before E + 2, while run is still set.
-     - Not covered by a test. The bench's ``LATE`` cases do not stop the run
+     - Own bench ``stop_late`` (``make stop-cases``): frame 0's body at 8 cycles a sample, and stops at E - 100, E + 1, E + 2 and E + 3 while frame 0 is processed. ``LATE`` alone from E + 2 on and no event before, ``DEC_COUNT`` 0 after every stop and no response. It fails on ECO 2's RTL, which delivers frame 1 after the stop at E + 2
    * - F5
      - A core reset "at or around the stop" has no range, and ``DEC_COUNT`` after it is not given.
      - low
@@ -252,3 +252,28 @@ The implementation plan was reviewed before design work by reviewers who saw onl
      - low
      - ECO 1's cells went into the threshold stage's slot enables, fed by the readout (run record of ECO 1), so both units get spare sets. A return to the floor-only rule would be a revision of its own.
      - Wording only
+   * - G1
+     - Synthesis of the patched tail convolver alone, with the kit's Liberty, makes no clock gate, because ``sg13g2_slgcp_1`` is a cell that synthesis may not use, and a generic ``clockgate`` call ties the test enable low. The tap flops would then keep a feedback mux, or the gates would stop the clock during scan shift.
+     - high
+     - No change. The flow's synthesis maps every enable group of at least 8 bits onto ``sg13g2_slgcp_1`` by name and then connects each gate's ``SCE`` to ``scan_en``, as for the 30 gates that it infers in the derivative beside the RTL's 60. The section now says so.
+     - The revision's synthesized netlist: 94 gates against the derivative's 90, the four new ones enabled by ``u_tail_conv.tap_load[0]`` to ``[3]`` with ``SCE`` on ``scan_en``. Scan shift through every chain of the final netlist
+   * - G2
+     - A core reset during a tail pass with a table read in flight. The load flags were reset while the wrapper's read flag is not, so the read-data register took two more words that no tap stage loaded, and at the next pass's clear token the gated ``tap`` held an older word than the ungated design.
+     - medium
+     - The load flags have no reset, like the wrapper's read flag, so every read reaches all four stages whatever the reset does. A load that is not needed is harmless.
+     - The gate assertions (``make power-gates``), run through the locked bench's core reset cases on the revision's RTL
+   * - G3
+     - The flow's power report reads the derivative's activity, which has no entry for the revision's new nets, so the tap gates' enables and a third of the pins take the timer's default activity.
+     - low
+     - The flow's report is used to compare the tree settings, which do not depend on those pins, and its annotated share is printed. The figures of record are sign-off's, from the revision's own workload run.
+     - Sign-off's power check on the revision
+   * - G4
+     - The block has 15 lanes, so the lanes that idle in the tail phase are 4 to 14, and the saving of stopping them is 1.1 mW rather than 1.3. The pipe gates' 82% includes the drain, and the parts listed did not add up to the clock group.
+     - low
+     - Corrected. The section names the clock group's parts (tree buffers, dummy loads, gates, delay cells).
+     - Wording only
+   * - G5
+     - The section keeps the locked bench unchanged and also adds a testbench assertion, which names registers that the netlist runs do not have.
+     - low
+     - The assertions are a module of the project's own bound into the RTL for its own runs only. The sign-off's bench and netlist runs use the locked bench alone.
+     - ``make power-gates`` and the sign-off's bench and gate-level checks

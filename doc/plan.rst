@@ -836,3 +836,98 @@ The sets go to the lane array, the largest unit, to the threshold stage, where E
      - 120
 
 That is 32 x 295.75 + 120 x 7.2576 = 10,334.8 um2, about 1.1% of the standard-cell area at global placement. After global placement and tie sharing, each set is placed at one of its group's cells, taken evenly through the name order, and detailed placement legalizes it with the rest. Gate inputs are tied low through tie cells shared by location, at most 8 loads each, and gate outputs are left open. The spare flops are scan flops on their unit's clock with ``D`` tied low and ``RESET_B`` tied high. The stitch after global placement puts them on the chains with the other flops, so that the scan shift covers them and every flop of the derivative has scan. A change that uses a spare flop rewires its ``D`` and ``Q`` and keeps its chain.
+
+Low-power revision
+------------------
+
+The low-power revision, level ``rovereto_ce_compact_lp``, is the next full-mask revision of the compact derivative. Its RTL is ECO 3's RTL (the frozen RTL with the ECO 1, ECO 2 and ECO 3 patches) with one more patch, ``eco/lp/rtl.patch``, which make applies to a copy as for the others. It is implemented anew on the derivative's outline (2,114.88 x 1,409.94 um), ports, pins, pin order, grid, macro places and spare-cell sets, with the settings of ``flow/variants/compact_lp.tcl`` over the derivative's. The function is the same cycle for cycle, so the locked bench of ECO 3 must pass on it unchanged and the frame figure stays at 54,286.
+
+The targets are the derivative's, with two more goals at the derivative's power settings (typical corner, functional mode, the same workload of 2,186,023 ns):
+
+- total power at most 67.0 mW, 10% below the derivative's 74.65 mW,
+- clock power at most 24.0 mW, 20% below its 30.24 mW.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+The figures come from the sign-off's power run on the derivative's release database, at the typical corner, and its per-instance table. The run record of the derivative's power analysis gives them in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Power (mW)
+   * - Clock tree buffers, all ``sg13g2_buf_16``
+     - 2,021
+     - 29.28 (19.16 internal, 10.11 switching)
+   * - Scan flops ``sg13g2_sdfrbpq_1``
+     - 7,667
+     - 25.59
+   * - Flops behind a clock gate
+     - 6,331
+     - 18.56
+   * - Flops on the free clock
+     - 1,446
+     - 7.55
+   * - of which with Q toggling on under 5% of edges
+     - 1,134
+     - 5.38
+   * - SRAM macros
+     - 12
+     - 2.72
+   * - Hold delay cells ``sg13g2_dlygate4sd3_1``
+     - 1,728
+     - 0.52
+   * - Spare flops ``sg13g2_sdfrbp_1``
+     - 64
+     - 0.31
+   * - Clock gates ``sg13g2_slgcp_1``
+     - 90
+     - 0.21
+
+The tree's buffers are the largest single term. Sign-off's clock group of 30.24 mW is the 2,623 cells of the clock network: the ``buf_16`` above, 548 dummy loads that the builder added (1.22 mW), the clock gates and the SRAM branch's delay cells. The builder picked ``sg13g2_buf_16`` for every cluster and trunk buffer (1,339 cluster and 623 trunk buffers), although a cluster of eight register clock pins (8 x 2.94 fF) and its wire come to about 40 fF. A ``buf_16`` has 17.0 fF of input against 3.7 fF for a ``buf_4``, and four times its internal energy for each edge (0.080 against 0.020 pJ in the typical Liberty). The lane pipe gates are on for 82% of the cycles, in the tail, correlation and drain phases, so the lane banks are already stopped outside them.
+
+Measures
+^^^^^^^^
+
+Each measure below is judged at clock tree and global route with the flow's own power report (``make compact-lp-power``), which reads the workload's activity from the derivative's sign-off run. On the derivative's own clock-tree database that report gives 74.40 mW in all and 30.43 mW of clock, against sign-off's 74.65 and 30.24. On the revision it annotates fewer pins, because synthesis names the new netlist's nets afresh and the timer's default activity stands for the rest, so its combinational figure is the least certain. Savings are estimates until the revision's sign-off measures them on its own workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - Measure
+     - Figure it rests on
+     - Estimated saving
+     - Risk to timing, scan and function
+   * - Cluster buffers ``sg13g2_buf_4`` and trunk buffers ``sg13g2_buf_8`` (``-sink_clustering_buffer``, ``-tree_buf``); the root stays ``sg13g2_buf_16``
+     - 2,021 ``buf_16`` at 29.28 mW, about 1,000 of them cluster buffers
+     - 8 to 10 mW of clock power
+     - Longer insertion delay and slew. The fanout limit of 8 and the clock slew limit stand, and the port budgets follow the tree. Hold changes with the skew and is repaired as before. No effect on scan or function.
+   * - Tap pipeline of the tail convolver loads only after a table read (RTL)
+     - ``tap_3`` to ``tap_6``, 128 flops on the free clock, Q toggling on 0.7% of edges, 0.55 mW
+     - 0.5 mW
+     - Four new clock gates, which synthesis makes from the 32-bit enable groups and gives ``scan_en`` as test enable, as for every other inferred gate. The table's read-data register changes only on the edge after a read, so each stage loads one edge after the stage ahead of it and holds otherwise. The load flags have no reset, like the macro wrapper's read flag, so that a read in flight at a core reset still reaches every stage. A load that is not needed is harmless, while a lost one is not. The gate is exact, and a testbench assertion, bound into the RTL only, checks that the ungated next state equals the state at every edge on which a gate is off.
+   * - Spare flops behind a gate of their own, enable tied low, test enable on ``scan_en``
+     - 64 spare flops at 0.31 mW and their 8 cluster buffers
+     - 0.4 mW
+     - Tried and dropped. With the enable held at a constant, the timer gives the spare flops no clock in either mode, and the scan inputs that they drive on the chains become unconstrained endpoints (32 in each mode in the sign-off's early run at global placement). An enable from a live signal would need a register of its own per group and a rule for using a spare flop.
+   * - Lanes 4 to 14 stopped in the tail phase
+     - Tail phase 6,720 of 67,200 cycles, lane banks about 15 mW for 15 lanes
+     - 1.1 mW
+     - Not taken. Those lanes are not idle in the RTL's sense in the tail phase: they take products of the tail taps on the spine and capture them at each token, and the correlation start clears them. A gate there changes their state, so it is not a pure gate, and the proof that every such value is cleared before it is read is not made in this revision.
+   * - Readout datapath and the broadcast spine held outside a pass
+     - Readout pipeline about 300 free-clock flops at 1.8 mW, spine 128 flops at 0.98 mW
+     - 1 to 2 mW
+     - Not taken. The readout's stages take the lane head, the table entry and the gain settings, which change under other units' enables, so an exact enable needs those units' load timing. Holding them on the stage's valid bit would change values that are not read, which the pure-gate rule above does not allow.
+   * - SRAM enables only on an access
+     - ``A_MEN`` is already driven by each access request
+     - none
+     - No change needed.
+   * - Hold margin set lower, fewer delay cells
+     - 1,728 delay cells at 0.52 mW
+     - under 0.3 mW
+     - Not taken. A margin of 0.04 ns left -0.062 ns on routed scan-input paths before the margin of 0.10 ns was set, and the saving is under 0.5% of the total.
+
+With the first two measures the estimate is about 64 to 66 mW in all and 20 to 22 mW of clock power, which meets both goals.

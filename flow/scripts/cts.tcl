@@ -58,9 +58,13 @@ puts "SRAM branch: [$branch_root getName] drives $count macro clock pins"
 
 # CLOCK TREE
 # Clusters of 8 at most, because the kit's fanout limit of 8 holds on clock nets too.
+# A level may name the cluster and trunk buffers, which the builder otherwise picks itself.
+set cts_sizes {}
+if {[info exists cts_sink_buffer]} { lappend cts_sizes -sink_clustering_buffer $cts_sink_buffer }
+if {[info exists cts_tree_buffer]} { lappend cts_sizes -tree_buf $cts_tree_buffer }
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -distance_between_buffers $cts_buffer_distance -apply_ndr none
+    -distance_between_buffers $cts_buffer_distance -apply_ndr none {*}$cts_sizes
 
 set port_net [[$block findBTerm $sram_clock_port] getNet]
 set root_input [$branch_root findITerm A]

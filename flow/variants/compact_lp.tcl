@@ -9,9 +9,3 @@ source flow/variants/compact.tcl
 # 40 fF, which buf_4 drives within the slew limit.
 set cts_sink_buffer sg13g2_buf_4
 set cts_tree_buffer sg13g2_buf_8
-
-# SPARE FLOPS
-# Each group's spare flops hang on a clock gate of their own, its enable tied low and its test
-# enable on scan_en, so that they shift with the chains and hold still otherwise. A metal-only
-# change that uses one of them ties the group's gate enable high.
-set spare_clock_gate sg13g2_slgcp_1
