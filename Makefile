@@ -600,6 +600,16 @@ stop-cases: compact-eco3-src compact-lp-src
 	scripts/bench/stop_cases.sh build/compact_eco3/src
 	scripts/bench/stop_cases.sh build/compact_lp/src
 
+# POWER GATES
+# Hold checks on the low-power revision's four tap-stage clock gates, with the locked bench on its
+# patched RTL, and the mutants of the gate enables that the checks must catch.
+.PHONY: power-gates power-gates-mutants
+power-gates: compact-lp-src
+	scripts/bench/power_gates.sh build/compact_lp/src
+
+power-gates-mutants: compact-lp-src
+	scripts/bench/power_gates.sh --mutants build/compact_lp/src
+
 # POWER ANALYSIS
 # A signed-off database's clock network, clock gates, registers and delay cells, joined with the
 # sign-off's power run at the typical corner. Both are read as they stand and nothing is
@@ -626,4 +636,4 @@ compact-lp-power-analysis:
 # The model, the bench with coverage and mutants, the flow through placement with its own
 # checks, the early sign-off on the stitched global placement, and the derivative's lock, design
 # and bench checks with its early sign-off on the synthesized netlist.
-ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan check-scan-cases eco-patch-check spare-map-check eco-bench compact-bench compact-early compact-eco3-bench
+ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan check-scan-cases eco-patch-check spare-map-check eco-bench compact-bench compact-early compact-eco3-bench compact-lp-bench compact-lp-early stop-cases power-gates-mutants
