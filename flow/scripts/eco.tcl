@@ -150,8 +150,10 @@ proc count_antenna_violations {file} {
     close $report
     return $count
 }
+# Each round's reroute can break the rule on another long net, so the repair repeats while any is left.
+set antenna_rounds 3
 set antennas [count_antenna_violations $report_dir/${tag}_antenna.rpt]
-if {$antennas > 0} {
+for {set round 0} {$antennas > 0 && $round < $antenna_rounds} {incr round} {
     puts "antenna violations after the ECO route: $antennas"
     repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
     detailed_route -output_drc $report_dir/${tag}_drc.rpt -droute_end_iter $detail_end_iteration -verbose 1
