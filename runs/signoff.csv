@@ -41,6 +41,20 @@ rovereto_ce_compact_eco3,setup_slack_ns,0.10244
 rovereto_ce_compact_eco3,synth_cells,55627
 rovereto_ce_compact_eco3,timed_endpoints,33547
 rovereto_ce_compact_eco3,wire_length_um,3.81053e+06
+rovereto_ce_compact_lp,bench_frame_cycles,54286
+rovereto_ce_compact_lp,cell_area_um2,1.05605e+06
+rovereto_ce_compact_lp,core_area_um2,2.90592e+06
+rovereto_ce_compact_lp,die_area_um2,2.98185e+06
+rovereto_ce_compact_lp,excepted_endpoints,1496
+rovereto_ce_compact_lp,exceptions,16
+rovereto_ce_compact_lp,hold_slack_ns,0.046081
+rovereto_ce_compact_lp,max_delays_ns,8.2672
+rovereto_ce_compact_lp,period_ns,8.2672
+rovereto_ce_compact_lp,power_mw,61.8165
+rovereto_ce_compact_lp,setup_slack_ns,0.095265
+rovereto_ce_compact_lp,synth_cells,55655
+rovereto_ce_compact_lp,timed_endpoints,33572
+rovereto_ce_compact_lp,wire_length_um,3.79694e+06
 rovereto_ce_eco1,bench_frame_cycles,54286
 rovereto_ce_eco1,cell_area_um2,1.14113e+06
 rovereto_ce_eco1,core_area_um2,3.89338e+06
