@@ -691,6 +691,73 @@ ECO 3's own sign-off run (at commit ``ec60a74``, every check but ``drc``) met ev
 The change reaches one new worst path: setup from ``run`` through its buffer tree, the frame-end logic and the spare multiplexer ``spare_sequencer_2_sg13g2_mux2_2_1`` (0.233 ns) into ``u_sequencer.state[0]``. Before the change that path had +0.379 ns in the stage's own extracted timing. The worst hold path (``frame_count[15]`` into the status crossing's held word) and the clock tree are the derivative's. The timing views of ``build/compact_eco3/flow/views`` are written as for the derivative, and differ from its views only by the sequencer's internal paths, so the chip's budgets and insertion delays stay as given for the derivative (Clocks and scan).
 
 
+Low-power revision of the compact derivative
+--------------------------------------------
+
+The low-power revision, level ``rovereto_ce_compact_lp``, is a drop-in for the compact derivative: ECO 3's function, register map, ports, pins and their order, outline, grid, macro places, supply pins, scan chains and spare-cell sets, implemented anew with a clock tree built for power (implementation plan, Low-power revision). Its views are in ``build/compact_lp/src/build/flow/views``, which ``make compact-lp`` builds. The figures below are from its own sign-off run with ``--record`` on that database (run record of the low-power revision, Sign-off), at commit ``9e221c3``.
+
+What stays
+^^^^^^^^^^
+
+- Ports, pins, pin order and outline, held by the sign-off's frozen check against the derivative's database of release 1.2.
+- The TopMetal1 straps of ``VDD`` and ``VSS`` and the rules for the chip's grid (Compact derivative, Power).
+- The function, cycle for cycle, as ECO 3 gives it at the ports (ECO 3 on the compact derivative), and the frame figure of 54,286 cycles.
+- The port budgets, driver and load assumptions, the scan ports and shift mode. The nine chains have 946 flops on chains 0, 2, 4 and 6, 945 on chains 1, 3, 5 and 7, and 217 on chain 8. A full load takes 947 shift cycles.
+- The 448 spare cells in 32 sets, as in the derivative, with the spare flops on the chains and on their units' clocks.
+
+What differs
+^^^^^^^^^^^^
+
+The clock tree is built with smaller buffers, so the insertion delays that the port budgets count from are longer. The ``clocks`` check gave these mean arrivals at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` mean (ns), derivative
+     - ``clk_core`` mean (ns), revision
+     - ``clk_reg`` mean (ns), revision
+   * - Slow, 1.08 V, 125 C
+     - 2.266
+     - 2.680
+     - 1.013
+   * - Typical, 1.20 V, 25 C
+     - 1.468
+     - 1.704
+     - 0.643
+   * - Fast, 1.32 V, -40 C
+     - 1.017
+     - 1.153
+     - 0.424
+
+At the slow corner the port registers lie within 0.189 ns of the mean, and every register clock pin has at most 123 ps of slew at typical. A chip that balanced its own clock to the derivative's insertion delay must take the revision's instead, which its views give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+     - Revision
+   * - Power at the workload, typical corner (mW)
+     - 74.65
+     - 61.82
+   * - of which clock (mW)
+     - 30.24
+     - 18.49
+   * - Static IR drop, VDD and VSS
+     - 0.158%, 0.207% (2.48 mV)
+     - 0.13%, 0.188% (2.26 mV)
+   * - Setup slack, functional mode, slow (ns)
+     - +0.146
+     - +0.095
+   * - Hold slack, fast (ns)
+     - +0.055
+     - +0.046
+
+The drop leaves 2.81% of the 3% for the chip on VSS. The setup margin is smaller on the same class of path inside the block (run record of the low-power revision, Final figures), and every port budget is met in both modes at all three corners.
+
+A metal-only change after tapeout can use the spare cells as on the derivative (Spare cells). The spare mapping and metal-only route of ECO 3 have been run on the derivative's database only.
+
 Known limits
 ------------
 
