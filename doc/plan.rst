@@ -930,4 +930,4 @@ Each measure below is judged at clock tree and global route with the flow's own 
      - under 0.3 mW
      - Not taken. A margin of 0.04 ns left -0.062 ns on routed scan-input paths before the margin of 0.10 ns was set, and the saving is under 0.5% of the total.
 
-With the first two measures the estimate is about 64 to 66 mW in all and 20 to 22 mW of clock power, which meets both goals. The revision's sign-off measured 61.82 mW in all and 18.49 mW of clock (run record of the low-power revision), because the builder kept fewer ``buf_16`` on the trunk than the estimate assumed.
+With the first two measures the estimate is about 64 to 66 mW in all and 20 to 22 mW of clock power, which meets both goals. The revision's sign-off measured 61.82 mW in all and 18.49 mW of clock (run record of the low-power revision), a larger saving than estimated.
