@@ -95,7 +95,7 @@ Sign-off
 
    SIGNOFF PASS rovereto_ce_compact_lp: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Its figures equal the first run's to four digits (setup +0.095276 against +0.095265 ns, power 61.817 against 61.8165 mW). The record rows in ``runs/signoff.csv`` are the first run's, and the release run compares against them.
+Its figures equal the first run's to four digits (setup +0.095276 against +0.095265 ns, power 61.817 against 61.8165 mW). The record rows in ``runs/signoff.csv`` are the first run's. The release 1.3 run at ``9e221c3`` rebuilt the revision from an empty build folder to the same ``final.v`` and ``final.def`` as the second run's (SHA-256 ``66be2c1e...`` and ``8623b3c3...``), passed it with the release bars, and compared its figures with those rows (record 16 of 16).
 
 The own checks passed on the final database: floorplan (7,781 scan flops, 448 spare cells of 448), constraints, scan shift through all 9 chains (946 flops on chains 0, 2, 4 and 6, 945 on 1, 3, 5 and 7, 217 on chain 8), the four-state run on the RTL with all four patches (``XCHECK PASS``) and the measurement (``MEASURE PASS``). The stop cases of design review F1 and F4 and the gate checks passed on the revision's RTL (``make stop-cases power-gates``).
 
@@ -176,7 +176,7 @@ Sign-off figures of the second run, against the derivative's from the release 1.
 
 The clock group fell by 11.7 mW and the sequential group by 0.7 mW, of which 0.5 mW is the tap pipeline: its four gates are on for 1.3% of the cycles. The combinational group fell by 0.4 mW, with the smaller cells that the trunk and cluster buffers present to the nets that drive them.
 
-The margins that fell are named here. Setup fell from +0.146 to +0.095 ns on the same class of path, the broadcast spine into a lane's product (``u_corr_array.spine[3][2]`` into ``u_corr_array.g_lane[13].u_lane.half_qq[19]`` at the slow corner). The smaller cluster buffers lengthen the tree by 0.41 ns at the slow corner and spread the registers further (the measurement gives a ``clk_core`` spread of 0.802 ns against 0.431, every register within 0.41 ns of the mean against the 0.5 ns bar), and the spine's late leaves take the difference. Hold fell from +0.0547 to +0.0461 ns, on ``handover_count[3]`` into ``dec_count[3]`` at the fast corner, and the hold repair placed 149 more delay cells. The clock pin slew rose to 123 ps against the 150 ps bar.
+The margins that fell are named here. Setup fell from +0.146 to +0.095 ns on the same class of path, the broadcast spine into a lane's product (``u_corr_array.spine[3][2]`` into ``u_corr_array.g_lane[13].u_lane.half_qq[19]`` at the slow corner). The smaller cluster buffers lengthen the tree by 0.41 ns at the slow corner and spread the registers further (the measurement gives a ``clk_core`` spread of 0.802 ns against 0.431, every register within 0.405 ns of the mean against the 0.5 ns bar), and the spine's late leaves take the difference. Hold fell from +0.0547 to +0.0461 ns, on ``handover_count[3]`` into ``dec_count[3]`` at the fast corner, and the hold repair placed 149 more delay cells. The clock pin slew rose to 123 ps against the 150 ps bar.
 
 The layout of the revision (``make layout-image``) and the GCell usage map of its clock-tree database (``make congestion-image``):
 

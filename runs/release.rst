@@ -1,6 +1,99 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is one clean run of all six levels at commit ``9e221c3``. A fresh clone of the repository at that commit was made in an empty folder beside the specification's locked limits, so that the lock check compared them, and its build folder was linked to an empty folder. The run in it was::
+
+    make -k -j4 signoff SIGNOFF_FLAGS=--release
+
+It started at 00:12 UTC on 26 December 2026 and ended at 03:18 with exit code 0, after 186 minutes. No file of the clone was changed during the run, and nothing was run a second time. It rebuilt the five levels of release 1.2 and the low-power revision of the compact derivative, which it implemented anew in its patched copy beside the others, and judged each level with the sign-off command and the project's own scripts as soon as its database was built. The low-power revision's record rows come from its own first sign-off run with ``--record``, made before the ECO stage's antenna repair was made to repeat, and its own second run was finishing in the working tree at low priority while this run began (run record of the low-power revision). The commits after ``9e221c3`` change only the README, the run records and the documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Passed
+     - Record
+     - Setup (ns)
+     - Hold (ns)
+     - Power (mW)
+   * - Base
+     - SIGNOFF PASS
+     - 30, with frozen, rebuilt, levels and faults not applicable
+     - 16 of 16
+     - +0.0989
+     - +0.0264
+     - 74.29
+   * - ECO 1
+     - SIGNOFF PASS
+     - 31, with rebuilt, levels and faults not applicable
+     - 17 of 17
+     - +0.0989
+     - +0.0264
+     - 74.31
+   * - ECO 2
+     - SIGNOFF PASS
+     - 31, with rebuilt, levels and faults not applicable
+     - 17 of 17
+     - +0.0774
+     - +0.0266
+     - 74.32
+   * - Compact derivative
+     - SIGNOFF PASS
+     - 30, with frozen, rebuilt, levels and faults not applicable
+     - 16 of 16
+     - +0.1457
+     - +0.0547
+     - 74.65
+   * - ECO 3 on the derivative
+     - SIGNOFF PASS
+     - 31, with rebuilt, levels and faults not applicable
+     - 16 of 16
+     - +0.1024
+     - +0.0547
+     - 74.65
+   * - Low-power revision
+     - SIGNOFF PASS
+     - 31, with rebuilt, levels and faults not applicable
+     - 16 of 16
+     - +0.0953
+     - +0.0461
+     - 61.82 (clock 18.49)
+
+Each level's own checks ran after its sign-off in the same target and passed: the floorplan and constraint checks of the base, the derivative and the low-power revision, the four-state run on each level's RTL (XCHECK PASS six times, the revision's with all four patches), the scan shift through every chain of each final netlist (SCAN PASS six times) and the measurement on each database (MEASURE PASS six times). The low-power revision's frozen check passed 4 of 4 items against the derivative's database of the same run (ports, pins, pin order, outline), and its goals 7 of 7: power 61.817 mW against at most 67.0, clock power 18.493 mW against at most 24.0, the workload of 2,186,022.994 ns pinned to the derivative's, and the frame figure of 54,286 cycles.
+
+The SHA-256 hashes of each level's final netlist and DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``final.v``
+     - ``final.def``
+   * - Base
+     - ``1d4c13bc238059b13e2bbcdffc60f59ebf3ea5d272216ef8842df90580b26a42``
+     - ``b59d2cfecacf406b60c620c2b25acdc9733089c10bb3c7f81855aa5c127b10cf``
+   * - ECO 1
+     - ``42440e7594371cb8d14faf634a1f91aae0b39cfaa23192df87cb9d981eee6095``
+     - ``386e9dbab03a472861d820a0dae62623be7046faa413f151dd154e6a6b5b6e54``
+   * - ECO 2
+     - ``9b147a02e9f8289c5888d1c29f714af1ae0164db71f72d517bafa4c00b7b79c0``
+     - ``77aab94e29addd123290ffde63751299aba9bbfc1922693cc6b249f7ac95577d``
+   * - Compact derivative
+     - ``4f0da076e784ace3ccb65049da2d4d9349aba18ad98a16c045dd77b5c4e0830e``
+     - ``ac3c5880b31d1a26cbb4e8a79f1a7270992adcac52f18985495de1500056c08f``
+   * - ECO 3 on the derivative
+     - ``80af7e55244c45881ff52e2bdedfe9d0f2687c2a13c5a902c92641040f7bbc75``
+     - ``5d7c07f73bb54b2dca8c89b4754ad202f069096a268f956ad02487666b293d56``
+   * - Low-power revision
+     - ``66be2c1ecb7df66041d5262f08bd1cc1ced910e493d3e2a40ecfe33541447214``
+     - ``8623b3c310f854fecc480377ad0bd0d5e32ee87fb71bc3e8822f31324778ba4b``
+
+The five levels of release 1.2 gave its hashes again, so the new revision's scripts and the ECO stage's repeated antenna round left them as they were. The low-power revision's hashes equal those of the database of its own second sign-off run in the working tree (run record of the low-power revision).
+
 Release 1.2
 -----------
 
