@@ -694,7 +694,7 @@ The change reaches one new worst path: setup from ``run`` through its buffer tre
 Low-power revision of the compact derivative
 --------------------------------------------
 
-The low-power revision, level ``rovereto_ce_compact_lp``, is a drop-in for the compact derivative: ECO 3's function, register map, ports, pins and their order, outline, grid, macro places, supply pins, scan chains and spare-cell sets, implemented anew with a clock tree built for power (implementation plan, Low-power revision). Its views are in ``build/compact_lp/src/build/flow/views``, which ``make compact-lp`` builds. The figures below are from its own sign-off run with ``--record`` on that database (run record of the low-power revision, Sign-off), at commit ``9e221c3``.
+The low-power revision, level ``rovereto_ce_compact_lp``, is a drop-in for the compact derivative: ECO 3's function, register map, ports, pins and their order, outline, grid, macro places, supply pins, scan chains and spare-cell sets, implemented anew with a clock tree built for power (implementation plan, Low-power revision). Its views are in ``build/compact_lp/src/build/flow/views``, which ``make compact-lp`` builds. The figures below are from its own sign-off run on that database (run record of the low-power revision, Sign-off), at commit ``9e221c3``. The release 1.3 run at that commit rebuilt the same database (equal ``final.v`` and ``final.def``) and passed it with the release bars and the record compared (SIGNOFF PASS, 31 checks passed).
 
 What stays
 ^^^^^^^^^^
