@@ -276,7 +276,7 @@ Two tool behaviours are worked around in every repair stage (``flow/scripts/repa
 
 Before global routing a diode is placed beside each SRAM input that logic drives, since the macros' abstracts carry no antenna areas. Global routing uses adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above and must end without overflow; ``repair_design`` (15% slew and 20% load margins), setup and hold repair and the antenna repair follow on its parasitics.
 
-The ECO stage starts from the routed database. It is extracted in a session of its own, because OpenRCX rewrites the routed wires of the database that it reads, and the router then rejects them (DRT-1010). The SPEF's capacitances are scaled to the sign-off corners, by 1.12 for the slow corner's maximum RC and 0.88 for the fast corner's minimum RC, as sign-off takes them (``flow/scripts/scale_spef.py``). On that timing the stage puts far clock pins and far or slow SRAM inputs behind buffers of their own, runs ``repair_design`` and setup repair, puts a buffer beside each weak driver (over 0.8 ns of slew) of a long net on a path short of the setup margin, runs hold repair, locks every cell it did not change while the new ones are legalized, removes the wires of each net whose pins changed or moved, and routes those again incrementally, with one more antenna round if the router reports any. Nets that share a name with a cell, which ``insert_buffer`` can create, are renamed before the database is written. A second round on the first round's extraction was tried once and is not part of the flow (run record, Second pass to GDS).
+The ECO stage starts from the routed database. It is extracted in a session of its own, because OpenRCX rewrites the routed wires of the database that it reads, and the router then rejects them (DRT-1010). The SPEF's capacitances are scaled to the sign-off corners, by 1.12 for the slow corner's maximum RC and 0.88 for the fast corner's minimum RC, as sign-off takes them (``flow/scripts/scale_spef.py``). On that timing the stage puts far clock pins and far or slow SRAM inputs behind buffers of their own, runs ``repair_design`` and setup repair, puts a buffer beside each weak driver (over 0.8 ns of slew) of a long net on a path short of the setup margin, runs hold repair, locks every cell it did not change while the new ones are legalized, removes the wires of each net whose pins changed or moved, and routes those again incrementally, with up to three more antenna rounds while the router reports any (one was enough until the low-power revision left one net after it). Nets that share a name with a cell, which ``insert_buffer`` can create, are renamed before the database is written. A second round on the first round's extraction was tried once and is not part of the flow (run record, Second pass to GDS).
 
 Functional ECOs on the routed database
 --------------------------------------
@@ -359,6 +359,11 @@ With ``FLOW_VARIANT`` set, ``flow/settings.tcl`` sources ``flow/variants/compact
 - ``place_density`` 0.65 and ``eco_room_sites`` 0.
 
 The floorplan counts the tie saving and the spare cells in its area estimate, and its report gives both on lines of their own. The floorplan check then holds the placed design to 60% within 2 points and checks that no tie cell drives more than 8 loads, that the planned number of spare cells is there, that each of their inputs is tied, on its clock or on the scan path, and that every output is open except a spare flop's ``Q`` on its chain. Two cases (``make compact-floorplan-cases``) must make the tie and the spare lines fail.
+
+Low-power revision
+------------------
+
+The low-power revision runs in its own patched copy (``build/compact_lp/src``, ``make compact-lp``) with ``FLOW_VARIANT=compact_lp``, whose settings (``flow/variants/compact_lp.tcl``) are the derivative's with two more. The clock tree builder is given ``sg13g2_buf_4`` for its cluster buffers and ``sg13g2_buf_8`` for its trunk (``cts_sink_buffer`` and ``cts_tree_buffer``, which ``flow/scripts/cts.tcl`` passes on as ``-sink_clustering_buffer`` and ``-tree_buf`` only where a level sets them), while the root stays ``sg13g2_buf_16``. The fanout limit of 8, the cluster size and the buffer distance are the derivative's. The flow's own power report (``make compact-lp-power POWER_STAGE=place``, ``cts``, ``grt`` or ``final``) reads a stage's database at the typical corner with the workload's activity from the derivative's sign-off run, for comparing attempts before routing (run record of the low-power revision).
 
 Results at placement
 --------------------
