@@ -68,7 +68,7 @@ The chip must use ECO 2. Its views are in ``build/eco2/flow/views``, which ``mak
      - 1,140,561
      - 1,141,132
      - 1,141,992
-   * - Frame (cycles, at most 54,286 for a revision)
+   * - Frame figure of the workload case (cycles, a revision keeps the base's)
      - 54,286
      - 54,286
      - 54,286
@@ -701,7 +701,7 @@ What stays
 
 - Ports, pins, pin order and outline, held by the sign-off's frozen check against the derivative's database of release 1.2.
 - The TopMetal1 straps of ``VDD`` and ``VSS`` and the rules for the chip's grid (Compact derivative, Power).
-- The function, cycle for cycle, as ECO 3 gives it at the ports (ECO 3 on the compact derivative), and the frame figure of 54,286 cycles.
+- The function, cycle for cycle, as ECO 3 gives it at the ports (ECO 3 on the compact derivative), and the frame figure, which is unchanged.
 - The port budgets, driver and load assumptions, the scan ports and shift mode. The nine chains have 946 flops on chains 0, 2, 4 and 6, 945 on chains 1, 3, 5 and 7, and 217 on chain 8. A full load takes 947 shift cycles.
 - The 448 spare cells in 32 sets, as in the derivative, with the spare flops on the chains and on their units' clocks.
 

@@ -200,19 +200,19 @@ The block counts accepted beats without a break from the moment run takes effect
 - the core is out of reset and run is in effect,
 - the beat's group is not still held by the frame being processed: a beat of group g+1 waits, with ``dec_ready`` low, until the header of frame g+1 has ended.
 
-A beat of a group that has already been handed to processing (a late beat) is accepted and discarded, so a late equalizer never shifts the next frame's decisions. Only the decisions of a group written before the end of frame g+1's header are used, and every later position of the group reads as zero. The number written is shown in ``DEC_COUNT``.
+A beat of a group that has already been handed to processing (a late beat) is accepted and discarded, so a late equalizer never shifts the next frame's decisions. Only the decisions of a group written before the end of frame g+1's header are used, and every later position of the group reads as zero. The number written is shown in ``DEC_COUNT``. Only transfers count, and ``dec_valid`` may fall before the beat is taken.
 
 Response
 --------
 
 After the second iteration of frame f, its 840 taps are sent in index order 0 to 839 with ``rsp_index`` equal to the lag. ``rsp_valid`` stays high with stable ``rsp_index``, ``rsp_i`` and ``rsp_q`` until the tap is taken. With ``rsp_ready`` held high, one tap is sent every cycle. The equalizer may hold ``rsp_ready`` low for any time.
 
-If the taps of the previous frame have not all been taken when the next frame's response is complete, the new response is dropped and ``STATUS.OVERRUN`` is set. The delivery under way continues. Frame f's response starts at most the plan's frame figure after the last header sample of frame f (Frame schedule), and never earlier than 42,000 cycles after it.
+A response is complete at the end of iteration 2, 6 ``clk_core`` cycles before its first ``rsp_valid``, and from that edge its delivery is under way. If the taps of the previous frame have not all been taken when the next frame's response is complete, the new response is dropped and ``STATUS.OVERRUN`` is set. The delivery under way continues. Frame f's response starts at most the plan's frame figure after the last header sample of frame f (Frame schedule), and never earlier than 42,000 cycles after it.
 
 Soft-bit bus
 ------------
 
-``sb_out_valid`` and ``sb_out_data`` repeat ``sb_in_valid`` and ``sb_in_data`` exactly three ``clk_core`` cycles later. The bus has no ready and never stalls. Data is captured only in cycles with valid high, so ``sb_out_data`` holds the last valid word while ``sb_out_valid`` is low. The bus runs whatever the run bit is, and a core reset only clears its valid stages, so words accepted within 8 ``clk_core`` cycles of a core reset may be lost. A word is never altered.
+``sb_out_valid`` and ``sb_out_data`` repeat ``sb_in_valid`` and ``sb_in_data`` exactly three ``clk_core`` cycles later. The bus has no ready and never stalls. Data is captured only in cycles with valid high, so ``sb_out_data`` holds the last valid word while ``sb_out_valid`` is low. The bus runs whatever the run bit is, and a core reset only clears its valid stages. Words presented from 8 ``clk_core`` cycles before ``rst_core_n`` falls until 8 cycles after it rises may be lost. Every other word comes out exactly three cycles after it went in, and a word is never altered.
 
 Register port
 -------------
@@ -305,6 +305,10 @@ Unused bits read 0. Writing 1 to a ``STATUS`` bit clears it, and writing 0 leave
 
 ``PN_POLY``, ``PN_INIT``, ``PN_AMP``, ``TAP_FLOOR``, ``RSP_GAIN`` and ``RSP_SHIFT`` are copied in the core at the end of each frame's header and used for that frame's whole processing, so a write never changes a frame in the middle of an iteration.
 
+For headers whose phase changes by frame, the host writes each frame's ``PN_INIT`` after the previous header has ended and more than 12 ``clk_reg`` cycles before its own header ends.
+
+The reset values of ``PN_POLY`` and ``PN_INIT`` give the m-sequence of x^8 + x^4 + x^3 + x^2 + 1, which is not the PN420 header of GB 20600-2006 (Framing structure, channel coding and modulation for digital television terrestrial broadcasting system, section on the frame header). The host sets that header from the standard's generator polynomial and the initial phase in use. With the generator of the implementation plan (Known sequence), chip m[k + 8] is the parity of the chips m[k + 7 - j] over the bits j that are set in ``PN_POLY``, and ``PN_INIT`` holds chips m[0] to m[7] of the 255-chip sequence, m[0] in bit 7.
+
 ``OVERRUN`` is set when a finished response is dropped because the previous one has not been taken. ``LATE`` is set when a header ends while the previous frame is still being processed: the previous frame's processing is abandoned, and the new frame is treated like the first frame after reset. At the rated sample spacing this never happens. ``CORE_RESET`` is set in every ``clk_reg`` cycle in which the core reset, synchronized to ``clk_reg``, is asserted while the register logic is out of reset. It therefore reads 1 after ``rst_core_n`` is released later than ``rst_reg_n``, and can read 0 or 1 when both are released within one ``clk_reg`` cycle of each other.
 
 The read-only registers and the ``STATUS`` events reach the register side through the status crossing, at most 24 ``clk_reg`` cycles after the event in the core.
@@ -312,7 +316,7 @@ The read-only registers and the ``STATUS`` events reach the register side throug
 Crossing latency
 ----------------
 
-Register values reach the core through a held-data handshake. A write is in effect in the core at most 12 ``clk_reg`` cycles after its ``reg_ack`` rises (400 ns, with the handshake idle and no reset). A write made while a transfer is in flight is sent in the next transfer, and the core always ends up with the latest value of every register.
+Register values reach the core through a held-data handshake. A write is in effect in the core at most 12 ``clk_reg`` cycles after its ``reg_ack`` rises (400 ns, with the handshake idle and no reset). A write made while a transfer is in flight is sent in the next transfer, and is in effect in the core at most 24 ``clk_reg`` cycles after its ``reg_ack`` rises. The core always ends up with the latest value of every register.
 
 Requests that meet
 ------------------
@@ -353,7 +357,7 @@ Resets
 
 ``rst_core_n`` alone:
 
-- clears the sequencer, the datapath, the decision count, the frame count, the soft-bit valid stages and the core sides of both crossings,
+- clears the sequencer, the datapath, the decision count, the frame count, ``STRONGEST``, ``KEPT``, the soft-bit valid stages and the core sides of both crossings,
 - holds ``dec_ready``, ``rsp_valid`` and ``sb_out_valid`` low, ignores samples, and drops the response under delivery,
 - clears the register sides of both crossings too, so that neither side waits for the other,
 - keeps the register file, the register port and ``STATUS``, and sets ``STATUS.CORE_RESET``.
@@ -458,7 +462,7 @@ Run near the end of a header
 
 Run is cleared in the core at the edge at which the sequencer stops, which is the last edge at which ``dec_ready`` can be high. For frame g + 1, with that edge called A:
 
-- A at E + 1 or earlier: the frame does not start, and no event is raised.
+- A at E + 1 or earlier: the frame does not start, and no event is raised. At A = E + 1 the header still counts in ``FRAME_COUNT``, while ``DEC_COUNT`` keeps the previous frame's count. At E or earlier it does not count.
 - A at E + 2: the frame is not stopped (known limit below).
 - A at E + 3: the frame does not start. ``DEC_COUNT`` shows its count, and no event is raised.
 - A at E + 4 or later: iteration 1 has started, and a bypassed frame with a tail set raises the event before it is stopped.
@@ -499,7 +503,7 @@ Resets and STARVED
 ECO 3, stop at the end of a header
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-ECO 3 changes the compact derivative after its base layers are made, so it carries ECO 1 and ECO 2 and is built in metal only from the derivative's spare cells. It adds no port, register bit or event, and it changes no address, reset value, latency or figure: the frame figure stays at most 54,286 cycles. It removes the known limit of ECO 2 (Run near the end of a header), and nothing else differs from ECO 2.
+ECO 3 changes the compact derivative after its base layers are made, so it carries ECO 1 and ECO 2 and is built in metal only from the derivative's spare cells. It adds no port, register bit or event, and it changes no address, reset value, latency or figure, so the frame figure is unchanged. It removes the known limit of ECO 2 (Run near the end of a header), and nothing else differs from ECO 2.
 
 Stop at the end of a header
 """""""""""""""""""""""""""
@@ -514,7 +518,7 @@ Run is cleared in the core at the edge at which the sequencer stops, A, counted 
      - ECO 2
      - ECO 3
    * - E + 1 or earlier
-     - The frame does not start, and no event is raised. ``DEC_COUNT`` keeps the previous frame's count.
+     - The frame does not start, and no event is raised. At A = E + 1 the header still counts in ``FRAME_COUNT``, while ``DEC_COUNT`` keeps the previous frame's count. At E or earlier it does not count.
      - Unchanged
    * - E + 2
      - The frame is not stopped: it starts at E + 4 with run clear, is processed to the end and delivered, and raises ``STARVED`` when it is bypassed and has a tail set (the known limit).

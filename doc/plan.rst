@@ -148,7 +148,7 @@ Phases do not overlap, because each memory has a single port. Each phase starts 
      - 44,000
      - 65.5%
 
-The frame figure is the largest number of ``clk_core`` cycles from a frame's last header sample to its first ``rsp_valid``. It is at most 2 (ceil(840 / L) x 420 + 3,360) + 2,000. The specification's goal is 57,120, so with these gaps at least 15 lanes are needed, and 14 lanes, which the architects accept, would need the gaps removed.
+The frame figure is the largest number of ``clk_core`` cycles from a frame's last header sample to its first ``rsp_valid``, over all inputs. It is at most 2 (ceil(840 / L) x 420 + 3,360) + 2,000. Within that bound it grows with the taps kept in the two iterations, because the sorted table write takes one cycle per kept entry at the end of each iteration, and a weakest-entry search after a replacement at the last lags adds a few more. The figures that we give for a lane count are those of the workload case. The specification's goal is 57,120, so with these gaps at least 15 lanes are needed, and 14 lanes, which the architects accept, would need the gaps removed.
 
 After iteration 2 the working response banks swap with the delivered ones, if the previous delivery has ended, and the response port sends the 840 taps in index order. Otherwise the new response is dropped and ``STATUS.OVERRUN`` is set.
 
@@ -331,7 +331,7 @@ The lane count is the sizing parameter, allowed from 14 to 20. The first plan co
    * - Lanes
      - Cells
      - Flip-flops
-     - Frame figure (cycles)
+     - Frame figure of the workload case (cycles)
    * - 15
      - 45,735
      - 7,109
@@ -840,7 +840,7 @@ That is 32 x 295.75 + 120 x 7.2576 = 10,334.8 um2, about 1.1% of the standard-ce
 Low-power revision
 ------------------
 
-The low-power revision, level ``rovereto_ce_compact_lp``, is the next full-mask revision of the compact derivative. Its RTL is ECO 3's RTL (the frozen RTL with the ECO 1, ECO 2 and ECO 3 patches) with one more patch, ``eco/lp/rtl.patch``, which make applies to a copy as for the others. It is implemented anew on the derivative's outline (2,114.88 x 1,409.94 um), ports, pins, pin order, grid, macro places and spare-cell sets, with the settings of ``flow/variants/compact_lp.tcl`` over the derivative's. The function is the same cycle for cycle, so the locked bench of ECO 3 must pass on it unchanged and the frame figure stays at 54,286.
+The low-power revision, level ``rovereto_ce_compact_lp``, is the next full-mask revision of the compact derivative. Its RTL is ECO 3's RTL (the frozen RTL with the ECO 1, ECO 2 and ECO 3 patches) with one more patch, ``eco/lp/rtl.patch``, which make applies to a copy as for the others. It is implemented anew on the derivative's outline (2,114.88 x 1,409.94 um), ports, pins, pin order, grid, macro places and spare-cell sets, with the settings of ``flow/variants/compact_lp.tcl`` over the derivative's. The function is the same cycle for cycle, so the locked bench of ECO 3 must pass on it unchanged and the frame figure is unchanged.
 
 The targets are the derivative's, with two more goals at the derivative's power settings (typical corner, functional mode, the same workload of 2,186,023 ns):
 
