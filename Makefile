@@ -186,7 +186,7 @@ $(VIEWS)/rovereto_ce.lef $(VIEWS)/rovereto_ce.v $(VIEWS)/rovereto_ce.spef &: $(F
 $(VIEWS)/rovereto_ce_%.sdc: $(FLOW)/final.odb flow/scripts/views.tcl flow/constraints/%.sdc
 	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*_sdc.log flow/scripts/views.tcl
 
-$(VIEWS)/rovereto_ce_%.lib: $(FLOW)/final.odb $(VIEWS)/rovereto_ce.spef flow/scripts/views.tcl flow/constraints/func.sdc
+$(VIEWS)/rovereto_ce_%.lib: $(FLOW)/final.odb $(VIEWS)/rovereto_ce.spef flow/scripts/views.tcl flow/scripts/scale_spef.py flow/constraints/func.sdc
 	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*_lib.log flow/scripts/views.tcl
 
 # Pins by side, layer and offset for the integration notes. The database is read as it stands
@@ -206,7 +206,8 @@ SIGNOFF_FLAGS ?=                            # --release for the release run; --r
 # its database is built, while the next revision's stage and the derivative's flow run: 8 sign-off
 # threads for the base and the derivative and 6 for a revision, beside the stages' 4 and 8.
 .PHONY: signoff signoff-base signoff-eco1 signoff-eco2
-signoff: signoff-base signoff-eco1 signoff-eco2 signoff-compact signoff-compact-eco3 signoff-compact-lp
+signoff: signoff-base signoff-eco1 signoff-eco2 signoff-compact signoff-compact-eco3 signoff-compact-lp signoff-eco4 \
+	signoff-compact-lp-eco4
 
 signoff-base: views
 	@status=0; \
@@ -352,7 +353,7 @@ eco-patch-check:
 ECO1_EDITS ?= eco/eco1/edits.tcl
 ECO2_EDITS ?= eco/eco2/edits.tcl
 ECO_STAGE := scripts/eco/run.sh scripts/eco/eco_lib.tcl scripts/eco/eco_edit.tcl scripts/eco/eco_timing.tcl \
-	scripts/eco/eco_finish.tcl flow/scripts/extract.tcl flow/scripts/views.tcl flow/scripts/gds.py $(STAGE_SCRIPTS)
+	scripts/eco/eco_finish.tcl flow/scripts/extract.tcl flow/scripts/views.tcl flow/scripts/scale_spef.py flow/scripts/gds.py $(STAGE_SCRIPTS)
 
 .PHONY: eco1 eco2 eco1-scan eco2-scan eco-survey eco-cases
 
@@ -505,7 +506,7 @@ $(COMPACT_START): compact
 
 METAL_STAGE := scripts/eco/metal_run.sh scripts/eco/metal_edit.tcl scripts/eco/metal_route.tcl \
 	scripts/eco/metal_splice.py scripts/eco/metal_finish.tcl scripts/eco/mask_diff.py scripts/eco/eco_timing.tcl \
-	scripts/eco/eco_lib.tcl flow/scripts/extract.tcl flow/scripts/views.tcl flow/scripts/gds.py $(STAGE_SCRIPTS)
+	scripts/eco/eco_lib.tcl flow/scripts/extract.tcl flow/scripts/views.tcl flow/scripts/scale_spef.py flow/scripts/gds.py $(STAGE_SCRIPTS)
 
 compact-eco3: $(COMPACT_ECO3_FLOW)/final.odb
 
@@ -540,6 +541,7 @@ spare-map-check:
 COMPACT_LP := build/compact_lp/src
 COMPACT_LP_FLOW := $(COMPACT_LP)/build/flow
 COMPACT_LP_MAKE := FLOW_VARIANT=compact_lp $(MAKE) -C $(COMPACT_LP)
+COMPACT_LP_ECO4_MAKE := FLOW_VARIANT=compact_lp $(MAKE) -C build/compact_lp_eco4/src
 
 .PHONY: compact-lp-src compact-lp-synth compact-lp-place compact-lp-grt compact-lp signoff-compact-lp
 .PHONY: compact-lp-bench compact-lp-early compact-lp-power
@@ -593,12 +595,13 @@ compact-lp-early: compact-lp-synth
 	signoff run signoff/rovereto_ce_compact_lp.toml --early $(COMPACT_LP_FLOW)/synth.v -j 8 --out build/signoff/compact_lp_early
 
 # STOP CASES
-# The project's own bench for the review cases F1 and F4, on ECO 3's RTL and on the low-power
-# revision's.
+# The project's own bench for the review cases F1 and F4, on ECO 3's RTL, the low-power
+# revision's and ECO 4's on ECO 2's line.
 .PHONY: stop-cases
-stop-cases: compact-eco3-src compact-lp-src
+stop-cases: compact-eco3-src compact-lp-src eco4-src
 	scripts/bench/stop_cases.sh build/compact_eco3/src
 	scripts/bench/stop_cases.sh build/compact_lp/src
+	scripts/bench/stop_cases.sh build/eco4/src
 
 # POWER GATES
 # Hold checks on the low-power revision's four tap-stage clock gates, with the locked bench on its
@@ -632,8 +635,150 @@ compact-power-analysis:
 compact-lp-power-analysis:
 	$(call power_analysis,$(COMPACT_LP_FLOW),build/signoff/rovereto_ce_compact_lp,build/compact_lp/power_analysis)
 
+# ECO 4: STOP AT THE END OF A HEADER AND RESETS OF THE CROSSINGS
+# ECO 2's line takes ECO 3's stop fix (eco/eco3's RTL and bench patches) and eco/eco4's reset
+# patch over ECO 2's copy; the low-power revision, which has the stop fix, takes the reset patch.
+# Each is an ECO on the routed database of the level it starts from.
+define eco_apply
+	@for patch in eco/$(2)/*.patch; do \
+	    echo "patch $$patch"; \
+	    patch -p1 -s -N --no-backup-if-mismatch -r - -d build/$(1)/src.next < $$patch || exit 1; \
+	done
+endef
+
+.PHONY: eco4-src eco4-synth compact-lp-eco4-src compact-lp-eco4-synth
+
+eco4-src: eco2-src
+	@rm -rf build/eco4/src.next
+	@mkdir -p build/eco4/src.next
+	rsync -r --exclude=/build build/eco2/src/ build/eco4/src.next/
+	$(call eco_apply,eco4,eco3)
+	$(call eco_patch,eco4)
+
+eco4-synth: eco4-src
+	$(MAKE) -C build/eco4/src synth
+
+compact-lp-eco4-src: compact-lp-src
+	@rm -rf build/compact_lp_eco4/src.next
+	@mkdir -p build/compact_lp_eco4/src.next
+	rsync -r --exclude=/build build/compact_lp/src/ build/compact_lp_eco4/src.next/
+	$(call eco_patch,compact_lp_eco4,eco4)
+
+compact-lp-eco4-synth: compact-lp-eco4-src
+	$(COMPACT_LP_ECO4_MAKE) synth
+
+# ECO 2's RTL with ECO 3's bench patch alone, on which the stop cases at E + 2 must fail.
+.PHONY: eco4-before-src eco4-stop-before
+eco4-before-src: eco2-src
+	@rm -rf build/eco4_before/src.next
+	@mkdir -p build/eco4_before/src.next
+	rsync -r --exclude=/build build/eco2/src/ build/eco4_before/src.next/
+	patch -p1 -s -N --no-backup-if-mismatch -r - -d build/eco4_before/src.next < eco/eco3/bench.patch
+	rsync -rc --delete --exclude=/build build/eco4_before/src.next/ build/eco4_before/src/
+	@rm -rf build/eco4_before/src.next
+	python3 eco/design_json.py build/eco4_before/src build/eco4_before/design.json
+
+eco4-stop-before: eco4-before-src
+	@mkdir -p build/signoff
+	@signoff run signoff/rovereto_ce_eco4.toml -D copy=eco4_before --only design,bench -j 8 \
+	    --out build/signoff/eco4_stop_before > build/signoff/eco4_stop_before.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|PASS) ' build/signoff/eco4_stop_before.log; \
+	if [ $$status -eq 1 ] && grep -q 'stop_limit' build/signoff/eco4_stop_before.log \
+	        && grep -q 'stop_sweep' build/signoff/eco4_stop_before.log; then \
+	    echo "eco4-stop-before: the stop cases failed on ECO 2's RTL, as they must"; \
+	else echo "eco4-stop-before: exit $$status, the stop cases did not fail as expected"; exit 1; fi
+
+# The edit files come from the netlists of the databases that each ECO starts from and the
+# patched copies' own synthesis, and are committed, so that the stages below run from them.
+.PHONY: eco4-patch compact-lp-eco4-patch eco4 compact-lp-eco4 eco4-scan signoff-eco4 signoff-compact-lp-eco4
+.PHONY: eco4-bench compact-lp-eco4-bench eco4-early compact-lp-eco4-early reset-cross
+
+eco4-patch: eco4-synth build/eco2/flow/final.odb
+	python3 scripts/eco/patch.py --revision eco4 --database build/eco2/flow/final.v \
+	    --patched build/eco4/src/build/flow/synth.v --edits eco/eco4/edits.tcl \
+	    --summary build/eco4/patch/summary.txt --work build/eco4/patch
+
+compact-lp-eco4-patch: compact-lp compact-lp-eco4-synth
+	python3 scripts/eco/patch.py --revision eco4 --database $(COMPACT_LP_FLOW)/final.v \
+	    --patched build/compact_lp_eco4/src/build/flow/synth.v --edits eco/eco4/lp_edits.tcl \
+	    --summary build/compact_lp_eco4/patch/summary.txt --work build/compact_lp_eco4/patch
+
+eco4: build/eco4/flow/final.odb
+compact-lp-eco4: build/compact_lp_eco4/flow/final.odb
+
+build/eco4/flow/final.odb: build/eco2/flow/final.odb eco/eco4/edits.tcl $(ECO_STAGE)
+	scripts/eco/run.sh eco4 build/eco2/flow eco/eco4/edits.tcl build/eco4/flow
+
+# The low-power revision's stage starts from its routed database, whose content the stamp follows.
+COMPACT_LP_START := build/compact_lp_eco4/start.sha256
+$(COMPACT_LP_START): compact-lp
+	@mkdir -p $(dir $@)
+	@sha256sum $(COMPACT_LP_FLOW)/final.def $(COMPACT_LP_FLOW)/final.spef > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+build/compact_lp_eco4/flow/final.odb: $(COMPACT_LP_START) eco/eco4/lp_edits.tcl $(ECO_STAGE)
+	FLOW_VARIANT=compact_lp scripts/eco/run.sh eco4 $(COMPACT_LP_FLOW) eco/eco4/lp_edits.tcl build/compact_lp_eco4/flow
+
+eco4-scan: build/eco4/flow/final.odb
+	scripts/scan/run.sh --odb $< --report build/eco4/flow/reports/scan_chains.rpt --name eco4
+
+# Judged like ECO 2, with the four-state run on the RTL with ECO 3's and ECO 4's patches too.
+signoff-eco4: build/eco4/flow/final.odb eco4-synth
+	$(call signoff_revision,eco4,--patch eco/eco1/rtl.patch --patch eco/eco2/rtl.patch --patch eco/eco3/rtl.patch --patch eco/eco4/rtl.patch)
+
+# Judged like the low-power revision, with scan shift against the chain lengths that the stage wrote.
+signoff-compact-lp-eco4: build/compact_lp_eco4/flow/final.odb compact-lp-eco4-synth
+	@status=0; \
+	signoff run signoff/rovereto_ce_compact_lp_eco4.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	scripts/scan/run.sh --odb build/compact_lp_eco4/flow/final.odb \
+	    --report build/compact_lp_eco4/flow/reports/scan_chains.rpt --name compact_lp_eco4 || status=1; \
+	scripts/xcheck/run.sh --patch eco/eco1/rtl.patch --patch eco/eco2/rtl.patch --patch eco/eco3/rtl.patch \
+	    --patch eco/lp/rtl.patch --patch eco/eco4/rtl.patch --name compact_lp_eco4 || status=1; \
+	mkdir -p build/compact_lp_eco4/measure; \
+	FLOW_VARIANT=compact_lp MEASURE_ODB=build/compact_lp_eco4/flow/final.odb \
+	    MEASURE_SPEF=build/compact_lp_eco4/flow/final.spef MEASURE_REPORT=build/compact_lp_eco4/measure/measure.rpt \
+	    $(OPENROAD) -log build/compact_lp_eco4/measure/measure.log scripts/measure/measure.tcl || status=1; \
+	exit $$status
+
+# For CI: the lock, design and bench checks of both, and the early sign-off on their synthesized
+# netlists.
+eco4-bench: eco4-src
+	signoff run signoff/rovereto_ce_eco4.toml --only lock,design,bench -j 8 --out build/signoff/eco4_bench
+
+compact-lp-eco4-bench: compact-lp-eco4-src
+	signoff run signoff/rovereto_ce_compact_lp_eco4.toml --only lock,design,bench -j 8 --out build/signoff/compact_lp_eco4_bench
+
+eco4-early: eco4-synth
+	signoff run signoff/rovereto_ce_eco4.toml --early build/eco4/src/build/flow/synth.v -j 8 --out build/signoff/eco4_early
+
+compact-lp-eco4-early: compact-lp-eco4-synth
+	signoff run signoff/rovereto_ce_compact_lp_eco4.toml --early build/compact_lp_eco4/src/build/flow/synth.v -j 8 \
+	    --out build/signoff/compact_lp_eco4_early
+
+# RESET-DOMAIN CROSSINGS
+# The project's own bench on the crossings' registers and gate enables while only the other
+# domain's reset is asserted: it must fail on the released RTL of ECO 2 and of the low-power
+# revision, and pass on both with ECO 4.
+define expect_bench_failure
+	@scripts/bench/reset_cross.sh $(1) > build/reset_cross/$(2).log 2>&1; status=$$?; \
+	grep -E '^reset cross ' build/reset_cross/$(2).log; \
+	if [ $$status -eq 1 ]; then echo "reset cross $(2): failed on the released RTL, as it must"; \
+	else echo "reset cross $(2): exit $$status, a test failure was expected"; exit 1; fi
+endef
+
+reset-cross: eco4-src compact-lp-eco4-src
+	@mkdir -p build/reset_cross
+	$(call expect_bench_failure,build/eco2/src,eco2_released)
+	$(call expect_bench_failure,build/compact_lp/src,compact_lp_released)
+	scripts/bench/reset_cross.sh build/eco4/src
+	scripts/bench/reset_cross.sh build/compact_lp_eco4/src
+
 # CONTINUOUS INTEGRATION
 # The model, the bench with coverage and mutants, the flow through placement with its own
-# checks, the early sign-off on the stitched global placement, and the derivative's lock, design
-# and bench checks with its early sign-off on the synthesized netlist.
-ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan check-scan-cases eco-patch-check spare-map-check eco-bench compact-bench compact-early compact-eco3-bench compact-lp-bench compact-lp-early stop-cases power-gates-mutants
+# checks, the early sign-off on the stitched global placement, the later levels' lock, design
+# and bench checks with their early sign-off on the synthesized netlists, and the own benches of
+# the stop cases and the reset-domain crossings.
+ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan \
+	check-scan-cases eco-patch-check spare-map-check eco-bench compact-bench compact-early compact-eco3-bench \
+	compact-lp-bench compact-lp-early stop-cases power-gates-mutants eco4-bench eco4-early eco4-stop-before \
+	compact-lp-eco4-bench compact-lp-eco4-early reset-cross

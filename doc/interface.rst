@@ -383,10 +383,12 @@ Each reset must be held low for at least two ``clk_reg`` cycles (66.7 ns, which 
 
 A reset released in the first cycle of a transfer between clocks leaves the handshake idle on both sides, and the next transfer starts from the beginning.
 
+Known limit of the base, kept by ECO 1, ECO 2, the compact derivative, ECO 3 and the low-power revision, and removed by ECO 4 (below): either reset clears both sides of both crossings at once, at a time unrelated to the other domain's clock. A core reset that falls near the ``clk_reg`` edge at which a read captures ``FRAME_COUNT``, ``DEC_COUNT``, ``STRONGEST`` or ``KEPT`` can leave the read with some bits old and some 0, or with a metastable bit, and it can make ``STATUS.CORE_RESET`` metastable. A register reset that falls near the end of the ``clk_core`` cycle in which the core takes a transfer can load the core's copy of the registers in part, so that the core runs with a mix of old and new settings until the reset image arrives.
+
 Revisions
 ---------
 
-Everything above describes the base. Two revisions change it after netlist freeze: ECO 1 on the base, and ECO 2 on ECO 1, so ECO 2 carries both. Their rules and arithmetic are in the implementation plan (Revisions after netlist freeze). Neither adds a port, and what is not named here behaves as in the base. A third revision, ECO 3, changes the compact derivative (implementation plan, Compact derivative), which carries ECO 2, in metal only; it is described last (ECO 3, stop at the end of a header).
+Everything above describes the base. Two revisions change it after netlist freeze: ECO 1 on the base, and ECO 2 on ECO 1, so ECO 2 carries both. Their rules and arithmetic are in the implementation plan (Revisions after netlist freeze). Neither adds a port, and what is not named here behaves as in the base. A third revision, ECO 3, changes the compact derivative (implementation plan, Compact derivative), which carries ECO 2, in metal only (ECO 3, stop at the end of a header). ECO 4 is taken by both levels that the chip can use, ECO 2 and the low-power revision of the derivative, and is described last (ECO 4, resets of the crossings).
 
 Frames without a tail set
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -566,3 +568,39 @@ Outcome at E + 2 against release 1.0
 """"""""""""""""""""""""""""""""""""
 
 In release 1.0's ECO 2, and in the compact derivative as released, a ``RUN`` = 0 write that takes effect in the core at E + 2 still gives frame g + 1's response, may set ``STARVED``, and, with run set again at once, sets ``LATE`` at the next header. In ECO 3 the same write gives no response and no event, and the next header starts a frame without a tail set.
+
+ECO 4, resets of the crossings
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+ECO 4 changes two routed levels: ECO 2, on the base's outline, and the low-power revision of the compact derivative. On ECO 2 it also brings ECO 3's stop at the end of a header, so that both levels stop a frame as ECO 3 does (ECO 3, stop at the end of a header). The low-power revision has it already. ECO 4 adds no port, register bit or event, changes no address, reset value or figure, and the frame figure is unchanged. It removes the known limit of the base on reset assertion (Resets), and nothing else differs from the level that it changes.
+
+Each reset now clears its own domain and its own side of both crossings at once, and the other side only through a two-stage synchronizer on that side's clock. The registers that one domain reads from the other therefore change only at their own clock's rising edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - What the reset reaches
+     - ``rst_core_n`` alone
+     - ``rst_reg_n`` alone
+   * - Its own domain and its own side of both crossings
+     - At once
+     - At once
+   * - The other side of both crossings
+     - At the second rising edge of ``clk_reg`` after it falls
+     - At the second rising edge of ``clk_core`` after it falls
+   * - ``STATUS.CORE_RESET``
+     - Set from the third rising edge of ``clk_reg`` after it falls
+     - Cleared, as every register
+   * - Release
+     - Unchanged: the second rising edge of each clock after it rises
+     - Unchanged: the second rising edge of each clock after it rises
+
+At the ports:
+
+- A read of ``FRAME_COUNT``, ``DEC_COUNT``, ``STRONGEST`` or ``KEPT`` during a core reset returns the old value when it is captured at or before the second rising edge of ``clk_reg`` after ``rst_core_n`` falls, and 0 when it is captured after that edge, never a mix.
+- A register reset lets the core finish a transfer that it has started, and the core keeps that image, or the one before it, until the reset image arrives at most 16 ``clk_reg`` cycles after ``rst_reg_n`` rises, as the base states.
+- An event that has not reached the register side when ``rst_reg_n`` falls, or that is raised before the third rising edge of ``clk_core`` after it rises, is lost, as in ECO 2 (Resets and STARVED). An event raised at the first or second rising edge of ``clk_core`` after ``rst_reg_n`` falls waits in the core side and is cleared at the second.
+- ``CORE_RESET`` is set as the base states, from the core reset synchronized to ``clk_reg``, now also on assertion.
+
+The minimum reset length stays at two ``clk_reg`` cycles (Minimum reset length): the synchronizer on ``clk_reg`` takes ``rst_core_n`` as data, and a low level of two cycles is captured by at least one edge. In test mode both sides of the crossings follow the two resets directly, as in the base.

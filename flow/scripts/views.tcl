@@ -44,7 +44,14 @@ switch -- $view {
             if {![string match "set_driving_cell *" $line]} { puts $sink $line }
         }
         close $sink
-        read_spef $views_dir/$design.spef
+        # The slow and fast models take the nominal extraction scaled to their corner's RC, as
+        # sign-off times those corners; the typical model takes it as extracted.
+        set parasitics $views_dir/$design.spef
+        if {$view in {slow fast}} {
+            set parasitics $views_dir/${design}_$view.spef
+            exec python3 flow/scripts/scale_spef.py $views_dir/$design.spef $parasitics $eco_cap_scale($view)
+        }
+        read_spef $parasitics
         read_constraints $undriven
         write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
     }

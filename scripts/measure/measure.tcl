@@ -59,12 +59,18 @@ if {$fault_file ne ""} {
 }
 set ::clock_tree_built 1
 read_constraints $sdc_func
+# Each corner on the nominal extraction scaled to its RC, as sign-off times it.
 foreach corner {slow fast} {
-    read_spef -corner $corner $spef_file
+    set scaled [file rootname $report_file]_$corner.spef
+    if {[catch {exec python3 flow/scripts/scale_spef.py $spef_file $scaled $eco_cap_scale($corner)} message]} {
+        cannot "scaling $spef_file for $corner: $message"
+    }
+    read_spef -corner $corner $scaled
 }
 
 set failures 0
-set lines {}
+set lines [list [format "note  %s, capacitance x%.2f at slow and x%.2f at fast" \
+    $spef_file $eco_cap_scale(slow) $eco_cap_scale(fast)]]
 proc verdict {ok what} {
     set line [expr {$ok ? "pass  $what" : "FAIL  $what"}]
     puts $line
