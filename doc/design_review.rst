@@ -1,7 +1,7 @@
 Design review
 =============
 
-The implementation plan was reviewed before design work by reviewers who saw only the requirements and the plan. Each finding below was worked through on a concrete case and changed the plan as stated. A second reading of the plan found cases C1 to C3. The specification of the revisions after netlist freeze (plan, Revisions after netlist freeze, and interface note, Revisions) was reviewed from the requirements and the specification alone, which gave cases E1 to E10. E11 was found in simulation while their fixes were checked against the ECO 2 RTL. The plan's section on the compact derivative was reviewed from the requirements and that section alone, which gave cases D1 to D12. The interface note's section on ECO 3 was reviewed in the same way from the requirements and that section, with the sections that it cites, which gave cases F1 to F9, and ECO 3 closes E11. The plan's section on the low-power revision was reviewed from the requirements, that section and its RTL patch, which gave cases G1 to G5. The last column names the test or run that covers each finding. Runs are testbench runs (``+test=NAME``) unless stated otherwise.
+The implementation plan was reviewed before design work by reviewers who saw only the requirements and the plan. Each finding below was worked through on a concrete case and changed the plan as stated. A second reading of the plan found cases C1 to C3. The specification of the revisions after netlist freeze (plan, Revisions after netlist freeze, and interface note, Revisions) was reviewed from the requirements and the specification alone, which gave cases E1 to E10. E11 was found in simulation while their fixes were checked against the ECO 2 RTL. The plan's section on the compact derivative was reviewed from the requirements and that section alone, which gave cases D1 to D12. The interface note's section on ECO 3 was reviewed in the same way from the requirements and that section, with the sections that it cites, which gave cases F1 to F9, and ECO 3 closes E11. The plan's section on the low-power revision was reviewed from the requirements, that section and its RTL patch, which gave cases G1 to G5. A reading of release 1.3 against the interface note and the hand-off flow found H1 to H4, which ECO 4 mends, and H5 was found while they were mended. The last column names the test or run that covers each finding. Runs are testbench runs (``+test=NAME``) unless stated otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +277,28 @@ The implementation plan was reviewed before design work by reviewers who saw onl
      - low
      - The assertions are a module of the project's own bound into the RTL for its own runs only. The sign-off's bench and netlist runs use the locked bench alone.
      - ``make power-gates`` and the sign-off's bench and gate-level checks
+   * - H1
+     - E11 on the level that the chip takes: ECO 2's line keeps the stop at E + 2 that starts the frame with run clear, while only the compact derivative's line had ECO 3's fix.
+     - medium
+     - ECO 4 on ECO 2 takes ECO 3's RTL and bench patches, so both of the chip's levels stop a frame at E + 2 as at E + 3.
+     - ECO 3's ``stop_limit`` and ``stop_sweep`` in ECO 4's bench on ECO 2's line, which fail on ECO 2's RTL (``make eco4-stop-before``), and ``make stop-cases`` on ECO 4's RTL
+   * - H2
+     - ``rst_core_n`` alone falls within the capture window of the ``clk_reg`` edge at which a read of ``FRAME_COUNT`` takes the status image. The register side of the status crossing is cleared at once, bit by bit at slightly different times, while ``reg_rdata`` is reset only by ``rst_reg_n``, so the read can hold some old bits and some zeros, or a metastable bit.
+     - medium
+     - ECO 4: the register side of both crossings takes the core reset through two stages on ``clk_reg``, so it is cleared just after a ``clk_reg`` edge (interface note, ECO 4, resets of the crossings).
+     - ``core_reset_during_read`` of the reset-crossing bench (``make reset-cross``), which fails on the released RTL of ECO 2 and of the low-power revision and passes on ECO 4's
+   * - H3
+     - ``rst_reg_n`` alone falls near the end of the ``clk_core`` cycle in which the core side takes a configuration transfer. Clearing the core side drops the image gate's enable inside the gate latch's window, so ``core_image`` can load in part and ``core_image_load`` can go metastable, and the core then runs with a mix of settings until the reset image arrives.
+     - medium
+     - ECO 4: the core side of both crossings takes the register reset through two stages on ``clk_core``.
+     - ``reg_reset_during_transfer`` of the reset-crossing bench, which fails on both released RTLs and passes on ECO 4's
+   * - H4
+     - The slow and fast timing models were written with the nominal extraction, and the clock spread was measured on it, while sign-off times the slow corner at maximum and the fast one at minimum RC. The slow model's arcs are optimistic for setup and the fast model's for hold at the chip, and the spread target had not been judged at the slow corner's RC.
+     - medium
+     - The views script writes the slow and fast models on the extraction scaled to their corner's RC, and the measurement reads the same scaling.
+     - The run record of ECO 4 (arcs of the ports before and after, and the spread at the slow corner's RC)
+   * - H5
+     - ``STATUS.CORE_RESET`` was set from the core reset's synchronizer on ``clk_reg``, which asserts at once, so the sticky bit's input could change within its setup window and the bit could go metastable while a read captures it.
+     - low
+     - ECO 4: that synchronizer takes the core reset as data, cleared by the register reset, so the input changes only after a ``clk_reg`` edge.
+     - ``u_regs.core_reset`` is watched by the reset-crossing bench, but zero-delay simulation cannot show the metastable case, so only the structure covers it

@@ -931,3 +931,18 @@ Each measure below is judged at clock tree and global route with the flow's own 
      - Not taken. A margin of 0.04 ns left -0.062 ns on routed scan-input paths before the margin of 0.10 ns was set, and the saving is under 0.5% of the total.
 
 With the first two measures the estimate is about 64 to 66 mW in all and 20 to 22 mW of clock power, which meets both goals. The revision's sign-off measured 61.82 mW in all and 18.49 mW of clock (run record of the low-power revision), a larger saving than estimated.
+
+ECO 4, resets of the crossings
+------------------------------
+
+ECO 4 is taken on the two levels that the chip can use: ECO 2 on the base's outline, and the low-power revision of the compact derivative. Each is an ECO on that level's routed database, by the same stage as ECO 1 and ECO 2, with its own sign-off configuration. On ECO 2 the RTL is ECO 3's (``eco/eco3/rtl.patch`` and its bench patch) with ``eco/eco4/rtl.patch``, so that ECO 2's line stops a frame at the end of a header as ECO 3 does. The low-power revision has that fix already and takes ``eco/eco4/rtl.patch`` alone.
+
+In the released levels either reset clears both sides of both crossings at once, through the AND of the two reset ports, and the interface note (Resets) gives what this can tear. ECO 4 keeps the six synchronizer registers and changes what drives them:
+
+- ``u_rst_hs_core`` and ``u_rst_hs_reg``, which reset the core and the register side of both crossings, are cleared by their own domain's reset port and take the other domain's reset port as data. The other reset then asserts the side at the second edge of the side's own clock after it falls, and both are released as before.
+- ``u_rst_core_seen``, which sets ``STATUS.CORE_RESET``, is cleared by the register reset and takes the inverted core reset as data, so the sticky bit's input also changes only after a ``clk_reg`` edge.
+- In test mode every one of them follows the ports as before.
+
+The netlist change is the data and clear pins of these registers, one inverter and the test-mode selects, with a few gates in the sequencer for ECO 3's fix on ECO 2's line. The reset ports' new loads are timed by the constraints' bound on the reset ports (one ``clk_core`` period, no hold check). The recovery of the crossing registers was timed from the synchronizers already. Their clear-to-output arcs are not timed, as for every asynchronous clear, but an assertion from the other domain now leaves a synchronizer just after its clock edge, so the registers that it clears change at the start of a cycle.
+
+The hand-off views of both levels also change. The slow and fast timing models, and the measurement of the clock spread, take the nominal extraction scaled to their corner's RC (capacitance times 1.12 at slow and 0.88 at fast), as sign-off times those corners.
