@@ -96,6 +96,8 @@ Hand-off views
      - Final netlist, scan chains stitched
    * - ``rovereto_ce.spef``
      - Parasitics of the final database from OpenRCX with the kit's nominal rules
+   * - ``rovereto_ce_slow.spef``, ``rovereto_ce_fast.spef``
+     - The same with every capacitance times 1.12 and 0.88, the maximum and minimum RC at which sign-off times the slow and fast corners
    * - ``rovereto_ce_slow.lib``
      - Timing model at 1.08 V, 125 C
    * - ``rovereto_ce_typ.lib``
@@ -105,7 +107,7 @@ Hand-off views
    * - ``rovereto_ce_func.sdc``, ``rovereto_ce_shift.sdc``
      - Constraints of each mode as read on the final database, with the port budgets tied to a reference register
 
-The timing models are written from the functional constraints and the nominal SPEF, one corner per session. Their port drivers are taken out of the constraints first, so each arc starts at the port and the chip adds its own driver. The arcs count from the clock ports and include the block's clock insertion delay, which the chip must not add again. Scan shift mode has no timing model.
+The timing models are written from the functional constraints, one corner per session, each with its corner's parasitics: the slow model with ``rovereto_ce_slow.spef``, the typical one with the nominal ``rovereto_ce.spef`` and the fast one with ``rovereto_ce_fast.spef``. The kit's extraction rules are nominal only, so the corners' RC is the nominal extraction scaled as sign-off scales it. The views of release 1.3 and earlier were written with the nominal SPEF at every corner, which made the slow model's arcs optimistic for setup and the fast model's for hold. Their port drivers are taken out of the constraints first, so each arc starts at the port and the chip adds its own driver. The arcs count from the clock ports and include the block's clock insertion delay, which the chip must not add again. Scan shift mode has no timing model.
 
 Pins
 ----

@@ -111,6 +111,8 @@ reason = "asynchronous resets, each asserted at once in its own domain and on it
 start = "build/compact_lp/src/build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["_85817_"]
+reason = "the inverter between STATUS.CORE_RESET's synchronizer and its select is removed, because the synchronizer now carries the core reset in the other phase; its one new inverter sits at the synchronizer's input"
 
 # GOALS OF THE REVISION
 [[goal]]
