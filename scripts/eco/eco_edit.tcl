@@ -253,7 +253,8 @@ dict for {name kind} $new_cells {
 # FANOUT
 # A pin that the edit hangs on a buffered net already at the fanout limit moves to the nearest
 # leaf of the same tree with room, such as a scan enable or reset leaf; on a net without a
-# tree a buffer takes the new loads.
+# tree a buffer takes the new loads. The new loads are the new cells' pins, or, where the edit
+# only rewires existing cells onto the net, those rewired pins.
 proc fix_fanout {net} {
     set loads [net_loads $net]
     if {[llength $loads] <= $::max_fanout} { return 0 }
@@ -261,10 +262,22 @@ proc fix_fanout {net} {
     foreach iterm $loads {
         if {[dict exists $::new_cells [[$iterm getInst] getName]]} { lappend moved $iterm }
     }
+    if {![llength $moved] && [dict exists $::nets_before [$net getName]]} {
+        set before [dict get $::nets_before [$net getName]]
+        foreach iterm $loads {
+            if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $before} { lappend moved $iterm }
+        }
+    }
     if {![llength $moved]} { fail "[$net getName]: [llength $loads] loads and none of them new" }
     set root [tree_root $net]
     set driver [$net getFirstOutput]
-    if {$root ne $net || ($driver ne "NULL" && [tree_buffer_output [$driver getInst]] ne "NULL")} {
+    set tree [expr {$root ne $net || ($driver ne "NULL" && [tree_buffer_output [$driver getInst]] ne "NULL")}]
+    # A port's input buffer counts as a tree of one net, which has no leaf with room when the
+    # new loads bring it over the limit. They then go behind a buffer of their own.
+    if {$tree && ![llength [leaves_with_room $root [inst_center [[lindex $moved 0] getInst]] 0]]} {
+        set tree 0
+    }
+    if {$tree} {
         foreach iterm $moved {
             set point [inst_center [$iterm getInst]]
             set leaf [lindex [leaves_with_room $root $point 0] 0]
