@@ -693,10 +693,15 @@ eco4-stop-before: eco4-before-src
 .PHONY: eco4-patch compact-lp-eco4-patch eco4 compact-lp-eco4 eco4-scan signoff-eco4 signoff-compact-lp-eco4
 .PHONY: eco4-bench compact-lp-eco4-bench eco4-early compact-lp-eco4-early reset-cross
 
+# On ECO 2's line four registers have other names in the database than in the fresh synthesis
+# (the empty flag that ECO 1 took as tail_empty, and ECO 2's three registers of the starved
+# event), and ECO 3's fix changes the next state of the first, so they are paired by name.
 eco4-patch: eco4-synth build/eco2/flow/final.odb
 	python3 scripts/eco/patch.py --revision eco4 --database build/eco2/flow/final.v \
 	    --patched build/eco4/src/build/flow/synth.v --edits eco/eco4/edits.tcl \
-	    --summary build/eco4/patch/summary.txt --work build/eco4/patch
+	    --summary build/eco4/patch/summary.txt --work build/eco4/patch \
+	    --pair 'tail_empty=u_sequencer.empty' 'u_regs.starved=eco2_u_regs_starved_reg' \
+	        'status_events[2]=eco2_status_events_2__reg' 'u_cdc_status.hold_events[2]=eco2_u_cdc_status_hold_events_2__reg'
 
 compact-lp-eco4-patch: compact-lp compact-lp-eco4-synth
 	python3 scripts/eco/patch.py --revision eco4 --database $(COMPACT_LP_FLOW)/final.v \

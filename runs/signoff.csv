@@ -55,6 +55,21 @@ rovereto_ce_compact_lp,setup_slack_ns,0.095265
 rovereto_ce_compact_lp,synth_cells,55655
 rovereto_ce_compact_lp,timed_endpoints,33572
 rovereto_ce_compact_lp,wire_length_um,3.79694e+06
+rovereto_ce_compact_lp_eco4,bench_frame_cycles,54286
+rovereto_ce_compact_lp_eco4,cell_area_um2,1.05607e+06
+rovereto_ce_compact_lp_eco4,core_area_um2,2.90592e+06
+rovereto_ce_compact_lp_eco4,die_area_um2,2.98185e+06
+rovereto_ce_compact_lp_eco4,eco_cells,2
+rovereto_ce_compact_lp_eco4,excepted_endpoints,1508
+rovereto_ce_compact_lp_eco4,exceptions,16
+rovereto_ce_compact_lp_eco4,hold_slack_ns,0.046081
+rovereto_ce_compact_lp_eco4,max_delays_ns,8.2672
+rovereto_ce_compact_lp_eco4,period_ns,8.2672
+rovereto_ce_compact_lp_eco4,power_mw,61.817
+rovereto_ce_compact_lp_eco4,setup_slack_ns,0.095262
+rovereto_ce_compact_lp_eco4,synth_cells,55574
+rovereto_ce_compact_lp_eco4,timed_endpoints,33578
+rovereto_ce_compact_lp_eco4,wire_length_um,3.79709e+06
 rovereto_ce_eco1,bench_frame_cycles,54286
 rovereto_ce_eco1,cell_area_um2,1.14113e+06
 rovereto_ce_eco1,core_area_um2,3.89338e+06
