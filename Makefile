@@ -778,6 +778,27 @@ reset-cross: eco4-src compact-lp-eco4-src
 	scripts/bench/reset_cross.sh build/eco4/src
 	scripts/bench/reset_cross.sh build/compact_lp_eco4/src
 
+# The two reset-synchronizer mutants that sign-off's draw left alive on ECO 4 of the low-power
+# revision, each in a copy of its RTL: a crossing synchronizer's first stage that is never reset,
+# and a domain synchronizer's first stage stuck at 1. The bench's synchronizer edges must catch
+# both, each with a FAIL line of its own.
+define reset_cross_mutant
+	@rm -rf build/reset_cross_mutants/$(1) && mkdir -p build/reset_cross_mutants/$(1)/src
+	@cp -r build/compact_lp_eco4/src/rtl build/reset_cross_mutants/$(1)/src/
+	@perl -0pi -e '$(2)' build/reset_cross_mutants/$(1)/src/rtl/ce_reset_sync.sv
+	@if cmp -s build/compact_lp_eco4/src/rtl/ce_reset_sync.sv build/reset_cross_mutants/$(1)/src/rtl/ce_reset_sync.sv; then \
+	    echo "reset cross mutant $(1): the mutant did not apply"; exit 1; fi
+	@scripts/bench/reset_cross.sh build/reset_cross_mutants/$(1)/src > build/reset_cross_mutants/$(1).log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL .*: $(3) is ' build/reset_cross/reset_cross_mutants_$(1)/*.log; then \
+	    echo "reset cross mutant $(1): caught by $(3)"; \
+	else echo "reset cross mutant $(1): exit $$status, not caught by $(3)"; exit 1; fi
+endef
+
+.PHONY: reset-cross-mutants
+reset-cross-mutants: compact-lp-eco4-src
+	$(call reset_cross_mutant,crossing_stage1_no_reset,s/always_ff \@\(posedge clk or negedge rst_own_n\) begin\n    if \(!rst_own_n\) begin\n      stage1 <= 1.b0;\n    end else begin\n      stage1 <= rst_far_n;\n    end\n  end/always_ff \@(posedge clk) stage1 <= rst_far_n;/,crossing_reg_rst_n)
+	$(call reset_cross_mutant,domain_stage1_stuck,s/stage1 <= 1.b0;/stage1 <= 1\x27b1;/,core_rst_n)
+
 # CONTINUOUS INTEGRATION
 # The model, the bench with coverage and mutants, the flow through placement with its own
 # checks, the early sign-off on the stitched global placement, the later levels' lock, design
@@ -786,4 +807,4 @@ reset-cross: eco4-src compact-lp-eco4-src
 ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan \
 	check-scan-cases eco-patch-check spare-map-check eco-bench compact-bench compact-early compact-eco3-bench \
 	compact-lp-bench compact-lp-early stop-cases power-gates-mutants eco4-bench eco4-early eco4-stop-before \
-	compact-lp-eco4-bench compact-lp-eco4-early reset-cross
+	compact-lp-eco4-bench compact-lp-eco4-early reset-cross reset-cross-mutants

@@ -268,6 +268,72 @@ module ce_reset_cross_tb;
     end
   endtask
 
+  // SYNCHRONIZER EDGES
+  // The reset of each domain and of each side of the crossings follows the edges that the
+  // interface note gives (ECO 4, resets of the crossings): its own reset at once, the other
+  // domain's reset at the second rising edge of its clock after it falls, and the release at the
+  // second edge after both are high. STATUS.CORE_RESET's input follows the core reset the same
+  // way on clk_reg. Each is compared at the falling edge, half a cycle after it may change.
+  localparam int SYNCS = 5;
+  string sync_name [SYNCS] = '{"core_rst_n", "crossing_core_rst_n", "reg_rst_n", "crossing_reg_rst_n",
+                               "core_seen_n"};
+  logic [1:0] core_sync = '0;
+  logic [1:0] core_side_sync = '0;
+  logic [1:0] reg_sync = '0;
+  logic [1:0] reg_side_sync = '0;
+  logic [1:0] core_seen_sync = '0;     // high while the core reset is seen
+  bit sync_on = 1'b0;
+  int sync_checks = 0;
+  int sync_faults [SYNCS];
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_sync <= '0;
+      core_side_sync <= '0;
+    end else begin
+      core_sync <= {core_sync[0], 1'b1};
+      core_side_sync <= {core_side_sync[0], rst_reg_n};
+    end
+  end
+
+  always @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      reg_sync <= '0;
+      reg_side_sync <= '0;
+      core_seen_sync <= '0;
+    end else begin
+      reg_sync <= {reg_sync[0], 1'b1};
+      reg_side_sync <= {reg_side_sync[0], rst_core_n};
+      core_seen_sync <= {core_seen_sync[0], ~rst_core_n};
+    end
+  end
+
+  function automatic void sync_compare(int index, logic value, logic want);
+    sync_checks++;
+    if (value === want)
+      return;
+    sync_faults[index]++;
+    fail_count++;
+    if (sync_faults[index] <= REPORT_LIMIT)
+      $display("FAIL %s: %s is %b at %0.3f ns, expected %b (rst_core_n %b, rst_reg_n %b), %s", test_name,
+               sync_name[index], value, $realtime, want, rst_core_n, rst_reg_n, step_name);
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (sync_on) begin
+      sync_compare(0, dut.core_rst_n, core_sync[1]);
+      sync_compare(1, dut.crossing_core_rst_n, core_side_sync[1]);
+    end
+  end
+
+  always @(negedge clk_reg) begin
+    if (sync_on) begin
+      sync_compare(2, dut.reg_rst_n, reg_sync[1]);
+      sync_compare(3, dut.crossing_reg_rst_n, reg_side_sync[1]);
+      sync_compare(4, dut.core_seen_n, ~core_seen_sync[1]);
+    end
+  end
+
   // SAMPLE STREAM
   task automatic stream_start(int frames, bit fast);
     header_done = 1'b0;
@@ -385,6 +451,7 @@ module ce_reset_cross_tb;
     rst_core_n = 1'b1;
     headers = 0;
     #(FIRST_STATUS * REG_PERIOD + 8 * CORE_PERIOD);
+    sync_on = 1'b1;
     reg_write_to(STATUS, ALL_BITS);
   endtask
 
@@ -653,6 +720,7 @@ module ce_reset_cross_tb;
       default: check(1'b0, {"unknown test ", test_name});
     endcase
     watch_summary();
+    check(sync_checks > 0, $sformatf("%0d synchronizer edges compared", sync_checks));
     $display("clk_core edges %0d, checks passed %0d, failed %0d", core_edge, pass_count, fail_count);
     if (fail_count > 0 || pass_count == 0) begin
       $display("RESET CROSS FAIL %s", test_name);
