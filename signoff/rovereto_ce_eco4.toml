@@ -112,6 +112,8 @@ reason = "asynchronous resets, each asserted at once in its own domain and on it
 start = "build/eco2/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["_80322_", "_85881_", "_86058_", "_93539_", "_93612_", "_93616_"]
+reason = "the sequencer's old start and tail-start gates that ECO 3's fix replaces (_80322_, _85881_), the inverter ahead of the CORE_RESET select that the synchronizer's new phase makes redundant (_86058_), and the three tie cells that held the first stages of the reset synchronizers high, whose data inputs now come from the reset ports"
 
 # GOALS OF THE REVISION
 [[goal]]
