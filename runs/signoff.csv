@@ -100,3 +100,18 @@ rovereto_ce_eco2,setup_slack_ns,0.077441
 rovereto_ce_eco2,synth_cells,55696
 rovereto_ce_eco2,timed_endpoints,33419
 rovereto_ce_eco2,wire_length_um,4.20473e+06
+rovereto_ce_eco4,bench_frame_cycles,54286
+rovereto_ce_eco4,cell_area_um2,1.142e+06
+rovereto_ce_eco4,core_area_um2,3.89338e+06
+rovereto_ce_eco4,die_area_um2,3.98119e+06
+rovereto_ce_eco4,eco_cells,5
+rovereto_ce_eco4,excepted_endpoints,1506
+rovereto_ce_eco4,exceptions,16
+rovereto_ce_eco4,hold_slack_ns,0.02658
+rovereto_ce_eco4,max_delays_ns,8.2672
+rovereto_ce_eco4,period_ns,8.2672
+rovereto_ce_eco4,power_mw,74.3238
+rovereto_ce_eco4,setup_slack_ns,0.077458
+rovereto_ce_eco4,synth_cells,55578
+rovereto_ce_eco4,timed_endpoints,33425
+rovereto_ce_eco4,wire_length_um,4.20507e+06
