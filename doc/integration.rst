@@ -39,7 +39,7 @@ The cells added plus moved are the sign-off goal ``eco_cells``, at most 250 for 
 
 ECO 2's new event bit crosses from ``eco2_u_cdc_status_hold_events_2__reg`` (``clk_core``) to ``eco2_status_events_2__reg`` (``clk_reg``) beside the base's bits of the same word, and the configuration's entry for the status crossing names these two registers with the base's, so the crossings check judges it as qualified like the rest of the word. The earlier release run at ``ab2b361`` had found it unlisted before that entry was added.
 
-The chip must use ECO 2. Its views are in ``build/eco2/flow/views``, which ``make signoff`` (or ``make eco2``) builds. The base and ECO 1 are signed off too, but neither has ECO 2's register map (``STATUS`` bit 3) or netlist, so neither can stand in for it.
+Of these three the chip could take only ECO 2, whose views are in ``build/eco2/flow/views``. The base and ECO 1 are signed off too, but neither has ECO 2's register map (``STATUS`` bit 3) or netlist, so neither can stand in for it. ECO 4 now takes ECO 2's place on the full outline (ECO 4, at the end).
 
 .. list-table::
    :header-rows: 1
@@ -765,7 +765,8 @@ Known limits
 
 - PN420 sidelobe (design review, C4). PN420 is cyclic, so a path at lag k also reads at lags k + 255 and k - 255, at about 0.39 of its value (0.40 to 0.48 in the model's cases). A sidelobe above ``TAP_FLOOR`` is kept and its tail subtracted, which lowers the real taps of the second iteration. The host must set ``TAP_FLOOR`` above the sidelobe of the strongest path. ECO 1's rule does not remove it, because the sidelobe lies well above one sixteenth of the strongest tap.
 - ``STRONGEST`` is not cleared by run or ``LATE``, so in ECO 1 and ECO 2 it does not always show the S in use (interface note, Revisions).
-- Soft-bit words accepted within 8 ``clk_core`` cycles of a core reset may be lost.
+- Soft-bit words presented from 8 ``clk_core`` cycles before ``rst_core_n`` falls until 8 cycles after it rises may be lost.
+- In every level before ECO 4, either reset clears both sides of both crossings at once, so a read that meets a core reset or a transfer that meets a register reset can be torn (interface note, Resets). ECO 4 removes this.
 - The ``clk_core`` register arrivals of ECO 2 spread over 0.787 ns at the slow corner (release run's measurement, nominal extraction), with every register within 0.5 ns of the mean (0.326 ns before to 0.461 ns after it).
 - The release run judged crossings by structure and left pulse widths and data stability to the testbench.
 - The base, ECO 1 and ECO 2 have no spare cells. A change after tapeout on these levels needs new cells and so every mask, not metal alone. The compact derivative carries spare cells for that purpose (implementation plan, Compact derivative).
@@ -781,3 +782,58 @@ These are not closed by the release run, and they stay with the chip:
 - Capture timing is not constrained and no test patterns exist (Scan). The equivalence checks compared the netlists with ``scan_en`` and ``test_mode`` at 0 and left ``scan_out`` out, so test mode rests on the scan shift check alone.
 - The IR drop is static, with an ideal supply at every pin shape. Dynamic drop was not analysed, and the power leaves out glitch power.
 - Crossings were judged by structure only (Known limits).
+
+ECO 4
+-----
+
+ECO 4 is taken on both levels that the chip can use: ``rovereto_ce_eco4`` on ECO 2, on the full outline, and ``rovereto_ce_compact_lp_eco4`` on the low-power revision, on the compact one. On ECO 2 it also brings ECO 3's stop at the end of a header. Each is an ECO on the level's routed database, which keeps its ports, pins, pin order, outline, clock tree and placement, held by the frozen check of its sign-off. Their views are in ``build/eco4/flow/views`` and ``build/compact_lp_eco4/flow/views``, which ``make eco4`` and ``make compact-lp-eco4`` build. The figures below are from each level's own sign-off run (run record of ECO 4).
+
+The change at the ports
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each reset clears its own clock domain and its own side of both crossings at once, and the other side at the second rising edge of that side's clock after it falls (interface note, ECO 4). For the chip this means:
+
+- A register read that meets a core reset returns the old value or 0, never a mix, and a register reset never leaves the core with part of a transfer.
+- ``STATUS.CORE_RESET`` is set from the third rising edge of ``clk_reg`` after ``rst_core_n`` falls.
+- Release, the reset image's latency, the events lost across a reset and the minimum reset length of two ``clk_reg`` cycles are unchanged.
+- On ECO 2's line, a ``RUN`` = 0 write that takes effect at E + 2 now stops the frame before it starts, as on ECO 3 (ECO 3 on the compact derivative, The change at the ports).
+
+The reset ports now also reach the data input of a synchronizer in the other clock domain. They keep their constraint of one ``clk_core`` period with no hold check.
+
+Timing views
+^^^^^^^^^^^^
+
+The slow timing model is written with ``rovereto_ce_slow.spef``, the nominal extraction's capacitance times 1.12, and the fast one with ``rovereto_ce_fast.spef``, times 0.88 (Hand-off views). Against models on the nominal extraction, the slow clock-to-output arcs of ``sb_out_*``, ``rsp_*`` and ``dec_ready`` are 0.06 to 0.23 ns longer, and the fast ones 0.03 to 0.10 ns shorter (run record of ECO 4, Views at their corner's parasitics). The insertion delays below come from the ``clocks`` check of each level's sign-off, at the same corners' RC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` mean (ns), ECO 4 on ECO 2
+     - ``clk_reg`` mean (ns), ECO 4 on ECO 2
+     - ``clk_core`` mean (ns), ECO 4 on the low-power revision
+     - ``clk_reg`` mean (ns), ECO 4 on the low-power revision
+   * - Slow, 1.08 V, 125 C
+     - 2.377
+     - 0.936
+     - 2.680
+     - 1.014
+   * - Typical, 1.20 V, 25 C
+     - 1.543
+     - 0.594
+     - 1.705
+     - 0.644
+   * - Fast, 1.32 V, -40 C
+     - 1.072
+     - 0.392
+     - 1.154
+     - 0.424
+
+These equal the insertion delays of ECO 2 and of the low-power revision within 0.001 ns, because neither ECO touches a clock net. The port registers lie within 0.270 and 0.189 ns of the mean at the slow corner. Over all registers, the measurement at the slow corner's RC reads ``clk_core`` from 2.173 to 2.976 ns (mean 2.495, every register within 0.480 ns of it) on ECO 4 on ECO 2, and from 2.405 to 3.225 ns (mean 2.814, within 0.410 ns) on ECO 4 on the low-power revision.
+
+What stays
+^^^^^^^^^^
+
+- Ports, pins, pin order, outline, grid, clock tree and placement of the level that each ECO starts from, and its scan chains and their lengths.
+- Power (74.32 and 61.82 mW at the workload), static IR drop (0.205% and 0.188%) and every port budget, met in both modes at all three corners with setup slack of +0.0775 and +0.0953 ns and hold slack of +0.0266 and +0.0461 ns.
+- The register map, the latencies and the frame figure.
