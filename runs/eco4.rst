@@ -227,7 +227,7 @@ Tests of the faults
      - Released RTL
      - ECO 4
    * - ``make reset-cross``: case A (core reset during a read), case B (register reset during a transfer), recovery
-     - ECO 2 and the low-power revision fail every test (case A 57 lines, case B 50)
+     - ECO 2 and the low-power revision fail every test (case A 57 lines from the watched signals and 62 from the synchronizer edges, case B 50 and 40)
      - pass on both
    * - ``make eco4-stop-before``: ECO 3's ``stop_limit`` and ``stop_sweep`` in ECO 4's bench
      - fail on ECO 2's RTL (``STATUS 0008 after a stop at E + 2, expected 0000``)
