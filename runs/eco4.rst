@@ -241,4 +241,4 @@ Not checked
 
 - Zero-delay simulation cannot show a torn or metastable read, so the reset-crossing bench judges the structure (edges of the watched signals and of the synchronizers), not the analog failure.
 - The reset ports' new loads are timed by the port constraint's bound of one ``clk_core`` period. The clear-to-output arcs of the synchronizers are not timed by sign-off, as for every asynchronous clear.
-- The case A read accepts the old value or 0 at every offset, while the interface note now fixes which one by the edge. Tightening it is open.
+- The case A read is captured at the first ``clk_reg`` edge after the fall and must return the old value, which the released RTL fails (it returns 0). A read captured after the second edge, where 0 is due, is not swept.

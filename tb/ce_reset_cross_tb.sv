@@ -525,8 +525,11 @@ module ce_reset_cross_tb;
     join
 
     check(acked, "reg_ack of the read at the second edge despite the core reset");
-    check(value === old_value || value === 16'h0000,
-          $sformatf("read under the core reset gives %h, the old value %h or 0", value, old_value));
+    // The read is captured at the first clk_reg edge after the fall, before the register side
+    // is cleared at the second.
+    check(value === old_value,
+          $sformatf("read captured at the first clk_reg edge after the core reset gives %h, the old value %h",
+                    value, old_value));
 
     // recovery
     #(FIRST_STATUS * REG_PERIOD + 8 * CORE_PERIOD);
