@@ -767,7 +767,7 @@ Known limits
 - ``STRONGEST`` is not cleared by run or ``LATE``, so in ECO 1 and ECO 2 it does not always show the S in use (interface note, Revisions).
 - Soft-bit words presented from 8 ``clk_core`` cycles before ``rst_core_n`` falls until 8 cycles after it rises may be lost.
 - In every level before ECO 4, either reset clears both sides of both crossings at once, so a read that meets a core reset or a transfer that meets a register reset can be torn (interface note, Resets). ECO 4 removes this.
-- The ``clk_core`` register arrivals of ECO 2 spread over 0.787 ns at the slow corner (release run's measurement, nominal extraction), with every register within 0.5 ns of the mean (0.326 ns before to 0.461 ns after it).
+- The ``clk_core`` register arrivals of ECO 2 spread over 0.787 ns at the slow corner on the nominal extraction (release run's measurement), with every register within 0.5 ns of the mean (0.326 ns before to 0.461 ns after it). At the slow corner's RC, measured on ECO 4 on ECO 2 with the same tree, they spread over 0.803 ns, from 0.323 ns before to 0.480 ns after the mean, 0.020 ns inside the plan's window.
 - The release run judged crossings by structure and left pulse widths and data stability to the testbench.
 - The base, ECO 1 and ECO 2 have no spare cells. A change after tapeout on these levels needs new cells and so every mask, not metal alone. The compact derivative carries spare cells for that purpose (implementation plan, Compact derivative).
 
