@@ -103,7 +103,7 @@ reason = "status words held on the core side, the starved event's bit among them
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
-reason = "asynchronous resets, asserted at once and released through the two-stage reset synchronizers of each domain"
+reason = "asynchronous resets, asserted at once and released through the two-stage reset synchronizers of each domain; their AND also asserts both sides of both handshakes at once, a reset-domain crossing that can tear a register read in the clock domain whose reset stays high (interface note, Resets, known limit), which ECO 4 removes"
 
 # GOALS OF THE DERIVATIVE
 # The schedule is the released revision's, so the frame figure must stay at the release's.

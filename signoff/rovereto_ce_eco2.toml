@@ -103,7 +103,7 @@ reason = "status words held on the core side, loaded through the register-side c
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
-reason = "asynchronous resets, asserted at once and released through the two-stage reset synchronizers of each domain"
+reason = "asynchronous resets, asserted at once and released through the two-stage reset synchronizers of each domain; their AND also asserts both sides of both handshakes at once, a reset-domain crossing that can tear a register read in the clock domain whose reset stays high (interface note, Resets, known limit), which ECO 4 removes"
 
 # FROZEN ECO 1 DATABASE
 # The change is the bypass in the sequencer and the starved event through the status crossing,
