@@ -199,6 +199,21 @@ The own checks passed on both: scan shift through all nine chains (SCAN PASS), t
 
 The draws left these mutants alive. ECO 4 on ECO 2: 18 (``req_toggle ^ ack_synced`` stuck at 0 in ``u_cdc_config.idle``), 19 (``u_rst_core.stage1`` stuck at 1), 21 (``u_rst_hs_reg.stage1`` never reset) and 96 (``state == DRAIN`` stuck at 0 in ``window_stop``, a survivor of the earlier draws). On the low-power revision the same four, numbered 18, 19, 22 and 96, and 20 (``~table_we`` stuck at 1, the revision's known survivor). The two synchronizer mutants are caught by the reset-crossing bench's synchronizer edges (``make reset-cross-mutants``), which the sign-off's draw does not run. Mutant 18 makes the register side launch a transfer while one is in flight, and no bench yet drives a write into a transfer in flight with a check of the order, so it stays a survivor.
 
+Release bars
+------------
+
+A second run of ``make signoff-eco4`` on the working build, with ``SIGNOFF_FLAGS=--release``, passed ECO 4 on ECO 2 with the record compared:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 266 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rovereto_ce_eco4: 31 passed; not applicable: rebuilt, levels, faults
+   SCAN PASS: 9 chains
+   XCHECK PASS
+   MEASURE PASS
+
 Release bars in a clean clone
 -----------------------------
 
