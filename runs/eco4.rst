@@ -229,7 +229,34 @@ A fresh clone with an empty build folder rebuilt the base, ECO 1, ECO 2 and the 
    XCHECK PASS
    MEASURE PASS
 
-The clone's ``final.v`` and ``final.def`` of the base, ECO 1 and the low-power revision equal release 1.3's by SHA-256, and those of ECO 4 on the low-power revision equal the working build's (``e0657ed9...`` and ``b5811420...``). The working build's ECO 1 and ECO 2 equal release 1.3's as well, so the ECO stage's new fanout branches changed neither.
+The clone then rebuilt ECO 2 and, brought to ``58a1d16`` (which changed no input of a stage either), ran ``make signoff-eco4 SIGNOFF_FLAGS=--release``, which built ECO 4 on ECO 2 and passed it:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 581 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rovereto_ce_eco4: 31 passed; not applicable: rebuilt, levels, faults
+   SCAN PASS: 9 chains
+   XCHECK PASS
+   MEASURE PASS
+
+The clone's ``final.v`` and ``final.def`` of the base, ECO 1, ECO 2 and the low-power revision equal release 1.3's by SHA-256, and those of both ECO 4 levels equal the working build's. The working build's ECO 1 and ECO 2 equal release 1.3's as well, so the ECO stage's new fanout branches changed neither.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``final.v`` (SHA-256)
+     - ``final.def`` (SHA-256)
+   * - ECO 4 on ECO 2
+     - ``beecb446e05148fab1add995ad43680c40485c46f2e9ba355d06489ee261499a``
+     - ``a8664465f9b9794a0054310dd58e6a3cfa2e50845b8b3b0b09494a5e9f9ccf2b``
+   * - ECO 4 on the low-power revision
+     - ``e0657ed95b27258877941ad5ddfd38c80c7eaa03e78e8c9752a987f7bf449c84``
+     - ``b581142056b38c69243959854d5d3fb99a8f9316eafbd00173349c9ea2f50e67``
+
+The clone was brought forward twice, so this is not one run at one commit. Each pull changed documents, run records, the record rows, a frozen table and make targets, and no input of a stage that had already run.
 
 Tests of the faults
 -------------------
