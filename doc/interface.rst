@@ -305,7 +305,7 @@ Unused bits read 0. Writing 1 to a ``STATUS`` bit clears it, and writing 0 leave
 
 ``PN_POLY``, ``PN_INIT``, ``PN_AMP``, ``TAP_FLOOR``, ``RSP_GAIN`` and ``RSP_SHIFT`` are copied in the core at the end of each frame's header and used for that frame's whole processing, so a write never changes a frame in the middle of an iteration.
 
-For headers whose phase changes by frame, the host writes each frame's ``PN_INIT`` after the previous header has ended and more than 12 ``clk_reg`` cycles before its own header ends.
+For headers whose phase changes by frame, the host writes each frame's ``PN_INIT`` after the previous header has ended and more than 24 ``clk_reg`` cycles (12 with the handshake idle) before its own header ends.
 
 The reset values of ``PN_POLY`` and ``PN_INIT`` give the m-sequence of x^8 + x^4 + x^3 + x^2 + 1, which is not the PN420 header of GB 20600-2006 (Framing structure, channel coding and modulation for digital television terrestrial broadcasting system, section on the frame header). The host sets that header from the standard's generator polynomial and the initial phase in use. With the generator of the implementation plan (Known sequence), chip m[k + 8] is the parity of the chips m[k + 7 - j] over the bits j that are set in ``PN_POLY``, and ``PN_INIT`` holds chips m[0] to m[7] of the 255-chip sequence, m[0] in bit 7.
 
