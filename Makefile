@@ -207,7 +207,7 @@ SIGNOFF_FLAGS ?=                            # --release for the release run; --r
 # threads for the base and the derivative and 6 for a revision, beside the stages' 4 and 8.
 .PHONY: signoff signoff-base signoff-eco1 signoff-eco2
 signoff: signoff-base signoff-eco1 signoff-eco2 signoff-compact signoff-compact-eco3 signoff-compact-lp signoff-eco4 \
-	signoff-compact-lp-eco4
+	signoff-compact-lp-eco4 signoff-eco5 signoff-compact-lp-eco5
 
 signoff-base: views
 	@status=0; \
@@ -598,10 +598,11 @@ compact-lp-early: compact-lp-synth
 # The project's own bench for the review cases F1 and F4, on ECO 3's RTL, the low-power
 # revision's and ECO 4's on ECO 2's line.
 .PHONY: stop-cases
-stop-cases: compact-eco3-src compact-lp-src eco4-src
+stop-cases: compact-eco3-src compact-lp-src eco4-src eco5-src
 	scripts/bench/stop_cases.sh build/compact_eco3/src
 	scripts/bench/stop_cases.sh build/compact_lp/src
 	scripts/bench/stop_cases.sh build/eco4/src
+	scripts/bench/stop_cases.sh build/eco5/src
 
 # POWER GATES
 # Hold checks on the low-power revision's four tap-stage clock gates, with the locked bench on its
@@ -745,8 +746,7 @@ signoff-compact-lp-eco4: build/compact_lp_eco4/flow/final.odb compact-lp-eco4-sy
 	    $(OPENROAD) -log build/compact_lp_eco4/measure/measure.log scripts/measure/measure.tcl || status=1; \
 	exit $$status
 
-# For CI: the lock, design and bench checks of both, and the early sign-off on their synthesized
-# netlists.
+# The lock, design and bench checks of both, and the early sign-off on their synthesized netlists.
 eco4-bench: eco4-src
 	signoff run signoff/rovereto_ce_eco4.toml --only lock,design,bench -j 8 --out build/signoff/eco4_bench
 
@@ -761,32 +761,35 @@ compact-lp-eco4-early: compact-lp-eco4-synth
 	    --out build/signoff/compact_lp_eco4_early
 
 # RESET-DOMAIN CROSSINGS
-# The project's own bench on the crossings' registers and gate enables while only the other
-# domain's reset is asserted: it must fail on the released RTL of ECO 2 and of the low-power
-# revision, and pass on both with ECO 4.
+# The project's own bench on the crossings' registers, hold registers and gate enables while
+# only the other domain's reset is asserted, and on reads captured around a core reset: it must
+# fail on the RTL of ECO 2, of the low-power revision and of both ECO 4 levels, and pass on both
+# with ECO 5.
 define expect_bench_failure
 	@scripts/bench/reset_cross.sh $(1) > build/reset_cross/$(2).log 2>&1; status=$$?; \
 	grep -E '^reset cross ' build/reset_cross/$(2).log; \
-	if [ $$status -eq 1 ]; then echo "reset cross $(2): failed on the released RTL, as it must"; \
+	if [ $$status -eq 1 ]; then echo "reset cross $(2): failed on the earlier RTL, as it must"; \
 	else echo "reset cross $(2): exit $$status, a test failure was expected"; exit 1; fi
 endef
 
-reset-cross: eco4-src compact-lp-eco4-src
+reset-cross: eco5-src compact-lp-eco5-src
 	@mkdir -p build/reset_cross
 	$(call expect_bench_failure,build/eco2/src,eco2_released)
 	$(call expect_bench_failure,build/compact_lp/src,compact_lp_released)
-	scripts/bench/reset_cross.sh build/eco4/src
-	scripts/bench/reset_cross.sh build/compact_lp_eco4/src
+	$(call expect_bench_failure,build/eco4/src,eco4_released)
+	$(call expect_bench_failure,build/compact_lp_eco4/src,compact_lp_eco4_released)
+	scripts/bench/reset_cross.sh build/eco5/src
+	scripts/bench/reset_cross.sh build/compact_lp_eco5/src
 
 # The two reset-synchronizer mutants that sign-off's draw left alive on ECO 4 of the low-power
-# revision, each in a copy of its RTL: a crossing synchronizer's first stage that is never reset,
-# and a domain synchronizer's first stage stuck at 1. The bench's synchronizer edges must catch
-# both, each with a FAIL line of its own.
+# revision, each in a copy of ECO 5's RTL of that level, which has the same synchronizers: a
+# crossing synchronizer's first stage that is never reset, and a domain synchronizer's first
+# stage stuck at 1. The bench's synchronizer edges must catch both, each with a FAIL line of its own.
 define reset_cross_mutant
 	@rm -rf build/reset_cross_mutants/$(1) && mkdir -p build/reset_cross_mutants/$(1)/src
-	@cp -r build/compact_lp_eco4/src/rtl build/reset_cross_mutants/$(1)/src/
+	@cp -r build/compact_lp_eco5/src/rtl build/reset_cross_mutants/$(1)/src/
 	@perl -0pi -e '$(2)' build/reset_cross_mutants/$(1)/src/rtl/ce_reset_sync.sv
-	@if cmp -s build/compact_lp_eco4/src/rtl/ce_reset_sync.sv build/reset_cross_mutants/$(1)/src/rtl/ce_reset_sync.sv; then \
+	@if cmp -s build/compact_lp_eco5/src/rtl/ce_reset_sync.sv build/reset_cross_mutants/$(1)/src/rtl/ce_reset_sync.sv; then \
 	    echo "reset cross mutant $(1): the mutant did not apply"; exit 1; fi
 	@scripts/bench/reset_cross.sh build/reset_cross_mutants/$(1)/src > build/reset_cross_mutants/$(1).log 2>&1; status=$$?; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL .*: $(3) is ' build/reset_cross/reset_cross_mutants_$(1)/*.log; then \
@@ -795,16 +798,105 @@ define reset_cross_mutant
 endef
 
 .PHONY: reset-cross-mutants
-reset-cross-mutants: compact-lp-eco4-src
+reset-cross-mutants: compact-lp-eco5-src
 	$(call reset_cross_mutant,crossing_stage1_no_reset,s/always_ff \@\(posedge clk or negedge rst_own_n\) begin\n    if \(!rst_own_n\) begin\n      stage1 <= 1.b0;\n    end else begin\n      stage1 <= rst_far_n;\n    end\n  end/always_ff \@(posedge clk) stage1 <= rst_far_n;/,crossing_reg_rst_n)
 	$(call reset_cross_mutant,domain_stage1_stuck,s/stage1 <= 1.b0;/stage1 <= 1\x27b1;/,core_rst_n)
+
+# ECO 5: HOLD REGISTERS THROUGH A RESET
+# Each crossing's hold register loads only from a registered enable that its own side's reset
+# clears, so that it keeps its value while the other side may still take it. eco/eco5's patch
+# goes over both ECO 4 copies, and each level is an ECO on the routed ECO 4 database.
+.PHONY: eco5-src eco5-synth compact-lp-eco5-src compact-lp-eco5-synth
+COMPACT_LP_ECO5_MAKE := FLOW_VARIANT=compact_lp $(MAKE) -C build/compact_lp_eco5/src
+
+eco5-src: eco4-src
+	@rm -rf build/eco5/src.next
+	@mkdir -p build/eco5/src.next
+	rsync -r --exclude=/build build/eco4/src/ build/eco5/src.next/
+	$(call eco_patch,eco5)
+
+eco5-synth: eco5-src
+	$(MAKE) -C build/eco5/src synth
+
+compact-lp-eco5-src: compact-lp-eco4-src
+	@rm -rf build/compact_lp_eco5/src.next
+	@mkdir -p build/compact_lp_eco5/src.next
+	rsync -r --exclude=/build build/compact_lp_eco4/src/ build/compact_lp_eco5/src.next/
+	$(call eco_patch,compact_lp_eco5,eco5)
+
+compact-lp-eco5-synth: compact-lp-eco5-src
+	$(COMPACT_LP_ECO5_MAKE) synth
+
+.PHONY: eco5-patch compact-lp-eco5-patch eco5 compact-lp-eco5 eco5-scan signoff-eco5 signoff-compact-lp-eco5
+.PHONY: eco5-bench compact-lp-eco5-bench eco5-early compact-lp-eco5-early
+
+# ECO 4 on ECO 2 keeps the database names of the four registers that ECO 4's patch paired, and of
+# ECO 2's pending bit of the starved event, whose next state this patch changes.
+eco5-patch: eco5-synth build/eco4/flow/final.odb
+	python3 scripts/eco/patch.py --revision eco5 --database build/eco4/flow/final.v \
+	    --patched build/eco5/src/build/flow/synth.v --edits eco/eco5/edits.tcl \
+	    --summary build/eco5/patch/summary.txt --work build/eco5/patch \
+	    --pair 'tail_empty=u_sequencer.empty' 'u_regs.starved=eco2_u_regs_starved_reg' \
+	        'status_events[2]=eco2_status_events_2__reg' 'u_cdc_status.hold_events[2]=eco2_u_cdc_status_hold_events_2__reg' \
+	        'u_cdc_status.pending[2]=eco2_u_cdc_status_pending_2__reg'
+
+compact-lp-eco5-patch: compact-lp-eco5-synth build/compact_lp_eco4/flow/final.odb
+	python3 scripts/eco/patch.py --revision eco5 --database build/compact_lp_eco4/flow/final.v \
+	    --patched build/compact_lp_eco5/src/build/flow/synth.v --edits eco/eco5/lp_edits.tcl \
+	    --summary build/compact_lp_eco5/patch/summary.txt --work build/compact_lp_eco5/patch
+
+eco5: build/eco5/flow/final.odb
+compact-lp-eco5: build/compact_lp_eco5/flow/final.odb
+
+build/eco5/flow/final.odb: build/eco4/flow/final.odb eco/eco5/edits.tcl $(ECO_STAGE)
+	scripts/eco/run.sh eco5 build/eco4/flow eco/eco5/edits.tcl build/eco5/flow
+
+build/compact_lp_eco5/flow/final.odb: build/compact_lp_eco4/flow/final.odb eco/eco5/lp_edits.tcl $(ECO_STAGE)
+	FLOW_VARIANT=compact_lp scripts/eco/run.sh eco5 build/compact_lp_eco4/flow eco/eco5/lp_edits.tcl \
+	    build/compact_lp_eco5/flow
+
+eco5-scan: build/eco5/flow/final.odb
+	scripts/scan/run.sh --odb $< --report build/eco5/flow/reports/scan_chains.rpt --name eco5
+
+signoff-eco5: build/eco5/flow/final.odb eco5-synth
+	$(call signoff_revision,eco5,--patch eco/eco1/rtl.patch --patch eco/eco2/rtl.patch --patch eco/eco3/rtl.patch \
+	    --patch eco/eco4/rtl.patch --patch eco/eco5/rtl.patch)
+
+signoff-compact-lp-eco5: build/compact_lp_eco5/flow/final.odb compact-lp-eco5-synth
+	@status=0; \
+	signoff run signoff/rovereto_ce_compact_lp_eco5.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	scripts/scan/run.sh --odb build/compact_lp_eco5/flow/final.odb \
+	    --report build/compact_lp_eco5/flow/reports/scan_chains.rpt --name compact_lp_eco5 || status=1; \
+	scripts/xcheck/run.sh --patch eco/eco1/rtl.patch --patch eco/eco2/rtl.patch --patch eco/eco3/rtl.patch \
+	    --patch eco/lp/rtl.patch --patch eco/eco4/rtl.patch --patch eco/eco5/rtl.patch --name compact_lp_eco5 || status=1; \
+	mkdir -p build/compact_lp_eco5/measure; \
+	FLOW_VARIANT=compact_lp MEASURE_ODB=build/compact_lp_eco5/flow/final.odb \
+	    MEASURE_SPEF=build/compact_lp_eco5/flow/final.spef MEASURE_REPORT=build/compact_lp_eco5/measure/measure.rpt \
+	    $(OPENROAD) -log build/compact_lp_eco5/measure/measure.log scripts/measure/measure.tcl || status=1; \
+	exit $$status
+
+# For CI: the lock, design and bench checks of both, and the early sign-off on their synthesized
+# netlists.
+eco5-bench: eco5-src
+	signoff run signoff/rovereto_ce_eco5.toml --only lock,design,bench -j 8 --out build/signoff/eco5_bench
+
+compact-lp-eco5-bench: compact-lp-eco5-src
+	signoff run signoff/rovereto_ce_compact_lp_eco5.toml --only lock,design,bench -j 8 --out build/signoff/compact_lp_eco5_bench
+
+eco5-early: eco5-synth
+	signoff run signoff/rovereto_ce_eco5.toml --early build/eco5/src/build/flow/synth.v -j 8 --out build/signoff/eco5_early
+
+compact-lp-eco5-early: compact-lp-eco5-synth
+	signoff run signoff/rovereto_ce_compact_lp_eco5.toml --early build/compact_lp_eco5/src/build/flow/synth.v -j 8 \
+	    --out build/signoff/compact_lp_eco5_early
 
 # CONTINUOUS INTEGRATION
 # The model, the bench with coverage and mutants, the flow through placement with its own
 # checks, the early sign-off on the stitched global placement, the later levels' lock, design
 # and bench checks with their early sign-off on the synthesized netlists, and the own benches of
-# the stop cases and the reset-domain crossings.
+# the stop cases and the reset-domain crossings. ECO 4's bench and early checks are left to
+# make signoff, because ECO 5 carries the same RTL with one more patch.
 ci: test-model bench check-xcheck check-xcheck-cases flow check-floorplan-cases check-constraint-cases early check-scan \
 	check-scan-cases eco-patch-check spare-map-check eco-bench compact-bench compact-early compact-eco3-bench \
-	compact-lp-bench compact-lp-early stop-cases power-gates-mutants eco4-bench eco4-early eco4-stop-before \
-	compact-lp-eco4-bench compact-lp-eco4-early reset-cross reset-cross-mutants
+	compact-lp-bench compact-lp-early stop-cases power-gates-mutants eco4-stop-before eco5-bench eco5-early \
+	compact-lp-eco5-bench compact-lp-eco5-early reset-cross reset-cross-mutants

@@ -20,7 +20,7 @@ module ce_reset_cross_tb;
   localparam int LAUNCH_OFFSETS = 10;          // register reset offsets within the clk_core cycle before a take
   localparam int TAKE_OFFSETS = 20;            // the same over the take cycle and the next
   localparam int ACK_TIMEOUT = 64;             // clk_reg cycles
-  localparam real RUN_LIMIT_NS = 4.0e6;
+  localparam real RUN_LIMIT_NS = 12.0e6;
   localparam int REPORT_LIMIT = 40;            // FAIL lines printed per watched signal
 
   // REGISTER MAP
@@ -334,6 +334,45 @@ module ce_reset_cross_tb;
     end
   end
 
+  // HOLD REGISTERS
+  // Each side's hold register must keep its value from the fall of that side's own reset until
+  // the other side of its crossing is in reset, because the other side may still take it.
+  bit status_hold_armed = 1'b0;
+  bit config_hold_armed = 1'b0;
+  int status_hold_windows = 0;
+  int config_hold_windows = 0;
+  int hold_faults = 0;
+
+  always @(negedge rst_core_n) begin
+    if (dut.crossing_reg_rst_n === 1'b1) begin
+      status_hold_armed = 1'b1;
+      status_hold_windows++;
+    end
+  end
+
+  always @(negedge dut.crossing_reg_rst_n) status_hold_armed = 1'b0;
+
+  always @(negedge rst_reg_n) begin
+    if (dut.crossing_core_rst_n === 1'b1) begin
+      config_hold_armed = 1'b1;
+      config_hold_windows++;
+    end
+  end
+
+  always @(negedge dut.crossing_core_rst_n) config_hold_armed = 1'b0;
+
+  function automatic void hold_fault(string what);
+    hold_faults++;
+    fail_count++;
+    if (hold_faults <= REPORT_LIMIT)
+      $display("FAIL %s: %s changed at %0.3f ns, after the fall of its own reset and before the other side is in reset, %s",
+               test_name, what, $realtime, step_name);
+  endfunction
+
+  always @(dut.u_cdc_status.hold_status) if (status_hold_armed) hold_fault("u_cdc_status.hold_status");
+  always @(dut.u_cdc_status.hold_events) if (status_hold_armed) hold_fault("u_cdc_status.hold_events");
+  always @(dut.u_cdc_config.hold_image) if (config_hold_armed) hold_fault("u_cdc_config.hold_image");
+
   // SAMPLE STREAM
   task automatic stream_start(int frames, bit fast);
     header_done = 1'b0;
@@ -483,11 +522,14 @@ module ce_reset_cross_tb;
   // CASE A, CORE RESET DURING A READ
   // The read request is placed against the status handshake, whose round trip takes three clk_reg
   // cycles: phase 0 puts the reset into the cycle with status_load high, phase 1 into a quiet cycle
-  // and phase 2 into the cycle with the image gate enable high.
-  task automatic core_reset_read(int step);
+  // and phase 2 into the cycle with the image gate enable high. The read is captured at the first,
+  // second or third clk_reg edge after the fall, and the reset lasts 2 to 6 clk_reg cycles.
+  task automatic core_reset_read(int step, int capture);
     logic [15:0] old_value;
     logic [15:0] value;
+    logic [15:0] want;
     realtime fall;
+    realtime length;
     int phase;
     bit acked;
 
@@ -498,38 +540,43 @@ module ce_reset_cross_tb;
     phase = step % 3;
     @(posedge dut.u_cdc_status.u_image_gate.en);
     repeat (phase) @(posedge clk_reg);
-    #(DRIVE_NS);
-    reg_write = 1'b0;
-    reg_addr = FRAME_COUNT;
-    reg_req = 1'b1;
-    @(posedge clk_reg);
-    fall = reg_edge_time + (step + 0.5) * REG_PERIOD / OFFSETS;
-    step_name = $sformatf("case A, offset %0d of %0d (%0.2f ns after the clk_reg edge), phase %0d",
-                          step, OFFSETS, fall - reg_edge_time, phase);
+    length = REG_PERIOD * $urandom_range(RESET_CYCLES * 10, 60) / 10.0;
 
+    // The reset falls in the cycle after the next clk_reg edge, and the request is raised so that
+    // reg_ack rises at the capture edge, counted from the fall.
     fork
       begin
+        @(posedge clk_reg);
+        fall = reg_edge_time + (step + 0.5) * REG_PERIOD / OFFSETS;
+        step_name = $sformatf("case A, offset %0d of %0d (%0.2f ns after the clk_reg edge), phase %0d, capture edge %0d, reset %0.1f ns",
+                              step, OFFSETS, fall - reg_edge_time, phase, capture, length);
         #(fall - $realtime);
         rst_core_n = 1'b0;
         stream_on = 1'b0;
-        #(RESET_LENGTH);
+        #(length);
         rst_core_n = 1'b1;
         headers = 0;
       end
       begin
-        @(posedge clk_reg);
+        repeat (capture - 1) @(posedge clk_reg);
+        #(DRIVE_NS);
+        reg_write = 1'b0;
+        reg_addr = FRAME_COUNT;
+        reg_req = 1'b1;
+        repeat (2) @(posedge clk_reg);
         #(DRIVE_NS);
         acked = reg_ack === 1'b1;
         reg_finish(FRAME_COUNT, value);
       end
     join
 
-    check(acked, "reg_ack of the read at the second edge despite the core reset");
-    // The read is captured at the first clk_reg edge after the fall, before the register side
-    // is cleared at the second.
-    check(value === old_value,
-          $sformatf("read captured at the first clk_reg edge after the core reset gives %h, the old value %h",
-                    value, old_value));
+    check(acked, $sformatf("reg_ack of the read at clk_reg edge %0d after the fall despite the core reset", capture));
+    // The old value up to the second clk_reg edge after the fall, where the register side is
+    // cleared, and 0 after it.
+    want = capture <= 2 ? old_value : 16'h0000;
+    check(value === want,
+          $sformatf("read captured at clk_reg edge %0d after the core reset gives %h, expected %h (old value %h)",
+                    capture, value, want, old_value));
 
     // recovery
     #(FIRST_STATUS * REG_PERIOD + 8 * CORE_PERIOD);
@@ -568,7 +615,8 @@ module ce_reset_cross_tb;
     power_on();
     start_frame("from power-on");
     for (int step = 0; step < OFFSETS; step++)
-      core_reset_read(step);
+      for (int capture = 1; capture <= 3; capture++)
+        core_reset_read(step, capture);
     core_reset_on_event();
     start_frame("after the late event");
   endtask
@@ -723,6 +771,10 @@ module ce_reset_cross_tb;
       default: check(1'b0, {"unknown test ", test_name});
     endcase
     watch_summary();
+    if (test_name == "core_reset_during_read" || test_name == "reset_recovery")
+      check(status_hold_windows > 0, $sformatf("hold_status watched from %0d core reset falls", status_hold_windows));
+    if (test_name == "reg_reset_during_transfer" || test_name == "reset_recovery")
+      check(config_hold_windows > 0, $sformatf("hold_image watched from %0d register reset falls", config_hold_windows));
     check(sync_checks > 0, $sformatf("%0d synchronizer edges compared", sync_checks));
     $display("clk_core edges %0d, checks passed %0d, failed %0d", core_edge, pass_count, fail_count);
     if (fail_count > 0 || pass_count == 0) begin
