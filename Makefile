@@ -781,26 +781,30 @@ reset-cross: eco5-src compact-lp-eco5-src
 	scripts/bench/reset_cross.sh build/eco5/src
 	scripts/bench/reset_cross.sh build/compact_lp_eco5/src
 
-# The two reset-synchronizer mutants that sign-off's draw left alive on ECO 4 of the low-power
-# revision, each in a copy of ECO 5's RTL of that level, which has the same synchronizers: a
-# crossing synchronizer's first stage that is never reset, and a domain synchronizer's first
-# stage stuck at 1. The bench's synchronizer edges must catch both, each with a FAIL line of its own.
+# Mutants that sign-off's draws left alive, each planted in a copy of ECO 5's RTL of the
+# low-power revision: from the draw on ECO 4 of that level, a crossing synchronizer's first stage
+# that is never reset and a domain synchronizer's first stage stuck at 1 (same synchronizers in
+# ECO 5), and the configuration crossing's idle term stuck at 1 (req_toggle ^ ack_synced stuck
+# at 0, alive in every earlier draw); from the draw on ECO 5, the configuration crossing's
+# released stuck at 0. The bench must catch each with the FAIL line named.
 define reset_cross_mutant
 	@rm -rf build/reset_cross_mutants/$(1) && mkdir -p build/reset_cross_mutants/$(1)/src
 	@cp -r build/compact_lp_eco5/src/rtl build/reset_cross_mutants/$(1)/src/
-	@perl -0pi -e '$(2)' build/reset_cross_mutants/$(1)/src/rtl/ce_reset_sync.sv
-	@if cmp -s build/compact_lp_eco5/src/rtl/ce_reset_sync.sv build/reset_cross_mutants/$(1)/src/rtl/ce_reset_sync.sv; then \
+	@perl -0pi -e '$(3)' build/reset_cross_mutants/$(1)/src/rtl/$(2)
+	@if cmp -s build/compact_lp_eco5/src/rtl/$(2) build/reset_cross_mutants/$(1)/src/rtl/$(2); then \
 	    echo "reset cross mutant $(1): the mutant did not apply"; exit 1; fi
 	@scripts/bench/reset_cross.sh build/reset_cross_mutants/$(1)/src > build/reset_cross_mutants/$(1).log 2>&1; status=$$?; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL .*: $(3) is ' build/reset_cross/reset_cross_mutants_$(1)/*.log; then \
-	    echo "reset cross mutant $(1): caught by $(3)"; \
-	else echo "reset cross mutant $(1): exit $$status, not caught by $(3)"; exit 1; fi
+	if [ $$status -eq 1 ] && grep -q '^FAIL [a-z_]*: $(4)' build/reset_cross/reset_cross_mutants_$(1)/*.log; then \
+	    echo "reset cross mutant $(1): caught by $(4)"; \
+	else echo "reset cross mutant $(1): exit $$status, not caught by $(4)"; exit 1; fi
 endef
 
 .PHONY: reset-cross-mutants
 reset-cross-mutants: compact-lp-eco5-src
-	$(call reset_cross_mutant,crossing_stage1_no_reset,s/always_ff \@\(posedge clk or negedge rst_own_n\) begin\n    if \(!rst_own_n\) begin\n      stage1 <= 1.b0;\n    end else begin\n      stage1 <= rst_far_n;\n    end\n  end/always_ff \@(posedge clk) stage1 <= rst_far_n;/,crossing_reg_rst_n)
-	$(call reset_cross_mutant,domain_stage1_stuck,s/stage1 <= 1.b0;/stage1 <= 1\x27b1;/,core_rst_n)
+	$(call reset_cross_mutant,crossing_stage1_no_reset,ce_reset_sync.sv,s/always_ff \@\(posedge clk or negedge rst_own_n\) begin\n    if \(!rst_own_n\) begin\n      stage1 <= 1.b0;\n    end else begin\n      stage1 <= rst_far_n;\n    end\n  end/always_ff \@(posedge clk) stage1 <= rst_far_n;/,crossing_reg_rst_n is )
+	$(call reset_cross_mutant,domain_stage1_stuck,ce_reset_sync.sv,s/stage1 <= 1.b0;/stage1 <= 1\x27b1;/,core_rst_n is )
+	$(call reset_cross_mutant,config_idle_stuck,ce_cdc_config.sv,s/assign idle = ~\(req_toggle \^ ack_synced\);/assign idle = 1\x27b1;/,u_cdc_config.hold_image loaded at .* with a transfer in flight)
+	$(call reset_cross_mutant,config_released_stuck,ce_cdc_config.sv,s/assign first_load = rst_reg_side_n & ~released;/assign first_load = rst_reg_side_n;/,u_cdc_config.hold_image loaded at .* with a transfer in flight)
 
 # ECO 5: HOLD REGISTERS THROUGH A RESET
 # Each crossing's hold register loads only from a registered enable that its own side's reset

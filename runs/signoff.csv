@@ -70,6 +70,21 @@ rovereto_ce_compact_lp_eco4,setup_slack_ns,0.095262
 rovereto_ce_compact_lp_eco4,synth_cells,55574
 rovereto_ce_compact_lp_eco4,timed_endpoints,33578
 rovereto_ce_compact_lp_eco4,wire_length_um,3.79709e+06
+rovereto_ce_compact_lp_eco5,bench_frame_cycles,54286
+rovereto_ce_compact_lp_eco5,cell_area_um2,1.05653e+06
+rovereto_ce_compact_lp_eco5,core_area_um2,2.90592e+06
+rovereto_ce_compact_lp_eco5,die_area_um2,2.98185e+06
+rovereto_ce_compact_lp_eco5,eco_cells,25
+rovereto_ce_compact_lp_eco5,excepted_endpoints,1536
+rovereto_ce_compact_lp_eco5,exceptions,16
+rovereto_ce_compact_lp_eco5,hold_slack_ns,0.045706
+rovereto_ce_compact_lp_eco5,max_delays_ns,8.2672
+rovereto_ce_compact_lp_eco5,period_ns,8.2672
+rovereto_ce_compact_lp_eco5,power_mw,61.8357
+rovereto_ce_compact_lp_eco5,setup_slack_ns,0.095265
+rovereto_ce_compact_lp_eco5,synth_cells,55679
+rovereto_ce_compact_lp_eco5,timed_endpoints,33598
+rovereto_ce_compact_lp_eco5,wire_length_um,3.79847e+06
 rovereto_ce_eco1,bench_frame_cycles,54286
 rovereto_ce_eco1,cell_area_um2,1.14113e+06
 rovereto_ce_eco1,core_area_um2,3.89338e+06
@@ -115,3 +130,18 @@ rovereto_ce_eco4,setup_slack_ns,0.077458
 rovereto_ce_eco4,synth_cells,55578
 rovereto_ce_eco4,timed_endpoints,33425
 rovereto_ce_eco4,wire_length_um,4.20507e+06
+rovereto_ce_eco5,bench_frame_cycles,54286
+rovereto_ce_eco5,cell_area_um2,1.1424e+06
+rovereto_ce_eco5,core_area_um2,3.89338e+06
+rovereto_ce_eco5,die_area_um2,3.98119e+06
+rovereto_ce_eco5,eco_cells,24
+rovereto_ce_eco5,excepted_endpoints,1534
+rovereto_ce_eco5,exceptions,16
+rovereto_ce_eco5,hold_slack_ns,0.02664
+rovereto_ce_eco5,max_delays_ns,8.2672
+rovereto_ce_eco5,period_ns,8.2672
+rovereto_ce_eco5,power_mw,74.3431
+rovereto_ce_eco5,setup_slack_ns,0.077458
+rovereto_ce_eco5,synth_cells,55775
+rovereto_ce_eco5,timed_endpoints,33445
+rovereto_ce_eco5,wire_length_um,4.20611e+06

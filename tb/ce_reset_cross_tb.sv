@@ -111,6 +111,8 @@ module ce_reset_cross_tb;
   bit next_header_done = 1'b0;         // frame 1's header
 
   longint ack_edge = 0;                // clk_reg edge count at the rise of the last reg_ack
+  real core_period = CORE_PERIOD;      // slowed by write_in_flight
+  bit write_in_flight = 1'b0;          // a configuration transfer was in flight at the last reg_ack
 
   // RESULTS
   function automatic void check(bit good, string what);
@@ -133,7 +135,7 @@ module ce_reset_cross_tb;
   initial begin
     #(DRIVE_NS);
     forever begin
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       if (!clk_core) begin
         core_edge_time = $realtime;
         core_edge = core_edge + 1;
@@ -373,6 +375,38 @@ module ce_reset_cross_tb;
   always @(dut.u_cdc_status.hold_events) if (status_hold_armed) hold_fault("u_cdc_status.hold_events");
   always @(dut.u_cdc_config.hold_image) if (config_hold_armed) hold_fault("u_cdc_config.hold_image");
 
+  // HELD DATA
+  // A hold register may load only with its handshake idle, the request equal to the synchronized
+  // acknowledge, because the other side may take it at any time while a transfer is in flight.
+  // The state before each load edge is sampled at the falling edge before it.
+  bit config_idle = 1'b1;
+  bit status_idle = 1'b1;
+  int config_loads = 0;
+  int status_loads = 0;
+  int held_faults = 0;
+
+  always @(negedge clk_reg) config_idle = dut.u_cdc_config.req_toggle == dut.u_cdc_config.ack_synced;
+  always @(negedge clk_core) status_idle = dut.u_cdc_status.req_toggle == dut.u_cdc_status.ack_synced;
+
+  function automatic void held_load(string what, bit idle);
+    if (idle)
+      return;
+    held_faults++;
+    fail_count++;
+    if (held_faults <= REPORT_LIMIT)
+      $display("FAIL %s: %s loaded at %0.3f ns with a transfer in flight, %s", test_name, what, $realtime, step_name);
+  endfunction
+
+  always @(posedge dut.u_cdc_config.hold_clk) begin
+    config_loads++;
+    held_load("u_cdc_config.hold_image", config_idle);
+  end
+
+  always @(posedge dut.u_cdc_status.hold_clk) begin
+    status_loads++;
+    held_load("u_cdc_status.hold_status", status_idle);
+  end
+
   // SAMPLE STREAM
   task automatic stream_start(int frames, bit fast);
     header_done = 1'b0;
@@ -425,6 +459,7 @@ module ce_reset_cross_tb;
   task automatic reg_finish(logic [7:0] address, output logic [15:0] value);
     int waited;
     ack_edge = reg_edge;
+    write_in_flight = dut.u_cdc_config.req_toggle != dut.u_cdc_config.ack_synced;
     if (reg_ack !== 1'b1)
       check(1'b0, $sformatf("no reg_ack for the access to %h", address));
     value = reg_rdata;
@@ -758,6 +793,38 @@ module ce_reset_cross_tb;
     reg_expect(STATUS, 16'h0000, "STATUS cleared");
   endtask
 
+  // WRITES IN FLIGHT
+  // The register port acknowledges a write at most every four clk_reg cycles, longer than a
+  // transfer's round trip at the specified clocks, so clk_core is slowed to 120 ns here, as in the
+  // stop cases. TAP_FLOOR is then written twice, 0 to 7 cycles apart, and a second write that is
+  // acknowledged while the first one's transfer is in flight must wait for the next transfer.
+  // The core must end with the second value.
+  localparam real SLOW_CORE_PERIOD = 120.0;
+
+  task automatic test_write_in_flight();
+    logic [15:0] first;
+    logic [15:0] second;
+    int in_flight;
+    watch_sides(1'b0, 1'b0);
+    core_period = SLOW_CORE_PERIOD;
+    power_on();
+    in_flight = 0;
+    for (int gap = 0; gap < 8; gap++) begin
+      step_name = $sformatf("two writes %0d cycles apart", gap);
+      first = 16'($urandom_range(16'h0401, 16'hFFFF));
+      second = 16'($urandom_range(16'h0401, 16'hFFFF));
+      reg_write_to(TAP_FLOOR, first);
+      reg_cycles(gap);
+      reg_write_to(TAP_FLOOR, second);
+      if (write_in_flight)
+        in_flight++;
+      #(4 * CONFIG_LATENCY * REG_PERIOD);
+      expect_core_image($sformatf("after two writes %0d cycles apart", gap));
+      reg_expect(TAP_FLOOR, second, "TAP_FLOOR after two writes");
+    end
+    check(in_flight > 0, $sformatf("%0d of 8 second writes acknowledged with a transfer in flight", in_flight));
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -768,9 +835,12 @@ module ce_reset_cross_tb;
       "core_reset_during_read": test_core_reset_during_read();
       "reg_reset_during_transfer": test_reg_reset_during_transfer();
       "reset_recovery": test_reset_recovery();
+      "write_in_flight": test_write_in_flight();
       default: check(1'b0, {"unknown test ", test_name});
     endcase
     watch_summary();
+    check(config_loads > 0 && status_loads > 0,
+          $sformatf("%0d configuration and %0d status hold loads checked against the handshake", config_loads, status_loads));
     if (test_name == "core_reset_during_read" || test_name == "reset_recovery")
       check(status_hold_windows > 0, $sformatf("hold_status watched from %0d core reset falls", status_hold_windows));
     if (test_name == "reg_reset_during_transfer" || test_name == "reset_recovery")

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 [ $# -eq 1 ] || { echo "usage: $0 TREE"; exit 2; }
 tree=$1
-tests="core_reset_during_read reg_reset_during_transfer reset_recovery"
+tests="core_reset_during_read reg_reset_during_transfer reset_recovery write_in_flight"
 
 # KIT AND TOOLS
 [ -n "${PDK_ROOT:-}" ] || { echo "RESET CROSS FAIL: PDK_ROOT is not set"; exit 2; }
