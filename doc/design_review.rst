@@ -1,7 +1,7 @@
 Design review
 =============
 
-The implementation plan was reviewed before design work by reviewers who saw only the requirements and the plan. Each finding below was worked through on a concrete case and changed the plan as stated. A second reading of the plan found cases C1 to C3. The specification of the revisions after netlist freeze (plan, Revisions after netlist freeze, and interface note, Revisions) was reviewed from the requirements and the specification alone, which gave cases E1 to E10. E11 was found in simulation while their fixes were checked against the ECO 2 RTL. The plan's section on the compact derivative was reviewed from the requirements and that section alone, which gave cases D1 to D12. The interface note's section on ECO 3 was reviewed in the same way from the requirements and that section, with the sections that it cites, which gave cases F1 to F9, and ECO 3 closes E11. The plan's section on the low-power revision was reviewed from the requirements, that section and its RTL patch, which gave cases G1 to G5. A reading of release 1.3 against the interface note and the hand-off flow found H1 to H4, which ECO 4 mends, and H5 was found while they were mended. The last column names the test or run that covers each finding. Runs are testbench runs (``+test=NAME``) unless stated otherwise.
+The implementation plan was reviewed before design work by reviewers who saw only the requirements and the plan. Each finding below was worked through on a concrete case and changed the plan as stated. A second reading of the plan found cases C1 to C3. The specification of the revisions after netlist freeze (plan, Revisions after netlist freeze, and interface note, Revisions) was reviewed from the requirements and the specification alone, which gave cases E1 to E10. E11 was found in simulation while their fixes were checked against the ECO 2 RTL. The plan's section on the compact derivative was reviewed from the requirements and that section alone, which gave cases D1 to D12. The interface note's section on ECO 3 was reviewed in the same way from the requirements and that section, with the sections that it cites, which gave cases F1 to F9, and ECO 3 closes E11. The plan's section on the low-power revision was reviewed from the requirements, that section and its RTL patch, which gave cases G1 to G5. A reading of release 1.3 against the interface note and the hand-off flow found H1 to H4, which ECO 4 mends, and H5 was found while they were mended. ECO 5 completes the mend of H2 and H3. The last column names the test or run that covers each finding. Runs are testbench runs (``+test=NAME``) unless stated otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -285,13 +285,13 @@ The implementation plan was reviewed before design work by reviewers who saw onl
    * - H2
      - ``rst_core_n`` alone falls within the capture window of the ``clk_reg`` edge at which a read of ``FRAME_COUNT`` takes the status image. The register side of the status crossing is cleared at once, bit by bit at slightly different times, while ``reg_rdata`` is reset only by ``rst_reg_n``, so the read can hold some old bits and some zeros, or a metastable bit.
      - medium
-     - ECO 4: the register side of both crossings takes the core reset through two stages on ``clk_reg``, so it is cleared just after a ``clk_reg`` edge (interface note, ECO 4, resets of the crossings).
-     - ``core_reset_during_read`` of the reset-crossing bench (``make reset-cross``), which fails on the released RTL of ECO 2 and of the low-power revision and passes on ECO 4's
+     - ECO 4: the register side of both crossings takes the core reset through two stages on ``clk_reg``, so it is cleared just after a ``clk_reg`` edge. ECO 5: the core side's hold register loads only on a registered launch, which the core reset clears, so it keeps the last snapshot until the register side is cleared (interface note, ECO 4 and ECO 5).
+     - ``core_reset_during_read`` of the reset-crossing bench (``make reset-cross``), with reads captured at the first, second and third ``clk_reg`` edge after the fall and a check that ``hold_status`` and ``hold_events`` keep their value from the fall until the register side is in reset. It fails on the RTL of ECO 2, of the low-power revision and of both ECO 4 levels, and passes on both ECO 5 levels
    * - H3
      - ``rst_reg_n`` alone falls near the end of the ``clk_core`` cycle in which the core side takes a configuration transfer. Clearing the core side drops the image gate's enable inside the gate latch's window, so ``core_image`` can load in part and ``core_image_load`` can go metastable, and the core then runs with a mix of settings until the reset image arrives.
      - medium
-     - ECO 4: the core side of both crossings takes the register reset through two stages on ``clk_core``.
-     - ``reg_reset_during_transfer`` of the reset-crossing bench, which fails on both released RTLs and passes on ECO 4's
+     - ECO 4: the core side of both crossings takes the register reset through two stages on ``clk_core``. ECO 5: the register side's hold register loads only on a registered launch, which the register reset clears, so during the reset the core can take only the last image sent.
+     - ``reg_reset_during_transfer`` of the reset-crossing bench, with a check that ``hold_image`` keeps its value from the fall of ``rst_reg_n`` until the core side is in reset. It fails on both released RTLs and on both ECO 4 RTLs, and passes on both ECO 5 levels
    * - H4
      - The slow and fast timing models were written with the nominal extraction, and the clock spread was measured on it, while sign-off times the slow corner at maximum and the fast one at minimum RC. The slow model's arcs are optimistic for setup and the fast model's for hold at the chip, and the spread target had not been judged at the slow corner's RC.
      - medium

@@ -39,7 +39,7 @@ The cells added plus moved are the sign-off goal ``eco_cells``, at most 250 for 
 
 ECO 2's new event bit crosses from ``eco2_u_cdc_status_hold_events_2__reg`` (``clk_core``) to ``eco2_status_events_2__reg`` (``clk_reg``) beside the base's bits of the same word, and the configuration's entry for the status crossing names these two registers with the base's, so the crossings check judges it as qualified like the rest of the word. The earlier release run at ``ab2b361`` had found it unlisted before that entry was added.
 
-Of these three the chip could take only ECO 2, whose views are in ``build/eco2/flow/views``. The base and ECO 1 are signed off too, but neither has ECO 2's register map (``STATUS`` bit 3) or netlist, so neither can stand in for it. ECO 4 now takes ECO 2's place on the full outline (ECO 4, at the end).
+Of these three the chip could take only ECO 2, whose views are in ``build/eco2/flow/views``. The base and ECO 1 are signed off too, but neither has ECO 2's register map (``STATUS`` bit 3) or netlist, so neither can stand in for it. ECO 5, on ECO 4 on ECO 2, now takes ECO 2's place on the full outline (ECO 4 and ECO 5, at the end).
 
 .. list-table::
    :header-rows: 1
@@ -766,7 +766,7 @@ Known limits
 - PN420 sidelobe (design review, C4). PN420 is cyclic, so a path at lag k also reads at lags k + 255 and k - 255, at about 0.39 of its value (0.40 to 0.48 in the model's cases). A sidelobe above ``TAP_FLOOR`` is kept and its tail subtracted, which lowers the real taps of the second iteration. The host must set ``TAP_FLOOR`` above the sidelobe of the strongest path. ECO 1's rule does not remove it, because the sidelobe lies well above one sixteenth of the strongest tap.
 - ``STRONGEST`` is not cleared by run or ``LATE``, so in ECO 1 and ECO 2 it does not always show the S in use (interface note, Revisions).
 - Soft-bit words presented from 8 ``clk_core`` cycles before ``rst_core_n`` falls until 8 cycles after it rises may be lost.
-- In every level before ECO 4, either reset clears both sides of both crossings at once, so a read that meets a core reset or a transfer that meets a register reset can be torn (interface note, Resets). ECO 4 removes this.
+- In every level before ECO 4, either reset clears both sides of both crossings at once, so a read that meets a core reset or a transfer that meets a register reset can be torn (interface note, Resets). In ECO 4 a side's hold register is still reloaded during its own reset while the other side can take it (interface note, ECO 4). ECO 5 removes both.
 - The ``clk_core`` register arrivals of ECO 2 spread over 0.787 ns at the slow corner on the nominal extraction (release run's measurement), with every register within 0.5 ns of the mean (0.326 ns before to 0.461 ns after it). At the slow corner's RC, measured on ECO 4 on ECO 2 with the same tree, they spread over 0.803 ns, from 0.323 ns before to 0.480 ns after the mean, 0.020 ns inside the plan's window.
 - The release run judged crossings by structure and left pulse widths and data stability to the testbench.
 - The base, ECO 1 and ECO 2 have no spare cells. A change after tapeout on these levels needs new cells and so every mask, not metal alone. The compact derivative carries spare cells for that purpose (implementation plan, Compact derivative).
@@ -793,7 +793,7 @@ The change at the ports
 
 Each reset clears its own clock domain and its own side of both crossings at once, and the other side at the second rising edge of that side's clock after it falls (interface note, ECO 4). For the chip this means:
 
-- A register read that meets a core reset returns the old value or 0, never a mix, and a register reset never leaves the core with part of a transfer.
+- A register read captured at the first ``clk_reg`` edge after a core reset falls returns the old value, and one after the second returns 0. A read captured at the second edge can return 0, and in silicon a mix, because ECO 4 still reloads the core side's hold register during the core reset, and a register reset can still give the core the reset image early. ECO 5 removes this.
 - ``STATUS.CORE_RESET`` is set from the third rising edge of ``clk_reg`` after ``rst_core_n`` falls.
 - Release, the reset image's latency, the events lost across a reset and the minimum reset length of two ``clk_reg`` cycles are unchanged.
 - On ECO 2's line, a ``RUN`` = 0 write that takes effect at E + 2 now stops the frame before it starts, as on ECO 3 (ECO 3 on the compact derivative, The change at the ports).

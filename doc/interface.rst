@@ -383,12 +383,12 @@ Each reset must be held low for at least two ``clk_reg`` cycles (66.7 ns, which 
 
 A reset released in the first cycle of a transfer between clocks leaves the handshake idle on both sides, and the next transfer starts from the beginning.
 
-Known limit of the base, kept by ECO 1, ECO 2, the compact derivative, ECO 3 and the low-power revision, and removed by ECO 4 (below): either reset clears both sides of both crossings at once, at a time unrelated to the other domain's clock. A core reset that falls near the ``clk_reg`` edge at which a read captures ``FRAME_COUNT``, ``DEC_COUNT``, ``STRONGEST`` or ``KEPT`` can leave the read with some bits old and some 0, or with a metastable bit, and it can make ``STATUS.CORE_RESET`` metastable. A register reset that falls near the end of the ``clk_core`` cycle in which the core takes a transfer can load the core's copy of the registers in part, so that the core runs with a mix of old and new settings until the reset image arrives.
+Known limit of the base, kept by ECO 1, ECO 2, the compact derivative, ECO 3 and the low-power revision, and removed by ECO 4 and ECO 5 (below): either reset clears both sides of both crossings at once, at a time unrelated to the other domain's clock. A core reset that falls near the ``clk_reg`` edge at which a read captures ``FRAME_COUNT``, ``DEC_COUNT``, ``STRONGEST`` or ``KEPT`` can leave the read with some bits old and some 0, or with a metastable bit, and it can make ``STATUS.CORE_RESET`` metastable. A register reset that falls near the end of the ``clk_core`` cycle in which the core takes a transfer can load the core's copy of the registers in part, so that the core runs with a mix of old and new settings until the reset image arrives.
 
 Revisions
 ---------
 
-Everything above describes the base. Two revisions change it after netlist freeze: ECO 1 on the base, and ECO 2 on ECO 1, so ECO 2 carries both. Their rules and arithmetic are in the implementation plan (Revisions after netlist freeze). Neither adds a port, and what is not named here behaves as in the base. A third revision, ECO 3, changes the compact derivative (implementation plan, Compact derivative), which carries ECO 2, in metal only (ECO 3, stop at the end of a header). ECO 4 is taken by both levels that the chip can use, ECO 2 and the low-power revision of the derivative, and is described last (ECO 4, resets of the crossings).
+Everything above describes the base. Two revisions change it after netlist freeze: ECO 1 on the base, and ECO 2 on ECO 1, so ECO 2 carries both. Their rules and arithmetic are in the implementation plan (Revisions after netlist freeze). Neither adds a port, and what is not named here behaves as in the base. A third revision, ECO 3, changes the compact derivative (implementation plan, Compact derivative), which carries ECO 2, in metal only (ECO 3, stop at the end of a header). ECO 4 changes both levels that the chip can use, ECO 2 and the low-power revision of the derivative (ECO 4, resets of the crossings), and ECO 5 changes both ECO 4 levels and is described last (ECO 5, hold registers through a reset).
 
 Frames without a tail set
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -598,9 +598,26 @@ Each reset now clears its own domain and its own side of both crossings at once,
 
 At the ports:
 
-- A read of ``FRAME_COUNT``, ``DEC_COUNT``, ``STRONGEST`` or ``KEPT`` during a core reset returns the old value when it is captured at or before the second rising edge of ``clk_reg`` after ``rst_core_n`` falls, and 0 when it is captured after that edge, never a mix.
-- A register reset lets the core finish a transfer that it has started, and the core keeps that image, or the one before it, until the reset image arrives at most 16 ``clk_reg`` cycles after ``rst_reg_n`` rises, as the base states.
+- A read of ``FRAME_COUNT``, ``DEC_COUNT``, ``STRONGEST`` or ``KEPT`` during a core reset returns the old value when it is captured at the first rising edge of ``clk_reg`` after ``rst_core_n`` falls, and 0 when it is captured after the second.
+- A register reset lets the core finish a transfer that it has started, and the reset image arrives at most 16 ``clk_reg`` cycles after ``rst_reg_n`` rises, as the base states.
 - An event that has not reached the register side when ``rst_reg_n`` falls, or that is raised before the third rising edge of ``clk_core`` after it rises, is lost, as in ECO 2 (Resets and STARVED). An event raised at the first or second rising edge of ``clk_core`` after ``rst_reg_n`` falls waits in the core side and is cleared at the second.
 - ``CORE_RESET`` is set as the base states, from the core reset synchronized to ``clk_reg``, now also on assertion.
 
 The minimum reset length stays at two ``clk_reg`` cycles (Minimum reset length): the synchronizer on ``clk_reg`` takes ``rst_core_n`` as data, and a low level of two cycles is captured by at least one edge. In test mode both sides of the crossings follow the two resets directly, as in the base.
+
+Known limit of ECO 4, removed by ECO 5: while a side of a crossing is in its own reset, its hold register is reloaded at every edge of its clock, with the cleared core status on the core side and with the reset image on the register side, and the other side can still take it until its own reset asserts two of its edges later. A read captured at the second rising edge of ``clk_reg`` after ``rst_core_n`` falls can therefore return 0, and in silicon some bits old and some 0. During a register reset the core can take the reset image, or part of it, before the register side has sent it.
+
+ECO 5, hold registers through a reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+ECO 5 changes both ECO 4 levels, ECO 4 on ECO 2 and ECO 4 on the low-power revision, and is taken by the chip in their place. It adds no port, register bit or event, changes no address, reset value or stated bound, and the frame figure is unchanged. It removes the known limit of ECO 4, and nothing else differs from ECO 4.
+
+The sending side of each crossing loads its hold register, and toggles its request, only on a registered launch, which that side's reset clears, and at the first edge of its clock after that side's reset is released. From the fall of a side's own reset until the other side of the crossing is in reset, the hold register therefore keeps its value, and whatever the other side takes in that time is the last snapshot or image sent. In functional mode neither load term rises between edges of the sending side's clock.
+
+At the ports:
+
+- A read of ``FRAME_COUNT``, ``DEC_COUNT``, ``STRONGEST`` or ``KEPT`` during a core reset returns the old value when it is captured at or before the second rising edge of ``clk_reg`` after ``rst_core_n`` falls, and 0 when it is captured after that edge, never a mix.
+- During a register reset the core keeps its image, or takes the last image that the register side sent, and never the reset image or part of it, until the reset image arrives at most 16 ``clk_reg`` cycles after ``rst_reg_n`` rises.
+- Each status snapshot loads one ``clk_core`` cycle later, and each configuration transfer one ``clk_reg`` cycle later, than in ECO 4. Both stay within the bounds above (Crossing latency, and 24 ``clk_reg`` cycles for status). The first transfers after a release are sent at the same edges as in ECO 4, so the reset image's latency, the first status transfer and its ``FRAME_COUNT`` (Resets) are unchanged.
+
+A reset that falls within the setup window of the clock edge at which a launched snapshot or image would load, a fraction of a nanosecond, can still meet that load, and the other side may then take a snapshot or image sampled while the reset clears its source. This is the window of any asynchronously asserted reset.

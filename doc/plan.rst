@@ -946,3 +946,18 @@ In the released levels either reset clears both sides of both crossings at once,
 The netlist change is the data and clear pins of these registers, one inverter and the test-mode selects, with a few gates in the sequencer for ECO 3's fix on ECO 2's line. The reset ports' new loads are timed by the constraints' bound on the reset ports (one ``clk_core`` period, no hold check). The recovery of the crossing registers was timed from the synchronizers already. Their clear-to-output arcs are not timed, as for every asynchronous clear, but an assertion from the other domain now leaves a synchronizer just after its clock edge, so the registers that it clears change at the start of a cycle.
 
 The hand-off views of both levels also change. The slow and fast timing models, and the measurement of the clock spread, take the nominal extraction scaled to their corner's RC (capacitance times 1.12 at slow and 0.88 at fast), as sign-off times those corners.
+
+ECO 5, hold registers through a reset
+-------------------------------------
+
+ECO 5 is taken on both ECO 4 levels, as an ECO on each one's routed database by the same stage, with its own sign-off configuration. Both take ``eco/eco5/rtl.patch``, which changes only the two crossings.
+
+With ECO 4 the other side of a crossing is cleared two edges of its clock after a reset falls, and it can take the hold register until then. The sending side's launch was ``~(req_toggle ^ ack_synced)``, which is 1 for the whole of the side's own reset, so the hold register was reloaded at every edge of that reset, with the cleared status on the core side and the reset image on the register side. The launch also rose at the reset's fall, between clock edges, in the middle of a transfer.
+
+ECO 5 takes the load off the combinational launch:
+
+- ``hold_load`` is the launch registered, cleared by the side's reset, and the launch is held off while a load is due.
+- ``released`` follows the side's reset by one edge and has no reset of its own, so ``rst_side_n & ~released`` is high for the first cycle after the release. The first transfer after a reset is therefore sent at the same edge as before.
+- The hold register's gate, the request toggle and the pending events (status) or the dirty flag (configuration) act on the OR of the two.
+
+Neither term rises between edges of the side's clock. ``hold_load`` falls at a reset's fall only when a load is due at the next edge, and then the load is dropped. The cost is one cycle of the sending clock on every transfer in steady state, which the bounds of the interface note absorb. Each crossing gains two registers and a few gates; ``released`` is a plain scan flop with its reset pin tied off, as synthesis gives every flop without a reset.
