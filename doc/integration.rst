@@ -837,3 +837,54 @@ What stays
 - Ports, pins, pin order, outline, grid, clock tree and placement of the level that each ECO starts from, and its scan chains and their lengths.
 - Power (74.32 and 61.82 mW at the workload), static IR drop (0.205% and 0.188%) and every port budget, met in both modes at all three corners with setup slack of +0.0775 and +0.0953 ns and hold slack of +0.0266 and +0.0461 ns.
 - The register map, the latencies and the frame figure.
+
+ECO 5
+-----
+
+ECO 5 is taken on both ECO 4 levels: ``rovereto_ce_eco5`` on ECO 4 on ECO 2, on the full outline, and ``rovereto_ce_compact_lp_eco5`` on ECO 4 on the low-power revision, on the compact one. These are the levels that the chip takes. Each is an ECO on the ECO 4 level's routed database, which keeps its ports, pins, pin order, outline, clock tree and placement, held by the frozen check of its sign-off. Their views are in ``build/eco5/flow/views`` and ``build/compact_lp_eco5/flow/views``, which ``make eco5`` and ``make compact-lp-eco5`` build. The figures below are from each level's own sign-off run with ``--record`` (run record of ECO 5).
+
+The change at the ports
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each crossing's hold register now keeps its value from the fall of its own side's reset until the other side is in reset (interface note, ECO 5). For the chip this means:
+
+- A register read that meets a core reset returns the old value when it is captured at or before the second ``clk_reg`` edge after ``rst_core_n`` falls and 0 after it, never a mix.
+- During a register reset the core keeps its settings, or takes the last image that the register side sent, until the reset image arrives.
+- Every transfer between the clocks takes one more cycle of the sending clock than in ECO 4, within the interface note's bounds (12 ``clk_reg`` cycles for a write with the handshake idle, 24 otherwise, and 24 for status). Release, the reset image's latency, the first status transfer after a reset and the minimum reset length are unchanged.
+
+Clocks, scan and power
+^^^^^^^^^^^^^^^^^^^^^^
+
+Four registers join existing clock leaves on each level, two on each clock. The ``clocks`` check gave these mean insertion delays at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` mean (ns), ECO 5 on ECO 2's line
+     - ``clk_reg`` mean (ns), ECO 5 on ECO 2's line
+     - ``clk_core`` mean (ns), ECO 5 on the low-power revision's line
+     - ``clk_reg`` mean (ns), ECO 5 on the low-power revision's line
+   * - Slow, 1.08 V, 125 C
+     - 2.377
+     - 0.930
+     - 2.680
+     - 1.012
+   * - Typical, 1.20 V, 25 C
+     - 1.543
+     - 0.591
+     - 1.705
+     - 0.642
+   * - Fast, 1.32 V, -40 C
+     - 1.072
+     - 0.390
+     - 1.154
+     - 0.423
+
+``clk_core`` equals ECO 4's within 0.001 ns. ``clk_reg`` is up to 0.006 ns earlier than ECO 4's at the port registers after two of its leaves took the new registers, a shift that was not traced further. The port registers lie within 0.267 and 0.189 ns of the mean at the slow corner. Over all registers, the measurement at the slow corner's RC reads ``clk_core`` from 2.173 to 2.976 ns (mean 2.496, every register within 0.480 ns of it) on ECO 2's line and from 2.405 to 3.226 ns (mean 2.814, within 0.411 ns) on the low-power revision's.
+
+The new registers joined chain 0 (``clk_core``) and chain 8 (``clk_reg``), two each, so those chains are two flops longer: 942 and 211 flops on ECO 2's line and 948 and 219 on the low-power revision's. The other chains keep ECO 4's lengths, and the scan check passed on both (SCAN PASS, 9 chains).
+
+- Power at the workload: 74.34 mW on ECO 2's line and 61.84 mW (clock 18.50 mW) on the low-power revision's, against ECO 4's 74.32 and 61.82 mW.
+- Static IR drop: 0.205% and 0.188%, as in ECO 4.
+- Every port budget is met in both modes at all three corners, with setup slack of +0.0775 and +0.0953 ns and hold slack of +0.0266 and +0.0457 ns.

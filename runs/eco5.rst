@@ -89,3 +89,80 @@ Each new register hangs on the clock leaf of the register it was made like, and 
 
    eco5_u_cdc_status_hold_load_reg: clock leaf clknet_leaf_212_clk_core_regs (6 loads before, 11.7 um), gate port clk_core, like u_cdc_status.u_ack_sync.stage1$_DFF_PN0_
    eco5_u_cdc_config_hold_load_reg: scan chain 8 ahead of u_cdc_config.hold_image\[33\]$_DFF_P_ (3.9 um)
+
+Sign-off
+--------
+
+Each level's own run was made with ``--record`` (``make -j2 signoff-eco5 signoff-compact-lp-eco5 SIGNOFF_FLAGS=--record``) at ``3c39ada`` on the databases above, and wrote the level's rows in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS rovereto_ce_compact_lp_eco5: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS rovereto_ce_eco5: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ECO 5 on ECO 4 on ECO 2
+     - ECO 5 on ECO 4 on the low-power revision
+   * - Cells added, removed, moved; nets rerouted
+     - 24, 7, 0; 71
+     - 25, 5, 0; 70
+   * - Setup, slow, functional; hold, fast
+     - +0.0775 ns; +0.0266 ns (ECO 4: the same)
+     - +0.0953 ns; +0.0457 ns (ECO 4: +0.0953, +0.0461)
+   * - Power at the workload, of it clock
+     - 74.34 mW, 29.52 mW (ECO 4: 74.32, 29.52)
+     - 61.84 mW, 18.50 mW (ECO 4: 61.82, 18.49)
+   * - Static IR drop
+     - 0.205%
+     - 0.188%
+   * - ``clk_core`` and ``clk_reg`` mean arrival at port registers, slow
+     - 2.377 and 0.930 ns (ECO 4: 2.377 and 0.936)
+     - 2.680 and 1.012 ns (ECO 4: 2.680 and 1.014)
+   * - Bench, gate level, coverage of lines and branches
+     - 16 of 16, 24 of 24, 99.3% and 98.6%
+     - 16 of 16, 24 of 24, 99.3% and 98.6%
+   * - Mutants, all and control
+     - 27 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+   * - Frame figure of the workload case; registers
+     - 54,286; 7,717
+     - 54,286; 7,721
+
+The own checks passed on both: scan shift through all nine chains (SCAN PASS; chain 0 and chain 8 two flops longer, 942 and 211 on ECO 2's line, 948 and 219 on the low-power revision's), the four-state run on the RTL with every patch (XCHECK PASS) and the measurement at the slow corner's RC (MEASURE PASS; ``clk_core`` spread 0.803 and 0.821 ns, every register within 0.480 and 0.411 ns of the mean).
+
+The draws left these mutants alive. ECO 5 on ECO 2's line: 18 (``u_cdc_config.released`` stuck at 0), 19 (``u_rst_core.stage1`` stuck at 1), 21 (``u_rst_hs_reg.stage1`` never reset) and 96 (``state == DRAIN`` stuck at 0 in ``window_stop``, a survivor of the earlier draws). On the low-power revision's line the same, with 22 for the third, and 20 (``~table_we`` stuck at 1, the revision's known survivor). Mutant 18 makes the configuration side load and toggle at every ``clk_reg`` edge. In zero-delay simulation the core then still takes each image whole, one edge before the next load, so the locked bench cannot tell. The reset-crossing bench's check of every hold register load against its handshake catches it, and it also catches the idle-term mutant that survived every earlier draw, once ``write_in_flight`` puts a second write into a transfer in flight (``make reset-cross-mutants``: 4 of 4 caught).
+
+Release bars
+------------
+
+Both levels were then judged with the release bars at ``467b759``, on the same databases in the working build (``make -j2 signoff-eco5 signoff-compact-lp-eco5 SIGNOFF_FLAGS=--release``, exit 0), with the record of the runs above compared:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 320 s
+           note: clock_tree: frozen.except allows 4 changes
+           note: placement: frozen.except allows 5 changes
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rovereto_ce_compact_lp_eco5: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  frozen       11 of 11 items passed, 477 s
+           note: clock_tree: frozen.except allows 4 changes
+           note: placement: frozen.except allows 7 changes
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rovereto_ce_eco5: 31 passed; not applicable: rebuilt, levels, faults
+
+Scan shift, the four-state run and the measurement passed again on both. The worst paths are those of the ECO 4 levels: setup +0.0775 ns from ``candidate_magnitude[2]`` to the slot gate of ``u_threshold.g_slot[30]`` and hold +0.0266 ns from ``smp_q[1]`` to its input register on ECO 2's line, and setup +0.0953 ns from ``u_corr_array.spine[3][2]`` to lane 13's ``half_qq[19]`` and hold +0.0457 ns from ``handover_count[3]`` to ``dec_count[3]`` on the low-power revision's. The databases are ``final.v`` 71a5f52e... and ``final.def`` 6b68ce27... (ECO 2's line), and 12161dd3... and 818eb857... (the low-power revision's).
+
+These runs were not made in a fresh clone with an empty build folder. Rebuilding both lines from the base would have taken longer than the session allowed, so the release bars stand on the working build, whose ECO 4 databases were carried over from the previous work and gave their recorded hashes again (ECO 4 on ECO 2 ``beecb446...``/``a8664465...`` as read, ECO 4 on the low-power revision rebuilt once by make and equal to ``e0657ed9...``/``b5811420...``).
+
+Not run or not checked
+----------------------
+
+- No run measured the new steady-state crossing latency against the interface note's bounds. The locked bench's waits and the reset-crossing bench's waits of 12 ``clk_reg`` cycles passed.
+- A reset falling within the setup window of a load edge is not simulated, as no zero-delay simulation can.
+- ECO 4's own sign-off was not run again. Its configuration and databases are unchanged.
