@@ -957,7 +957,7 @@ With ECO 4 the other side of a crossing is cleared two edges of its clock after 
 ECO 5 takes the load off the combinational launch:
 
 - ``hold_load`` is the launch registered, cleared by the side's reset, and the launch is held off while a load is due.
-- ``released`` follows the side's reset by one edge and has no reset of its own, so ``rst_side_n & ~released`` is high for the first cycle after the release. The first transfer after a reset is therefore sent at the same edge as before.
+- ``released`` follows the side's reset by one edge and has no reset of its own, so ``rst_core_side_n & ~released`` on the core side, and its twin on ``rst_reg_side_n``, is high for the first cycle after the release. The first transfer after a reset is therefore sent at the same edge as before.
 - The hold register's gate, the request toggle and the pending events (status) or the dirty flag (configuration) act on the OR of the two.
 
-Neither term rises between edges of the side's clock. ``hold_load`` falls at a reset's fall only when a load is due at the next edge, and then the load is dropped. The cost is one cycle of the sending clock on every transfer in steady state, which the bounds of the interface note absorb. Each crossing gains two registers and a few gates; ``released`` is a plain scan flop with its reset pin tied off, as synthesis gives every flop without a reset.
+In functional mode neither term rises between edges of the side's clock. ``hold_load`` falls at a reset's fall only when a load is due at the next edge, and then the load is dropped. The cost is one cycle of the sending clock on every transfer in steady state, which the bounds of the interface note absorb. Each crossing gains two registers and a few gates. ``released`` is a plain scan flop with its reset pin tied off, as synthesis gives every flop without a reset.
