@@ -158,7 +158,7 @@ Both levels were then judged with the release bars at ``467b759``, on the same d
 
 Scan shift, the four-state run and the measurement passed again on both. The worst paths are those of the ECO 4 levels: setup +0.0775 ns from ``candidate_magnitude[2]`` to the slot gate of ``u_threshold.g_slot[30]`` and hold +0.0266 ns from ``smp_q[1]`` to its input register on ECO 2's line, and setup +0.0953 ns from ``u_corr_array.spine[3][2]`` to lane 13's ``half_qq[19]`` and hold +0.0457 ns from ``handover_count[3]`` to ``dec_count[3]`` on the low-power revision's. The databases are ``final.v`` 71a5f52e... and ``final.def`` 6b68ce27... (ECO 2's line), and 12161dd3... and 818eb857... (the low-power revision's).
 
-These runs were not made in a fresh clone with an empty build folder. Rebuilding both lines from the base would have taken longer than the session allowed, so the release bars stand on the working build, whose ECO 4 databases were carried over from the previous work and gave their recorded hashes again (ECO 4 on ECO 2 ``beecb446...``/``a8664465...`` as read, ECO 4 on the low-power revision rebuilt once by make and equal to ``e0657ed9...``/``b5811420...``).
+These runs were not made in a fresh clone with an empty build folder. Rebuilding both lines from the base would have taken longer than the time available, so the release bars stand on the working build, whose ECO 4 databases were carried over from the previous work and gave their recorded hashes again (ECO 4 on ECO 2 ``beecb446...``/``a8664465...`` as read, ECO 4 on the low-power revision rebuilt once by make and equal to ``e0657ed9...``/``b5811420...``).
 
 Not run or not checked
 ----------------------
